@@ -1,0 +1,459 @@
+Silkmoth-HPM implementation plan
+================================
+
+Silkmoth-HPM is the hazard-probability mapper of the lander's hazard-detection
+processor. It takes one lidar frame as a stream of points, accumulates an
+inverse-variance weighted height for each cell of a 64 x 32 grid, converts the
+grid to a mean height and a variance per cell, and then slides a 4 x 4 cell
+lander footprint over the grid. For each of the 61 x 29 footprint positions it
+sends one map word with a rock level and a slope level, which encode the
+probability that a rock above the rock threshold or a slope above the slope
+limit is present under the footprint.
+
+The block is one flat level, ``silkmoth_hpm``, in sky130 (sky130_fd_sc_hd),
+closed at 80 MHz with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The
+ports and registers are specified in :doc:`interface`. This plan gives the
+function to the bit, the clocking and resets, the units, the memories and the
+floorplan, with the sizes and margins that follow from them.
+
+Normal operation
+----------------
+
+Software writes the frame settings (grid origin, cell size, reference height,
+variance floor, weight shift, rock threshold and slope limit), sets
+``CTRL.COMMIT`` and then ``CTRL.ENABLE``. The control unit clears the grid and
+opens the point stream. The lidar front end sends one frame, from the point
+marked ``pt_first`` to the point marked ``pt_last``, at up to one point per
+``pt_clk`` cycle. Every point is weighted and added into its cell. After the
+last point has landed, the grid is normalized and evaluated, and 1,769 map words
+leave on the map stream, the last one marked ``map_last``. The control unit
+then clears the grid again and opens the point stream for the next frame.
+
+The five phases of a frame are:
+
+========== ============================================================= ===============
+Phase      Work                                                          Length
+========== ============================================================= ===============
+Clear      zeros into all 2,048 cells, four banks in parallel;           512 cycles
+           settings copied to the shadow registers; cell-size
+           reciprocal formed
+Accumulate points from ``pt_first`` to ``pt_last``                       frame length
+Drain      wait for the last update to land                              about 8 cycles
+Normalize  each cell converted in place to mean and variance             2,048 cycles
+Evaluate   one footprint per cycle in serpentine order                   1,769 cycles
+========== ============================================================= ===============
+
+All cycles are ``core_clk`` cycles (12.5 ns). A frame of 10,000 points at
+50 MHz takes 200 us to arrive, against about 55 us for the other four phases,
+so the block keeps up with a front end that pauses for a clear between frames.
+
+Clocks and modes
+----------------
+
+================ ========= ==================================================
+Clock            Period    Use
+================ ========= ==================================================
+``core_clk``     12.5 ns   datapath, SRAMs, control, map stream
+``cfg_clk``      25 ns     AXI4-Lite and the settings registers
+``pt_clk``       20 ns     write side of the point FIFO
+================ ========= ==================================================
+
+``cfg_clk`` is ``core_clk`` divided by two in the chip's clock controller, with
+its rising edges aligned to every other ``core_clk`` rising edge at the pins.
+Paths between the two are timed as synchronous, so a path from a ``cfg_clk``
+register to a ``core_clk`` register has one ``core_clk`` period. Because a
+``core_clk`` register cannot know which of its edges is aligned with
+``cfg_clk``, every signal from the core to the register file is held for at
+least two ``core_clk`` cycles or is sent as a toggle. ``pt_clk`` is
+asynchronous to both and is crossed only through the point FIFO's Gray
+pointers and two-flop synchronizers.
+
+In the ``shift`` mode (``scan_en`` and ``test_mode`` high) every clock port
+runs at 20 MHz. ``test_mode`` forces the clock gates open and keeps the SRAM
+chip selects inactive, so that scan cannot write the memories.
+
+Resets
+------
+
+Each reset port is active low and feeds a two-flop synchronizer in its own
+domain. Every register with a reset is reset synchronously from that
+synchronizer, so reset assertion and release are both timed paths. The
+datapath registers behind a valid bit have no reset.
+
+================ =========================== ============================================
+Reset            Minimum length              Effect of this reset alone
+================ =========================== ============================================
+``core_rst_n``   4 ``core_clk`` cycles       whole core domain and both sides of the
+                                             point FIFO; the grid is cleared again
+                                             before the next frame
+``cfg_rst_n``    4 ``cfg_clk`` cycles        registers back to their reset values; a
+                                             frame in progress runs on to its last map
+                                             word on its shadow settings
+``pt_rst_n``     4 ``pt_clk`` cycles         both sides of the point FIFO; the control
+                                             unit abandons the frame if its ``pt_last``
+                                             had not yet reached it
+================ =========================== ============================================
+
+The minimum length covers the two synchronizer stages with one cycle of margin
+on each side. The FIFO's two sides are reset by a request and acknowledge
+handshake (see `Point FIFO`_), which completes by itself after the reset port
+is released, so the port needs no extra length for it. The latency from each
+reset port to the ports that it stops is given in :doc:`interface`.
+
+A ``pt_rst_n`` before the frame's ``pt_last`` has reached the control unit
+abandons the frame without a map, sets ``STATUS.ABORTED`` and counts in
+``ABORT_COUNT``; the control unit drains and clears the grid and opens the
+point stream again. A ``pt_rst_n`` after that point resets only the point
+path. The frame then runs to its last map word, with ``pt_ready`` held low
+until the grid has been cleared for the next frame.
+
+Frame sequence
+--------------
+
+The control unit leaves reset in the idle phase. While ``CTRL.ENABLE`` is set
+it starts a clear, which copies the committed settings into the shadow
+registers that the datapath uses for the whole frame, and forms the
+reciprocal of the cell size with a 26-cycle divider. After the clear it
+enters accumulate and asks the point FIFO's write side to open.
+
+Write side of the point FIFO
+  The write side has three states. ``closed`` holds ``pt_ready`` low.
+  ``waiting`` accepts points and drops them until one carries ``pt_first``.
+  ``in frame`` writes every point into the FIFO. A point with ``pt_first`` in
+  ``waiting`` is written and moves to ``in frame``, or straight back to
+  ``closed`` if it also carries ``pt_last``. In ``in frame``, a point with
+  ``pt_last`` is written and closes the write side. A point with ``pt_first``
+  in ``in frame`` is written as an abort marker and also closes the write side.
+  A ``pt_last`` that is dropped in ``waiting`` has no effect.
+
+Abandoned frames
+  The frame markers travel with every point through propagate and bin,
+  including points outside the grid. When the control unit sees a ``pt_first``
+  point inside a frame at the scatter input, the point is not scattered, the
+  frame is abandoned, ``STATUS.ABORTED`` is set and ``ABORT_COUNT`` counts.
+  The control unit drains and clears, and the write side then waits for the
+  next ``pt_first``. The remaining points of the cut frame are dropped.
+
+End of a frame
+  A ``pt_last`` point at the scatter input ends accumulate, whether or not the
+  point lies inside the grid. Drain waits until the scatter lanes are idle,
+  normalize and evaluate follow, and after the last map word the control unit
+  starts the next clear, or goes idle if ``CTRL.ENABLE`` is clear.
+
+Settings and commit
+  Settings written over AXI take effect only through ``CTRL.COMMIT``, which
+  copies all of them together into the committed set. A clear copies the
+  committed set into the shadow registers. When a commit arrives while the
+  control unit waits in accumulate and no ``pt_first`` has been accepted, the
+  control unit asks the write side to close. If the write side was still in
+  ``waiting``, it closes and reports it, and the control unit copies the
+  settings again, forms the reciprocal again and reopens the write side. If
+  the write side had already accepted a ``pt_first``, it reports that instead,
+  and the commit applies to the next frame. Clearing ``CTRL.ENABLE`` while the
+  block waits for a frame closes the write side in the same way and returns
+  the control unit to idle.
+
+Throughput
+  Inside a frame the block accepts one point in every ``pt_clk`` cycle,
+  whatever cells the points hit, because the core reads the FIFO at up to one
+  point per ``core_clk`` cycle and the scatter lanes never stall. Evaluate
+  sends one footprint per cycle while ``map_ready`` is high. The bench's
+  figures are ``point_stall_cycles`` (cycles from a frame's first to its last
+  point with ``pt_valid`` high and ``pt_ready`` low, which must be 0) and
+  ``cycles_per_footprint`` (``core_clk`` cycles from the first to the last map
+  word over 1,769, which must be at most 1.01).
+
+Number formats
+--------------
+
+============================== ========== ======== ===============================
+Quantity                       Format     LSB      Range
+============================== ========== ======== ===============================
+x, y, z                        s16        1/256 m  +-128 m
+range r                        u16        1/64 m   0 to 1,024 m
+line-of-sight vertical v       s16 Q1.15  2^-15    -1 to +1
+range variance vr              u24        2^-24 m2 0 to 1 m2
+pointing variance vp           u24        2^-42    0 to 2^-18 rad2
+elevation variance             u27        2^-24 m2 clamped below by VAR_FLOOR
+weight w                       u16        ..       0 to 65,535
+height offset dz = z - REF_Z   s17        1/256 m  +-256 m
+weighted height w * dz         s32        ..       flagged outside
+weight sum                     u31 + flag ..       wraps; flag in bit 31
+weighted-height sum            s32        ..       wraps; sets the flag
+cell mean                      s16        1/256 m  saturates at +-128 m
+cell variance                  u20        2^-24 m2 no-data from 1/16 m2 up
+============================== ========== ======== ===============================
+
+In the expressions below, ``>>`` on a signed value is an arithmetic shift, so it
+rounds toward minus infinity, every product is exact, and a shift by a
+negative count is a shift the other way.
+
+Reciprocal
+~~~~~~~~~~
+
+Propagate, normalize and the slope check share one reciprocal, ``recip(d)``
+for an integer ``d >= 1`` of up to 31 bits. It returns ``(y, n)`` with
+``1/d`` close to ``y * 2**-(16 + n)``:
+
+.. code-block:: text
+
+   n  = position of the leading one of d            (0 .. 30)
+   m  = (d << 17) >> n                               (18 bits, 2**17 <= m < 2**18)
+   i  = (m >> 11) & 63                               (6 bits below the leading one)
+   y0 = RECIP_SEED[i] = round(2**16 / (1 + (2*i + 1) / 128))
+   y1 = (y0 * (2**17 - ((m * y0) >> 17))) >> 16
+   y2 = (y1 * (2**17 - ((m * y1) >> 17))) >> 16
+   y  = min(y2, 2**16)
+
+The seed table has 64 entries of 16 bits. After the two Newton steps ``y`` is
+within one unit of ``2**33 / m``, which is about 16
+significant bits.
+
+Propagate
+~~~~~~~~~
+
+For each point, with the shadow settings ``VAR_FLOOR``, ``WEIGHT_SHIFT`` (S)
+and ``REF_Z``:
+
+.. code-block:: text
+
+   vsq  = (v * v) >> 14                              (0 .. 2**16)
+   t1   = (vr * vsq) >> 16
+   t2a  = (r * r * vp) >> 30
+   t2   = (t2a * (2**16 - vsq)) >> 16
+   var  = max(t1 + t2, VAR_FLOOR, 1)
+   y, n = recip(var)
+   w    = min((y << S) >> n, 65535)
+   dz   = z - REF_Z
+   wz   = w * dz
+   povf = wz < -2**31 or wz >= 2**31
+
+So ``w`` is about ``2**(S - 8)`` over the elevation variance in m2. With the
+reset values (``VAR_FLOOR`` 1678, about 1 cm2, and S = 10), a point at the
+floor weighs about 40,000 and a point of 5 m2 weighs 0. ``WEIGHT_SHIFT``
+trades the largest exact point count per cell against the resolution of
+imprecise points.
+
+Bin
+~~~
+
+During the clear the divider forms ``inv = 2**24 // max(CELL_SIZE, 16)``.
+For each point:
+
+.. code-block:: text
+
+   dx = x - ORIGIN_X ;  dy = y - ORIGIN_Y
+   in_grid = dx >= 0 and dy >= 0 and ix < 64 and iy < 32
+     where ix = (dx * inv) >> 24, iy = (dy * inv) >> 24
+   bank    = {iy[0], ix[0]}
+   address = {iy[4:1], ix[5:1]}
+
+A point outside the grid is counted in ``DROP_COUNT`` and not scattered, but
+its frame markers go on to the control unit.
+
+Scatter
+~~~~~~~
+
+Each cell holds a weight word and a height word, both zero after a clear. A
+point inside the grid updates its cell:
+
+.. code-block:: text
+
+   W' = (W[30:0] + w) mod 2**31
+   H' = (H + wz) mod 2**32
+   F' = W[31] or carry out of the 31-bit add
+               or signed overflow of the 32-bit add or povf
+   weight word = {F', W'} ;  height word = H'
+
+The sums are exact as long as no flag is set. With ``wmax`` the largest weight
+of the frame and ``dmax`` the largest ``|dz|``, a cell takes at least
+``min(2**31 / wmax, 2**31 / (wmax * dmax))`` points without a flag. At the
+reset settings, with points at the floor variance and within 10 m of
+``REF_Z``, that is 20 points; with points of 4 cm2 it is 80.
+
+Normalize
+~~~~~~~~~
+
+.. code-block:: text
+
+   if F or W == 0:             no-data
+   else:
+       y, n  = recip(W)
+       var   = (y << S) >> n                (variance of the mean, 2**-24 m2)
+       mean  = (H * y) >> (16 + n)          (1/256 m)
+       if var >= 2**20:        no-data
+       else: weight word = var ; height word = sat16(mean), sign-extended
+
+A no-data cell is written as weight word ``0x80000000`` and height word 0.
+``sat16`` clamps to -32,768 .. 32,767. A cell whose mean has a standard
+deviation of 25 cm or more tells nothing about a rock of the usual threshold,
+so it is treated as no-data, which makes its footprints report the top level.
+
+Evaluate
+~~~~~~~~
+
+A footprint at position (px, py), with px from 0 to 60 and py from 0 to 28,
+covers the cells (px + i, py + j) for i, j from 0 to 3. With ``u = 2i - 3``
+and ``v = 2j - 3`` (each -3, -1, 1 or 3), ``h`` the cell means and ``s`` the
+cell variances, the plane fit and its variances use these sums over the 16
+cells:
+
+.. code-block:: text
+
+   H0 = sum(h) ;   Hu = sum(u * h) ;  Hv = sum(v * h)
+   T0 = sum(s) ;   Tu = sum(u * s) ;  Tv = sum(v * s)
+   Tuu = sum(u*u * s) ;  Tvv = sum(v*v * s) ;  Tuv = sum(u*v * s)
+
+The least-squares plane is ``(5 H0 + u Hu + v Hv) / 80`` at cell (i, j), so
+80 times a cell's residual above the plane, less the rock threshold, is
+
+.. code-block:: text
+
+   D = 80 h - 5 H0 - u Hu - v Hv - 80 ROCK_HEIGHT
+
+and 6,400 times the variance of that residual is exactly
+
+.. code-block:: text
+
+   V = 80 (70 - 2 u*u - 2 v*v) s + 25 T0 + u*u Tuu + v*v Tvv
+       + 10 u Tu + 10 v Tv + 2 u v Tuv
+
+This includes the covariance between the cell and the plane fitted through it.
+For 16 equal variances it gives ``(1 - h) s`` with the leverage ``h`` of 23/80
+at a corner, 15/80 at an edge and 7/80 inside (0.7125 s at a corner).
+
+The slope is the plane's gradient, ``Hu / 40`` and ``Hv / 40`` in height per
+cell. Its margin over the limit, times 40, is ``Dg = g - 40 SLOPE_LIMIT``,
+where ``g`` is 40 times the gradient's magnitude, and ``Vg`` is 1,600 times the
+variance of that magnitude:
+
+.. code-block:: text
+
+   if Hu == 0 and Hv == 0:
+       g  = 0 ;  Vg = max(Tuu, Tvv)
+   else:
+       L  = 11 - position of the leading one of max(|Hu|, |Hv|)
+       a  = |Hu| << L ;  b = |Hv| << L            (shift right for L < 0)
+       G  = a*a + b*b                             (2**22 <= G < 2**25)
+       g  = isqrt(G) >> L                         (shift left for L < 0)
+       aa = (a*a) >> 8 ;  bb = (b*b) >> 8 ;  ab = (a*b) >> 8
+       sg = +1 if Hu and Hv have the same sign, else -1 (+1 if either is 0)
+       Q  = aa Tuu + bb Tvv + 2 sg ab Tuv         (Q >= 0)
+       yg, ng = recip(G >> 8)
+       Vg = ((Q >> 12) * yg) >> (4 + ng)
+
+``isqrt`` is the integer square root, rounded down. On level ground the
+magnitude's variance is taken as the larger of the two gradient variances, so
+a precisely measured level site gets a low slope level rather than a
+comparison of zero with zero. The normalization of the gradient keeps 12
+significant bits of its direction however small it is.
+
+Level binning
+~~~~~~~~~~~~~
+
+A probability level compares a margin ``D`` (1/256 m, scaled) with its
+variance ``V`` (2^-24 m2, scaled alike). Both the 16 cells (``D``, ``V``) and
+the slope (``Dg``, ``Vg``) use the same function:
+
+.. code-block:: text
+
+   e  = smallest even number >= 0 with (V >> e) < 2**16
+   Vn = V >> e
+   Dn = min((16 |D|) >> (e / 2), 1023)
+   P  = Dn * Dn
+   for each boundary j = 1 .. N-1 with multiple K[j] and sign Z[j]:
+       Z[j] > 0:  pass[j] = D >= 0 and 32 P >= K[j] Vn
+       Z[j] = 0:  pass[j] = D >= 0
+       Z[j] < 0:  pass[j] = D >= 0 or 32 P <= K[j] Vn
+   level = number of boundaries passed
+
+``16 |D|`` squared is ``256 D^2``, which puts the squared margin into the
+variance's unit. A boundary stands for the probability ``j / N`` that the
+true margin is positive, with N = ``PROB_LEVELS``: ``z = Phi^-1(j / N)``,
+``K[j] = round(32 z^2)`` and ``Z[j]`` the sign of ``z``. Level 0 means an
+exceedance probability below ``1/N`` and level N-1 one above ``(N-1)/N``.
+
+================ ============================================================
+Level code       Meaning
+================ ============================================================
+rock level       highest level of the 16 cells of the footprint
+slope level      level of the footprint's gradient magnitude
+no-data          a cell of the footprint is empty or flagged; both levels are
+                 then N-1
+================ ============================================================
+
+The multiples for the chosen ``PROB_LEVELS`` are written into the RTL package
+by ``model/levels.py``, which also gives them to the reference model.
+
+Evaluation order
+~~~~~~~~~~~~~~~~
+
+Footprints leave in serpentine order: py from 0 to 28, px from 0 to 60 on even
+rows and from 60 to 0 on odd rows. A step sideways brings in one column of
+four cells and a step down one row of four cells, so each step reads exactly
+four new cells. The last word, at (60, 28), carries ``map_last``.
+
+Units
+-----
+
+============================ ========== =================================================
+Unit                         Clock      Job
+============================ ========== =================================================
+``hpm_point_fifo``           pt, core   8 x 130-bit asynchronous FIFO with Gray pointers,
+                                        the write-side states, reset handshake
+``hpm_propagate``            core       elevation variance, floor, reciprocal, w and w*dz
+``hpm_bin``                  core       cell index, bank and address; out-of-grid count
+``hpm_scatter_lane`` (x4)    core       read-modify-write of one bank's two sums with
+                                        forwarding from the three updates in flight
+``hpm_bank`` (x4)            core       two ``hpm_sram`` wrappers, port multiplexers,
+                                        read-data capture registers
+``hpm_normalize``            core       per-cell reciprocal, variance, mean, no-data
+``hpm_evaluate``             core       serpentine window, plane fit, variances, slope,
+                                        level comparators, map word, output buffer
+``hpm_control``              core       phases, frame state, write-side handshake, status
+``hpm_regs``                 cfg        AXI4-Lite slave, settings, commit, status, counters
+``hpm_reciprocal``           core       the shared reciprocal, pipelined
+``hpm_clock_gate``           any        wrapper of ``sky130_fd_sc_hd__sdlclkp``
+``hpm_sync`` / ``hpm_reset_sync``  any  two-flop synchronizers
+============================ ========== =================================================
+
+The scatter loop
+~~~~~~~~~~~~~~~~
+
+A point leaves the scatter input register in cycle 0 with its address on the
+read port (port 1) of both macros of its bank. The macro latches the address
+at the end of cycle 0, the read data arrive after the falling edge in cycle 1
+and are captured at the end of cycle 1. Cycle 2 adds the point to the sums,
+cycle 3 drives port 0 with the write, and the macro writes the array at the
+falling edge in cycle 4. A point that enters one, two or three cycles after
+another point to the same cell would read a stale or colliding value, so each
+lane compares its address with the three updates in flight one cycle early,
+registers the match, and in cycle 2 takes the newest matching sum in place of
+the read data. The loop is then a 32-bit add behind two multiplexer levels.
+
+Memories
+--------
+
+The cell (ix, iy) lives in bank ``{iy[0], ix[0]}`` at address
+``{iy[4:1], ix[5:1]}``. Each bank has a weight macro and a height macro at the
+same address.
+
+=========== ========================== ======================================
+Phase       Port 0 (read-write)        Port 1 (read)
+=========== ========================== ======================================
+Clear       write zeros                idle
+Accumulate  write updated sums         read old sums
+Normalize   write variance and mean    read sums
+Evaluate    read                       read
+=========== ========================== ======================================
+
+Read data is valid from the falling edge plus the access time to the next
+rising edge, so each port's data is captured at that rising edge by registers
+next to the port's pins. In ``test_mode`` the chip selects are held inactive.
+The macros have a typical Liberty only, so sign-off derates them by 10%.
+
+The bench uses our own model of the macro
+(``tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv``). It has the kit model's pins and
+edges, leaves the read data unknown from 1 ns after the next rising edge, and
+returns unknown data when port 1 reads the word that port 0 writes in the
+same cycle.
