@@ -457,3 +457,28 @@ The bench uses our own model of the macro
 edges, leaves the read data unknown from 1 ns after the next rising edge, and
 returns unknown data when port 1 reads the word that port 0 writes in the
 same cycle.
+
+Clock structure
+---------------
+
+The ``core_clk`` tree serves about 5,000 registers and the 16 SRAM clock pins
+from a pin on the north edge, centre. Its nets above the leaf buffers run on
+met3 and met4. The SRAM clock pins are balanced with the capture registers,
+because the half-cycle read path loses whatever the SRAM clock arrives late,
+and skew within ``core_clk`` is held to 0.7 ns at every corner, SRAM pins
+included.
+
+Read data holds for a short time after the rising edge that ends its valid
+window. The kit's model drives the outputs unknown 1 ns after that edge, and
+we take 1 ns as the macro's minimum data hold. Static timing launches read
+data from the falling edge, so its hold check does not see this window. At
+both corners, the capture register's clock arrival minus the SRAM's clock
+arrival, plus the register's hold time and 50 ps, must stay below 1 ns. The
+tree is balanced to that limit, and our own skew script checks it on the
+routed block.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``hpm_clock_gate``.
+They stop the clocks of the point FIFO's storage entries and of the units
+that are idle for whole phases. Scan chains stay within one clock domain,
+eight in all (six on ``core_clk``, one on ``pt_clk``, one on ``cfg_clk``),
+and none ends on a synchronizer's first stage.

@@ -1,0 +1,61 @@
+Design review
+=============
+
+The plan was reviewed before the design work from the requirements and the
+plan alone, by working concrete cases through it. A second reading of the plan
+added six cases (S1 to S6). Each row gives the failing case, its severity,
+what changed in the plan, and the test or run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+=== ============================================ ======== ============================================== ==========================================
+ID  Failing case                                 Severity Fix                                            Covered by
+=== ============================================ ======== ============================================== ==========================================
+R1  Evaluate and normalize need 112% of the      high     Every region starts at 60% density or less;    Floorplan check (region densities) and the
+    south-east slot                                       normalize and evaluate's window, plane fit and first placement's density map (runs/)
+                                                          variance sums sit in the strips next to the
+                                                          east column
+R2  Evaluate is underestimated (17,000 to        medium   Evaluate estimated at 20,000 to 24,000 cells;  First synthesis's count per unit in runs/,
+    21,000 cells against 14,000)                          PROB_LEVELS chosen after the first synthesis   with the chosen setting
+R3  Fixed-point sums wrap with a point at the    medium   Variance floor, per-frame weight shift,        Bench ``overflow`` (cell driven past
+    floor far from the reference height                   reference height, sticky overflow flag that    overflow, points at the floor and at large
+                                                          normalize turns into no-data                   heights)
+R4  The slope magnitude's variance depends on    medium   Compare m^2 (b^2 + c^2) against                Bench ``hazards`` and tests/test_model.py
+    the slope's direction                                 k (b^2 Vb + c^2 Vc + 2bc Cbc)                  (equal slopes in both directions over
+                                                                                                         unequal variances)
+R5  SRAM pins are not all on the edges the plan  medium   Capture registers at each port's own edge,     Placed timing at ss on the SRAM address and
+    gave them                                             pin drivers in the gaps, read address timed    read-data paths (runs/)
+                                                          across the macro in cycle 0
+R6  A point-path reset or a broken frame merges  high     The write side closes at pt_last and opens     Bench ``reset_alone``, ``markers``
+    two frames; pt_ready rose during the clear            only in accumulate on a cleared grid; an
+                                                          abandoned frame returns to clear
+R7  Asynchronous reset assertion breaks paths    high     Synchronous resets through each domain's       Bench ``reset_min``; sign-off timing of the
+    timed as synchronous                                  synchronizer, cross-domain resets as           reset paths
+                                                          synchronized requests, FIFO reset handshake
+R8  An out-of-grid pt_last never ends its frame  high     Frame markers travel with every point          Bench ``out_of_grid``
+R9  The gaps cannot carry the buses that cross   high     Gaps sized from a 70% track budget; only the   Global route of the first placement and its
+    a macro row                                           bits that evaluate and normalize need leave    congestion map (runs/)
+                                                          the capture registers
+R10 The limits double the planned cell count     high     No change: the limit is a ceiling; the         First synthesis's count in runs/; own skew
+    and leave out the skew target                         count is reported, and skew with the SRAM      script (not built yet)
+                                                          pins is measured by an own script
+R11 The reserved met4 tracks cannot be kept      medium   The rule applies outside the SRAM outlines;    Own rule check on the routed block (not
+    free inside the macros                                pins under reserved tracks leave on met3;      built yet)
+                                                          the column offset minimizes them
+S1  The residual variance leaves out the         high     The residual variance includes the             tests/test_model.py (integer variance equals
+    covariance between a cell and its plane               covariance: (1 - h) s for equal variances      the full hat-matrix derivation); bench
+                                                                                                         ``hazards`` (corner rocks near 2 sigma)
+S2  Level ground compares zero with zero         high     With Hu = Hv = 0 the margin is the limit and   tests/test_model.py; bench ``hazards``
+                                                          the variance max(Vb, Vc); the gradient is      (level ground, Vb = Vc = t^2)
+                                                          normalized before squaring
+S3  A pt_first inside an open frame gives a      high     It closes the write side as an abort marker;   Bench ``markers``
+    partial map or a hang                                 after the clear the write side drops points
+                                                          until the next pt_first; a dropped pt_last
+                                                          does not close it
+S4  A pt_rst_n during evaluate cuts off a map    high     The point-path reset abandons a frame only     Bench ``reset_alone``
+    already being sent                                    before its pt_last reached the control unit
+S5  Settings written between frames miss the     medium   COMMIT copies all settings together; a commit  Bench ``axi``
+    next frame, or are split                              before the frame's first point re-copies them
+S6  Timing sign-off does not check that SRAM     high     Check at both corners that capture-clock       Not built yet: own skew and hold script
+    read data lasts until it is captured                  arrival minus SRAM-clock arrival plus hold     after the clock tree
+                                                          and 50 ps stays below the macro's data hold
+=== ============================================ ======== ============================================== ==========================================
