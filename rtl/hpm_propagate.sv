@@ -137,7 +137,7 @@ module hpm_propagate (
   end
 
   // Stage 3: vertical share and range squared
-  assign v_square = {v_high_2[23:0], 8'd0} + 32'($signed(v_low_2));
+  assign v_square = {v_high_2, 8'd0} + 32'($signed(v_low_2));
 
   always_ff @(posedge clk) begin
     vertical_3 <= 17'(v_square >> 14);
