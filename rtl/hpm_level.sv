@@ -1,0 +1,86 @@
+// Probability level of one margin against its variance, as a pass bit per
+// boundary. Stage 1 scales the variance into 16 bits by an even shift and the
+// margin's magnitude by half that shift, limited to 10 bits, stage 2 squares
+// the margin and stage 3 compares 32 times the square with each boundary's
+// constant multiple of the variance. The bits passed form a prefix, because
+// the multiples fall over the negative boundaries and rise over the positive.
+module hpm_level #(
+  parameter int MARGIN_WIDTH = 25,
+  parameter int VARIANCE_WIDTH = 33
+) (
+  input  logic                             clk,
+  input  logic signed [MARGIN_WIDTH-1:0]   margin,
+  input  logic [VARIANCE_WIDTH-1:0]        variance,
+  output logic [hpm_levels_pkg::PROB_LEVELS-2:0] pass
+);
+
+  import hpm_levels_pkg::*;
+
+  localparam int GROUPS = (VARIANCE_WIDTH - 15) / 2;
+  localparam int WIDE = 16 + 2 * GROUPS;
+
+  logic [3:0]                scale;
+  logic [WIDE-1:0]           variance_wide;
+  logic [MARGIN_WIDTH-1:0]   magnitude;
+  logic [MARGIN_WIDTH+3:0]   magnitude_scaled;
+  logic [15:0]               reduced_1;
+  logic [9:0]                root_1;
+  logic                      negative_1;
+  logic [15:0]               reduced_2;
+  logic [19:0]               square_2;
+  logic                      negative_2;
+
+  // stage 1: even shift of the variance
+  assign variance_wide = WIDE'(variance);
+
+  always_comb begin
+    scale = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (variance_wide[16+2*group +: 2] != 2'b00) begin
+        scale = 4'(group + 1);
+      end
+    end
+  end
+
+  assign magnitude = margin < 0 ? MARGIN_WIDTH'(-margin) : MARGIN_WIDTH'(margin);
+  assign magnitude_scaled = {magnitude, 4'b0000} >> scale;
+
+  always_ff @(posedge clk) begin
+    reduced_1 <= 16'(variance_wide >> (2 * scale));
+    root_1 <= magnitude_scaled > (MARGIN_WIDTH+4)'(1023) ? 10'd1023 : magnitude_scaled[9:0];
+    negative_1 <= margin < 0;
+  end
+
+  // stage 2: square
+  always_ff @(posedge clk) begin
+    reduced_2 <= reduced_1;
+    square_2 <= root_1 * root_1;
+    negative_2 <= negative_1;
+  end
+
+  // Stage 3: boundaries. A multiple of zero leaves only the margin's sign,
+  // and on the negative side a zero square.
+  for (genvar j = 1; j < PROB_LEVELS; j++) begin : boundary
+    localparam logic [7:0] MULTIPLE = LEVEL_K[j];
+    localparam logic signed [1:0] SIDE = LEVEL_Z[j];
+
+    if (SIDE == 0 || (SIDE > 0 && MULTIPLE == 0)) begin : sign_only
+      always_ff @(posedge clk) begin
+        pass[j-1] <= !negative_2;
+      end
+    end else if (SIDE < 0 && MULTIPLE == 0) begin : sign_or_zero
+      always_ff @(posedge clk) begin
+        pass[j-1] <= !negative_2 || square_2 == 0;
+      end
+    end else if (SIDE > 0) begin : above
+      always_ff @(posedge clk) begin
+        pass[j-1] <= !negative_2 && {square_2, 5'b00000} >= 25'(MULTIPLE) * 25'(reduced_2);
+      end
+    end else begin : below
+      always_ff @(posedge clk) begin
+        pass[j-1] <= !negative_2 || {square_2, 5'b00000} <= 25'(MULTIPLE) * 25'(reduced_2);
+      end
+    end
+  end
+
+endmodule
