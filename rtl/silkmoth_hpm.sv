@@ -327,16 +327,7 @@ module silkmoth_hpm (
     .out_last(propagate_last)
   );
 
-  logic        bin_valid;
-  logic        bin_in_grid;
-  logic [1:0]  bin_bank;
-  logic [8:0]  bin_addr;
-  logic [15:0] bin_w;
-  logic [31:0] bin_wz;
-  logic        bin_povf;
-  logic        bin_first;
-  logic        bin_last;
-
+  // Bin's output registers are the scatter input register.
   hpm_bin bin (
     .clk(bin_clk),
     .rst_n(core_reset_n),
@@ -353,37 +344,16 @@ module silkmoth_hpm (
     .in_povf(propagate_povf),
     .in_first(propagate_first),
     .in_last(propagate_last),
-    .out_valid(bin_valid),
-    .out_in_grid(bin_in_grid),
-    .out_bank(bin_bank),
-    .out_addr(bin_addr),
-    .out_w(bin_w),
-    .out_wz(bin_wz),
-    .out_povf(bin_povf),
-    .out_first(bin_first),
-    .out_last(bin_last)
+    .out_valid(scatter_valid),
+    .out_in_grid(scatter_in_grid),
+    .out_bank(scatter_bank),
+    .out_addr(scatter_addr),
+    .out_w(scatter_w),
+    .out_wz(scatter_wz),
+    .out_povf(scatter_povf),
+    .out_first(scatter_first),
+    .out_last(scatter_last)
   );
-
-  // Scatter input register
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      scatter_valid <= 1'b0;
-    end else begin
-      scatter_valid <= bin_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    scatter_in_grid <= bin_in_grid;
-    scatter_bank    <= bin_bank;
-    scatter_addr    <= bin_addr;
-    scatter_w       <= bin_w;
-    scatter_wz      <= bin_wz;
-    scatter_povf    <= bin_povf;
-    scatter_first   <= bin_first;
-    scatter_last    <= bin_last;
-  end
 
   // Normalize
 
