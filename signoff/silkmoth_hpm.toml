@@ -17,3 +17,60 @@ sdc = ["constraints/silkmoth_hpm.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/silkmoth_hpm.sdc"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n", "pt_rst_n"]
+reason = "each reset port is sampled by a two-flop synchronizer in its own domain, and every register resets synchronously from its output"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "cfg_rst_n", "pt_rst_n"]
+reason = "in shift the tester holds the reset ports inactive and the synchronizer flops are part of the scan chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["point_fifo.write_gray", "point_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.open_toggle", "control.close_toggle", "point_fifo.close_answer", "point_fifo.answer_idle"]
+reason = "open and close requests and their answer are toggles, and the idle flag settles one pt_clk cycle before its toggle moves"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["point_fifo.core_request", "point_fifo.core_acknowledge", "point_fifo.pt_request", "point_fifo.pt_acknowledge", "point_fifo.pt_in_reset"]
+reason = "FIFO reset handshake levels, each held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["point_fifo.entry[*].word"]
+reason = "FIFO words are read only after the synchronized write pointer shows them, and stay until they are popped"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the scan outputs are tied low until layout stitches the chains, and this entry goes when it does"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in", "scan_en"]
+reason = "nothing reads the scan inputs until layout stitches the chains, and this entry goes when it does"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no register has a bit in the top byte, the widest being VAR_FLOOR with 24 bits"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout, and the RTL only declares the scan ports with the outputs tied low"
+
+[[timing.macro_pin]]
+name = ["*_memory.memory/addr0*", "*_memory.memory/addr1*", "*_memory.memory/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, a slew that no cell of the library reaches at the slow corner, so they are held to the 0.5 ns of the SDC, which the same view gives its data and control pins"
