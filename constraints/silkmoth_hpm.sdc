@@ -127,9 +127,8 @@ if {$mode eq "shift"} {
 }
 
 # Crossings
-# One core_clk period bounds every crossing. A Gray pointer then changes at
-# most one bit within a sampling period of either side, and a FIFO word has
-# settled long before its pointer has passed the two synchronizer stages.
+# One core_clk period bounds every crossing. It keeps the skew between the
+# bits of a Gray pointer below the 12.5 ns between two of its changes.
 set crossing_bound 12.5
 set first_stages [get_pins -hierarchical *first_stage*/D]
 
@@ -139,16 +138,15 @@ set first_stages [get_pins -hierarchical *first_stage*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Gray pointers, open and close toggles and the reset handshake cross into the
-# first stage of a two-flop synchronizer. The bound keeps the bits of a
-# pointer within one period of each other, and hold is meaningless between
-# asynchronous clocks.
+# Gray pointers, open and close toggles and the FIFO reset handshake enter
+# the first stage of a two-flop synchronizer. Hold has no meaning between
+# asynchronous clocks, so we cut it.
 set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
-# The FIFO words are written on pt_clk and read on core_clk only after the
-# synchronized write pointer has shown them, so they are still for at least two
-# core_clk cycles before any read.
+# FIFO words are written on pt_clk and read on core_clk only once the
+# synchronized write pointer shows them, two core_clk cycles later at the
+# earliest. An entry is never rewritten while it is read, so hold is cut.
 set fifo_words [get_cells -hierarchical *entry*word*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words
 set_false_path -hold -from $fifo_words
