@@ -1,0 +1,100 @@
+include flow/config.mk
+include tools/tools.mk
+include tools/pnr.mk
+
+STAMPS = $(FLOW_BUILD)/stamps
+STAGE_DB = $(FLOW_BUILD)/$(1)/$(DESIGN_NAME).odb
+
+# Content stamps
+# A stage's stamp holds the checksums of its inputs and the values of the
+# settings that its scripts read. It is rewritten only when that content
+# changes, so a stage reruns on a changed input and never on a touched one.
+open_paren := (
+script_settings = $(sort $(shell grep -oh 'env[$(open_paren)]"\?[A-Z0-9_]*' $(1) | sed 's/.*[$(open_paren)]"\?//'))
+define content_stamp
+@mkdir -p $(STAMPS)
+@{ sha256sum $(2); $(foreach name,$(call script_settings,$(1)),echo '$(name)=$($(name))';) } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE rules floorplan scan_swap place groute picture check_floorplan check_floorplan_fails ci_place
+
+# Rules
+RULES_SCRIPTS = flow/rules.py
+$(STAMPS)/rules.sum: FORCE
+	$(call content_stamp,$(RULES_SCRIPTS),$(RULES_SCRIPTS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(MACRO_LIB))
+$(RULE_DIR)/done: $(STAMPS)/rules.sum
+	python3 flow/rules.py
+	touch $@
+rules: $(RULE_DIR)/done
+
+# Floorplan
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_twin.tcl flow/libraries.tcl
+$(STAMPS)/floorplan.sum: $(STAMPS)/rules.sum $(FLOW_NETLIST) FORCE
+	$(call content_stamp,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SCRIPTS) $(FLOW_NETLIST) $(STAMPS)/rules.sum)
+$(call STAGE_DB,floorplan): $(STAMPS)/floorplan.sum $(RULE_DIR)/done
+	mkdir -p $(@D)
+	$(call pnr_run,flow/floorplan.tcl,$(@D)/floorplan.log)
+floorplan: $(call STAGE_DB,floorplan)
+
+# Scan flops
+SCAN_SCRIPTS = flow/scan_swap.tcl flow/scan_twin.tcl
+$(STAMPS)/scan_swap.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call content_stamp,$(SCAN_SCRIPTS),$(SCAN_SCRIPTS) $(STAMPS)/floorplan.sum)
+$(call STAGE_DB,scan_swap): $(STAMPS)/scan_swap.sum $(call STAGE_DB,floorplan)
+	mkdir -p $(@D)
+	$(call pnr_run,flow/scan_swap.tcl,$(@D)/scan_swap.log)
+scan_swap: $(call STAGE_DB,scan_swap)
+
+# Placement
+PLACE_SCRIPTS = flow/place.tcl flow/libraries.tcl
+$(STAMPS)/place.sum: $(STAMPS)/scan_swap.sum $(FLOW_SDC) FORCE
+	$(call content_stamp,$(PLACE_SCRIPTS),$(PLACE_SCRIPTS) $(FLOW_SDC) $(STAMPS)/scan_swap.sum)
+$(call STAGE_DB,place): $(STAMPS)/place.sum $(call STAGE_DB,scan_swap)
+	mkdir -p $(@D)
+	$(call pnr_run,flow/place.tcl,$(@D)/place.log)
+place: $(call STAGE_DB,place)
+
+# Global route
+GROUTE_SCRIPTS = flow/global_route.tcl flow/libraries.tcl
+$(STAMPS)/groute.sum: $(STAMPS)/place.sum FORCE
+	$(call content_stamp,$(GROUTE_SCRIPTS),$(GROUTE_SCRIPTS) $(STAMPS)/place.sum)
+$(call STAGE_DB,groute): $(STAMPS)/groute.sum $(call STAGE_DB,place)
+	mkdir -p $(@D)
+	$(call pnr_run,flow/global_route.tcl,$(@D)/global_route.log)
+groute: $(call STAGE_DB,groute)
+
+# Floorplan check
+CHECK_DEF ?= $(FLOW_BUILD)/place/$(DESIGN_NAME).def
+CHECK_GUIDES ?= $(wildcard $(FLOW_BUILD)/groute/$(DESIGN_NAME).guide)
+check_floorplan: $(call STAGE_DB,place)
+	CHECK_DEF=$(CHECK_DEF) CHECK_GUIDES=$(CHECK_GUIDES) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must refuse a layout with a turned macro, a cell in the keep-out,
+# a pin on the wrong side, an unclocked flop, an unpowered cell and a
+# constraint that matches nothing.
+BAD_DIR = $(FLOW_BUILD)/check_fails
+check_floorplan_fails: $(call STAGE_DB,place)
+	mkdir -p $(BAD_DIR)
+	CHECK_DEF=$(CHECK_DEF) BAD_DIR=$(BAD_DIR) openroad -no_splash -exit scripts/break_floorplan.tcl > $(BAD_DIR)/break.log 2>&1
+	! CHECK_DEF=$(BAD_DIR)/bad.def FLOW_SDC=$(BAD_DIR)/bad.sdc \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1
+	grep "^FAIL" $(BAD_DIR)/check.log
+	grep -q "^FAIL constraint query matches nothing" $(BAD_DIR)/check.log
+	grep -q "^FAIL .* unconstrained endpoints" $(BAD_DIR)/check.log
+	grep -q "^FAIL .* is turned" $(BAD_DIR)/check.log
+	grep -q "^FAIL .* lies in the keep-out" $(BAD_DIR)/check.log
+	grep -q "^FAIL pt_.* side" $(BAD_DIR)/check.log
+	grep -q "^FAIL .* is on no supply net" $(BAD_DIR)/check.log
+	@echo "check_floorplan refused the bad layout"
+
+# Continuous integration: the flow up to placement, then both checks
+ci_place: check_floorplan check_floorplan_fails
+
+# Pictures
+# The layout picture in the documents is made here from the global route.
+PICTURE_PNG ?= doc/floorplan_layout.png
+picture: $(call STAGE_DB,groute)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/groute/$(DESIGN_NAME).def PICTURE_WIDTH=1000 \
+	  PICTURE_PNG=$(PICTURE_PNG) CONGESTION_REPORT=$(FLOW_BUILD)/groute/congestion.rpt \
+	  CONGESTION_PNG=$(FLOW_BUILD)/groute/congestion.png openroad -no_splash -gui -exit flow/picture.tcl

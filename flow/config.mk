@@ -1,0 +1,62 @@
+# Layout flow settings, by stage
+
+export DESIGN_NAME ?= silkmoth_hpm
+export FLOW_BUILD ?= build/flow
+
+# Kit
+export KIT_ROOT ?= $(PDK_ROOT)/sky130A
+export TECH_LEF ?= $(KIT_ROOT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF ?= $(KIT_ROOT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export SLOW_LIB ?= $(KIT_ROOT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export MACRO_NAME ?= sky130_sram_2kbyte_1rw1r_32x512_8
+export MACRO_LEF ?= $(KIT_ROOT)/libs.ref/sky130_sram_macros/lef/$(MACRO_NAME).lef
+export MACRO_LIB ?= $(KIT_ROOT)/libs.ref/sky130_sram_macros/lib/$(MACRO_NAME)_TT_1p8V_25C.lib
+export SITE ?= unithd
+export TAP_CELL ?= sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Inputs from synthesis and constraints
+export FLOW_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
+export FLOW_SDC ?= constraints/$(DESIGN_NAME).sdc
+
+# Rules
+export RULE_DIR ?= $(FLOW_BUILD)/rules
+export CLOCK_LAYERS ?= met3 met4
+export SIGNAL_LAYERS ?= met1 met4
+export RESERVED_LAYER ?= met4
+export RESERVED_EVERY ?= 5
+export PADDED_CELLS ?= sdf* sedf* mux4_* a22o* a31o* a211o* a2bb2o* o22a* o31a* o211a* o2bb2a*
+export PADDING_SITES ?= 1
+
+# Floorplan
+export CORE_UTILIZATION ?= 45
+export ASPECT_RATIO ?= 1.6
+export CORE_MARGIN ?= 9.2 10.88
+export KEEPOUT_WIDTH_SHARE ?= 0.125
+export KEEPOUT_HEIGHT_SHARE ?= 0.2
+export MACRO_GAP ?= 30.36
+export EAST_MARGIN ?= 19.32
+export NORTH_STRIP ?= 27.2
+export ROW_STRIPS ?= 57.8 50.3
+export MACRO_TOP_GRID ?= 6.9
+export MACRO_TOP_OFFSET ?= 0.8
+export MACRO_HALO ?= 1.38
+export TAP_DISTANCE ?= 14
+export PIN_LAYERS ?= met3 met2
+
+# Power grid
+export RAIL_WIDTH ?= 0.48
+export STRAP4_WIDTH ?= 1.6
+export STRAP4_EVERY ?= 6
+export STRAP5_WIDTH ?= 1.6
+export STRAP5_PITCH ?= 27.2
+
+# Placement
+export PLACE_DENSITY ?= 0.55
+export PLACE_SEED ?= 1
+
+# Global route
+export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# Floorplan check
+export REGION_DENSITY_LIMIT ?= 60
+export UTILIZATION_TOLERANCE ?= 5

@@ -1,0 +1,65 @@
+# Bad copy of a placed layout and its constraints, for the floorplan check to refuse
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(RULE_DIR)/$::env(MACRO_NAME).lef
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+file mkdir $::env(BAD_DIR)
+
+# Turned macro
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
+    $inst setPlacementStatus FIRM
+    puts "break: [$inst getName] turned"
+    break
+  }
+}
+
+# Cell in the keep-out, flop without a clock, cell without supply
+set moved ""
+set unclocked ""
+set unpowered ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match *tap* [$master getName]]} {
+    continue
+  }
+  if {$moved eq ""} {
+    $inst setLocation [expr {[$die xMax] - 20000}] 20000
+    set moved [$inst getName]
+  } elseif {$unclocked eq "" && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    [$inst findITerm CLK] disconnect
+    set unclocked [$inst getName]
+  } elseif {$unpowered eq "" && [$inst findITerm VPWR] ne "NULL"} {
+    [$inst findITerm VPWR] disconnect
+    set unpowered [$inst getName]
+  }
+}
+puts "break: $moved in the keep-out, $unclocked unclocked, $unpowered unpowered"
+
+# Point stream pin on the north edge
+foreach bterm [$block getBTerms] {
+  if {[string match pt_* [$bterm getName]]} {
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [[$block getTech] findLayer met2]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    set x [expr {[$die xMax] / 3 / 460 * 460 + 230}]
+    odb::dbBox_create $bpin $layer [expr {$x - 70}] [expr {[$die yMax] - 1000}] [expr {$x + 70}] [$die yMax]
+    $bpin setPlacementStatus PLACED
+    puts "break: [$bterm getName] moved north"
+    break
+  }
+}
+write_def $::env(BAD_DIR)/bad.def
+
+# Constraint that matches nothing
+set sdc [open $::env(BAD_DIR)/bad.sdc w]
+puts $sdc "source [file normalize $::env(FLOW_SDC)]"
+puts $sdc "set_false_path -to \[get_pins no_such_cell/D\]"
+close $sdc
