@@ -89,16 +89,16 @@ module hpm_control (
 
   localparam logic [8:0] COPY_ADDRESS      = 9'd4;
   localparam logic [8:0] PROPAGATE_LEAD    = 9'd504;
-  localparam logic [7:0] DRAIN_CYCLES      = 8'd4;
-  localparam logic [7:0] SETTLE_CYCLES     = 8'd12;
-  localparam logic [7:0] DIVIDER_CYCLES    = 8'd4;
-  localparam logic [7:0] START_CYCLES      = 8'd3;
+  localparam logic [3:0] DRAIN_CYCLES      = 4'd4;
+  localparam logic [3:0] SETTLE_CYCLES     = 4'd12;
+  localparam logic [3:0] DIVIDER_CYCLES    = 4'd4;
+  localparam logic [3:0] START_CYCLES      = 4'd3;
   localparam int         GATE_HOLD         = 4;
 
   phase_t     phase;
   phase_t     phase_next;
   link_t      link;
-  logic [7:0] timer;
+  logic [3:0] timer;
   logic       abandoned;
   logic       in_frame;
   logic       frame_started;
@@ -133,7 +133,7 @@ module hpm_control (
                           && ((link != LINK_CLOSED) || frame_started || in_frame);
   assign abandon        = abort_marker || point_abandon;
   assign counted_abort  = abort_marker || (point_abandon && frame_started);
-  assign timer_done     = (timer == 8'd0);
+  assign timer_done     = (timer == 4'd0);
   assign fifo_pop       = accumulating && fifo_valid;
 
   // Link to the write side
@@ -227,14 +227,12 @@ module hpm_control (
         timer <= DRAIN_CYCLES;
       end else if ((phase_next == NORMALIZE || phase_next == EVALUATE) && phase_next != phase) begin
         timer <= START_CYCLES;
-      end else if (phase_next == ACCUMULATE && phase != ACCUMULATE) begin
-        timer <= '0;
       end else if (open_now) begin
         timer <= SETTLE_CYCLES;
       end else if (copy_from_link) begin
         timer <= DIVIDER_CYCLES;
       end else if (!timer_done) begin
-        timer <= timer - 8'd1;
+        timer <= timer - 4'd1;
       end
     end
   end
