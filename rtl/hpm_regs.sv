@@ -76,10 +76,11 @@ module hpm_regs
     mapped = (address[1:0] == 2'b00) && (address <= ADDR_CONFIG);
   endfunction
 
-  function automatic logic [31:0] merge(input logic [31:0] current,
-                                        input logic [31:0] data,
-                                        input logic [3:0]  strobe);
-    for (int b = 0; b < 4; b++) begin
+  // No register has a bit above 23, so only three byte lanes are kept.
+  function automatic logic [23:0] merge(input logic [23:0] current,
+                                        input logic [23:0] data,
+                                        input logic [2:0]  strobe);
+    for (int b = 0; b < 3; b++) begin
       merge[8*b +: 8] = strobe[b] ? data[8*b +: 8] : current[8*b +: 8];
     end
   endfunction
@@ -89,9 +90,11 @@ module hpm_regs
   logic write_ready;
   logic write_fire;
   logic write_ok;
+  logic write_error;
 
   assign axi_awready = write_ready;
   assign axi_wready  = write_ready;
+  assign axi_bresp   = write_error ? RESP_SLVERR : RESP_OKAY;
   assign write_fire  = write_ready;
   assign write_ok    = write_fire && mapped(axi_awaddr);
 
@@ -99,12 +102,12 @@ module hpm_regs
     if (!rst_n) begin
       write_ready <= 1'b0;
       axi_bvalid  <= 1'b0;
-      axi_bresp   <= RESP_OKAY;
+      write_error <= 1'b0;
     end else begin
       write_ready <= axi_awvalid && axi_wvalid && !write_ready && !axi_bvalid;
       if (write_fire) begin
-        axi_bvalid <= 1'b1;
-        axi_bresp  <= mapped(axi_awaddr) ? RESP_OKAY : RESP_SLVERR;
+        axi_bvalid  <= 1'b1;
+        write_error <= !mapped(axi_awaddr);
       end else if (axi_bready) begin
         axi_bvalid <= 1'b0;
       end
@@ -113,14 +116,16 @@ module hpm_regs
 
   // Register writes
 
-  logic [31:0] write_data;
-  logic [3:0]  write_strobe;
+  logic [23:0] write_data;
+  logic [2:0]  write_strobe;
+  logic        unused_write_bits;
   logic        write_ctrl;
   logic        commit;
   logic        clear_aborted;
 
-  assign write_data    = axi_wdata;
-  assign write_strobe  = axi_wstrb;
+  assign write_data        = axi_wdata[23:0];
+  assign write_strobe      = axi_wstrb[2:0];
+  assign unused_write_bits = ^{axi_wdata[31:24], axi_wstrb[3]};
   assign write_ctrl    = write_ok && (axi_awaddr == ADDR_CTRL);
   assign commit        = write_ctrl && write_strobe[0] && write_data[1];
   assign clear_aborted = write_ok && (axi_awaddr == ADDR_STATUS) && write_strobe[1] && write_data[8];
@@ -134,11 +139,9 @@ module hpm_regs
   logic [15:0] rock_height;
   logic [15:0] slope_limit;
 
-  logic [31:0] merged;
-  logic        unused_merged;
+  logic [23:0] merged;
 
-  assign merged        = merge(read_value(axi_awaddr), write_data, write_strobe);
-  assign unused_merged = ^merged[31:24];
+  assign merged = merge(read_value(axi_awaddr), write_data, write_strobe);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,7 +224,7 @@ module hpm_regs
 
   // Read mux
 
-  function automatic logic [31:0] read_value(input logic [7:0] address);
+  function automatic logic [23:0] read_value(input logic [7:0] address);
     read_value = '0;
     case (address)
       ADDR_CTRL:         read_value[0]     = enable;
@@ -248,20 +251,24 @@ module hpm_regs
 
   // Read channel
 
-  logic read_ready;
+  logic        read_ready;
+  logic        read_error;
+  logic [23:0] read_data;
 
   assign axi_arready = read_ready;
+  assign axi_rdata   = {8'd0, read_data};
+  assign axi_rresp   = read_error ? RESP_SLVERR : RESP_OKAY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ready <= 1'b0;
       axi_rvalid <= 1'b0;
-      axi_rresp  <= RESP_OKAY;
+      read_error <= 1'b0;
     end else begin
       read_ready <= axi_arvalid && !read_ready && !axi_rvalid;
       if (read_ready) begin
         axi_rvalid <= 1'b1;
-        axi_rresp  <= mapped(axi_araddr) ? RESP_OKAY : RESP_SLVERR;
+        read_error <= !mapped(axi_araddr);
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;
       end
@@ -270,7 +277,7 @@ module hpm_regs
 
   always_ff @(posedge clk) begin
     if (read_ready) begin
-      axi_rdata <= read_value(axi_araddr);
+      read_data <= read_value(axi_araddr);
     end
   end
 
