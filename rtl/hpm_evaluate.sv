@@ -53,7 +53,7 @@ module hpm_evaluate (
   logic               issue_emit;
   logic               step_valid;
   logic               step_emit;
-  logic [1:0]         step_kind;
+  logic               step_down;
   logic [3:0][1:0]    step_bank;
 
   logic               window_nodata [4][4];
@@ -105,14 +105,14 @@ module hpm_evaluate (
     .read1_addr(read1_addr),
     .step_valid(step_valid),
     .step_emit(step_emit),
-    .step_kind(step_kind),
+    .step_down(step_down),
     .step_bank(step_bank)
   );
 
   hpm_window window (
     .clk(clk),
     .step_valid(step_valid),
-    .step_kind(step_kind),
+    .step_down(step_down),
     .step_bank(step_bank),
     .nodata0(nodata0),
     .variance0(variance0),

@@ -2,7 +2,8 @@
 // enter the window, two from each of two banks through both of their ports,
 // and the step's kind and bank selects follow the addresses to the cycle in
 // which the read data arrive. Three column steps load the first window
-// before the first footprint.
+// before the first footprint. A down step lists its row in the order of the
+// row that follows, so that the window can keep its columns in travel order.
 module hpm_serpentine (
   input  logic            clk,
   input  logic            rst_n,
@@ -15,7 +16,7 @@ module hpm_serpentine (
   output logic [3:0][8:0] read1_addr,
   output logic            step_valid,
   output logic            step_emit,
-  output logic [1:0]      step_kind,
+  output logic            step_down,
   output logic [3:0][1:0] step_bank
 );
 
@@ -40,7 +41,7 @@ module hpm_serpentine (
 
   logic [READ_LATENCY:0] pending_valid;
   logic [READ_LATENCY:0] pending_emit;
-  logic [1:0]            pending_kind [READ_LATENCY+1];
+  logic [READ_LATENCY:0] pending_down;
   logic [3:0][1:0]       pending_bank [READ_LATENCY+1];
 
   // issue
@@ -96,7 +97,7 @@ module hpm_serpentine (
           cell_y[n] = foot_y + 5'(n);
         end
         default: begin
-          cell_x[n] = 6'(foot_x) + 6'(n);
+          cell_x[n] = 6'(foot_x) + (foot_y[0] ? 6'(3 - n) : 6'(n));
           cell_y[n] = foot_y + 5'd3;
         end
       endcase
@@ -138,19 +139,18 @@ module hpm_serpentine (
   end
 
   always_ff @(posedge clk) begin
-    pending_kind[0] <= kind;
+    pending_down <= {pending_down[READ_LATENCY-1:0], kind == KIND_DOWN};
     for (int n = 0; n < 4; n++) begin
       pending_bank[0][n] <= cell_bank[n];
     end
     for (int stage = 1; stage <= READ_LATENCY; stage++) begin
-      pending_kind[stage] <= pending_kind[stage-1];
       pending_bank[stage] <= pending_bank[stage-1];
     end
   end
 
   assign step_valid = pending_valid[READ_LATENCY];
   assign step_emit = pending_emit[READ_LATENCY];
-  assign step_kind = pending_kind[READ_LATENCY];
+  assign step_down = pending_down[READ_LATENCY];
   assign step_bank = pending_bank[READ_LATENCY];
 
 endmodule

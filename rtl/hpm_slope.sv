@@ -40,7 +40,7 @@ module hpm_slope #(
   logic [20:0]        magnitude_u_1;
   logic [20:0]        magnitude_v_1;
   logic [FLAT_STAGES:1] flat;
-  logic [6:1]         same_sign;
+  logic [4:1]         same_sign;
   logic [3:1]         u_major;
   logic [26:0]        tuu_held [3:1];
   logic [26:0]        tvv_held [3:1];
@@ -62,9 +62,7 @@ module hpm_slope #(
   logic [24:0]        piece_v_4 [3];
   logic [24:0]        piece_uv_4 [2];
   logic signed [24:0] piece_uv_top_4;
-  logic [42:0]        product_u_5;
-  logic [42:0]        product_v_5;
-  logic signed [42:0] product_uv_5;
+  logic signed [27:0] slice_5 [3];
   logic [31:0]        weighted_sum;
   logic [31:0]        weighted_6 [JOIN_STAGE:6];
 
@@ -113,7 +111,7 @@ module hpm_slope #(
     for (int stage = 2; stage <= FLAT_STAGES; stage++) begin
       flat[stage] <= flat[stage-1];
     end
-    for (int stage = 2; stage <= 6; stage++) begin
+    for (int stage = 2; stage <= 4; stage++) begin
       same_sign[stage] <= same_sign[stage-1];
     end
     for (int stage = 2; stage <= 3; stage++) begin
@@ -185,15 +183,23 @@ module hpm_slope #(
     piece_uv_top_4 <= 25'(int'(cross_3) * int'(signed'(tuv_held[3][26:18])));
   end
 
+  // The three products' slices of one weight are added first.
   always_ff @(posedge clk) begin
-    product_u_5 <= 43'(piece_u_4[0]) + {9'd0, piece_u_4[1], 9'd0} + {piece_u_4[2], 18'd0};
-    product_v_5 <= 43'(piece_v_4[0]) + {9'd0, piece_v_4[1], 9'd0} + {piece_v_4[2], 18'd0};
-    product_uv_5 <= 43'(longint'(piece_uv_4[0]) + (longint'(piece_uv_4[1]) <<< 9) + (longint'(piece_uv_top_4) <<< 18));
+    for (int k = 0; k < 2; k++) begin
+      if (same_sign[4]) begin
+        slice_5[k] <= 28'(int'(piece_u_4[k]) + int'(piece_v_4[k]) + 2 * int'(piece_uv_4[k]));
+      end else begin
+        slice_5[k] <= 28'(int'(piece_u_4[k]) + int'(piece_v_4[k]) - 2 * int'(piece_uv_4[k]));
+      end
+    end
+    if (same_sign[4]) begin
+      slice_5[2] <= 28'(int'(piece_u_4[2]) + int'(piece_v_4[2]) + 2 * int'(piece_uv_top_4));
+    end else begin
+      slice_5[2] <= 28'(int'(piece_u_4[2]) + int'(piece_v_4[2]) - 2 * int'(piece_uv_top_4));
+    end
   end
 
-  assign weighted_sum = same_sign[5]
-                      ? 32'((44'(product_u_5) + 44'(product_v_5) + 44'({product_uv_5, 1'b0})) >> 12)
-                      : 32'((44'(product_u_5) + 44'(product_v_5) - 44'({product_uv_5, 1'b0})) >> 12);
+  assign weighted_sum = 32'((longint'(slice_5[0]) + (longint'(slice_5[1]) <<< 9) + (longint'(slice_5[2]) <<< 18)) >>> 12);
 
   always_ff @(posedge clk) begin
     weighted_6[6] <= weighted_sum;

@@ -1,8 +1,11 @@
-// Footprint window, indexed [column][row], shifted by each step.
+// Footprint window, indexed [column][row], with its columns in the order of
+// travel: new cells always enter column 3 on a sideways step, and a down step
+// mirrors the columns as the direction turns. The footprint's sums, margins
+// and levels do not change when u changes sign, so nothing later undoes this.
 module hpm_window (
   input  logic                    clk,
   input  logic                    step_valid,
-  input  logic [1:0]              step_kind,
+  input  logic                    step_down,
   input  logic [3:0][1:0]         step_bank,
   input  logic [3:0]              nodata0,
   input  logic [3:0][19:0]        variance0,
@@ -14,9 +17,6 @@ module hpm_window (
   output logic [19:0]             variance [4][4],
   output logic signed [15:0]      mean [4][4]
 );
-
-  localparam logic [1:0] KIND_RIGHT = 2'd0;
-  localparam logic [1:0] KIND_LEFT = 2'd1;
 
   typedef struct packed {
     logic        nodata;
@@ -40,11 +40,11 @@ module hpm_window (
     if (step_valid) begin
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j < 4; j++) begin
-          case (step_kind)
-            KIND_RIGHT: cells[i][j] <= i == 3 ? incoming[j] : cells[(i+1)%4][j];
-            KIND_LEFT: cells[i][j] <= i == 0 ? incoming[j] : cells[(i+3)%4][j];
-            default: cells[i][j] <= j == 3 ? incoming[i] : cells[i][(j+1)%4];
-          endcase
+          if (step_down) begin
+            cells[i][j] <= j == 3 ? incoming[i] : cells[3-i][(j+1)%4];
+          end else begin
+            cells[i][j] <= i == 3 ? incoming[j] : cells[(i+1)%4][j];
+          end
         end
       end
     end
