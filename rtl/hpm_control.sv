@@ -356,16 +356,35 @@ module hpm_control (
 
   // Counters
 
-  logic        dropped;
-  logic [15:0] drop_base;
-  logic [16:0] drop_sum;
-  logic [15:0] drop_next;
+  // The drop count works one cycle behind the scatter input, to keep its
+  // adder off the path that judges the point.
+  logic        drop_pending;
+  logic        drop_restart;
+  logic        drop_latch;
   logic [15:0] drop_running;
+  logic [15:0] drop_next;
 
-  assign dropped   = scatter_accept && !scatter_in_grid;
-  assign drop_base = scatter_first ? 16'd0 : drop_running;
-  assign drop_sum  = {1'b0, drop_base} + 17'(dropped);
-  assign drop_next = drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_pending <= 1'b0;
+      drop_restart <= 1'b0;
+      drop_latch   <= 1'b0;
+    end else begin
+      drop_pending <= scatter_accept && !scatter_in_grid;
+      drop_restart <= scatter_accept && scatter_first;
+      drop_latch   <= frame_end;
+    end
+  end
+
+  always_comb begin
+    if (drop_restart) begin
+      drop_next = 16'(drop_pending);
+    end else if (drop_running == 16'hFFFF) begin
+      drop_next = drop_running;
+    end else begin
+      drop_next = drop_running + 16'(drop_pending);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,10 +399,8 @@ module hpm_control (
       if (counted_abort) begin
         abort_count <= abort_count + 16'd1;
       end
-      if (scatter_accept) begin
-        drop_running <= drop_next;
-      end
-      if (frame_end) begin
+      drop_running <= drop_next;
+      if (drop_latch) begin
         drop_count <= drop_next;
       end
     end
