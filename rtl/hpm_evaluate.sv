@@ -36,12 +36,13 @@ module hpm_evaluate (
   localparam int ROCK_STAGE = MARGIN_STAGE + LEVEL_LATENCY;
   localparam int BUFFER_DEPTH = 32;
   localparam int BOUNDARIES = PROB_LEVELS - 1;
+  localparam int LEVEL_BITS = PROB_LEVELS > 8 ? 4 : PROB_LEVELS > 4 ? 3 : 2;
 
-  function automatic logic [3:0] passed_count(logic [BOUNDARIES-1:0] passed);
-    logic [3:0] count;
+  function automatic logic [LEVEL_BITS-1:0] passed_count(logic [BOUNDARIES-1:0] passed);
+    logic [LEVEL_BITS-1:0] count;
     count = '0;
     for (int j = 0; j < BOUNDARIES; j++) begin
-      count = count + 4'(passed[j]);
+      count = count + LEVEL_BITS'(passed[j]);
     end
     return count;
   endfunction
@@ -240,7 +241,8 @@ module hpm_evaluate (
 
   // map words
   hpm_map_buffer #(
-    .DEPTH(BUFFER_DEPTH)
+    .DEPTH(BUFFER_DEPTH),
+    .LEVEL_BITS(LEVEL_BITS)
   ) buffer (
     .clk(clk),
     .rst_n(rst_n),

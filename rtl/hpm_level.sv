@@ -18,11 +18,14 @@ module hpm_level #(
 
   localparam int GROUPS = (VARIANCE_WIDTH - 15) / 2;
   localparam int WIDE = 16 + 2 * GROUPS;
+  localparam int CLAMP_WIDTH = 7 + GROUPS;
 
   logic [3:0]                scale;
   logic [WIDE-1:0]           variance_wide;
-  logic [MARGIN_WIDTH-1:0]   magnitude;
-  logic [MARGIN_WIDTH+3:0]   magnitude_scaled;
+  logic                      above;
+  logic                      below;
+  logic [CLAMP_WIDTH-1:0]    magnitude;
+  logic [CLAMP_WIDTH+3:0]    magnitude_scaled;
   logic [15:0]               reduced_1;
   logic [9:0]                root_1;
   logic                      negative_1;
@@ -42,12 +45,17 @@ module hpm_level #(
     end
   end
 
-  assign magnitude = margin < 0 ? MARGIN_WIDTH'(-margin) : MARGIN_WIDTH'(margin);
+  // A margin of 64 << GROUPS or more saturates at every shift, so the
+  // magnitude is clamped there first.
+  assign above = margin >= MARGIN_WIDTH'(1 << (CLAMP_WIDTH - 1));
+  assign below = margin <= -MARGIN_WIDTH'(1 << (CLAMP_WIDTH - 1));
+  assign magnitude = above || below ? CLAMP_WIDTH'(1 << (CLAMP_WIDTH - 1))
+                   : margin < 0 ? CLAMP_WIDTH'(-margin) : CLAMP_WIDTH'(margin);
   assign magnitude_scaled = {magnitude, 4'b0000} >> scale;
 
   always_ff @(posedge clk) begin
     reduced_1 <= 16'(variance_wide >> (2 * scale));
-    root_1 <= magnitude_scaled > (MARGIN_WIDTH+4)'(1023) ? 10'd1023 : magnitude_scaled[9:0];
+    root_1 <= magnitude_scaled > (CLAMP_WIDTH+4)'(1023) ? 10'd1023 : magnitude_scaled[9:0];
     negative_1 <= margin < 0;
   end
 

@@ -3,7 +3,8 @@
 // the cell levels are known and the slope part later, a word leaves once both
 // are in, and the footprint indices are counted on the way out.
 module hpm_map_buffer #(
-  parameter int DEPTH = 32
+  parameter int DEPTH = 32,
+  parameter int LEVEL_BITS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,9 +13,9 @@ module hpm_map_buffer #(
   output logic        credit,
   input  logic        rock_valid,
   input  logic        rock_nodata,
-  input  logic [3:0]  rock_level,
+  input  logic [LEVEL_BITS-1:0] rock_level,
   input  logic        slope_valid,
-  input  logic [3:0]  slope_level,
+  input  logic [LEVEL_BITS-1:0] slope_level,
   output logic        map_valid,
   input  logic        map_ready,
   output logic [31:0] map_data,
@@ -36,7 +37,7 @@ module hpm_map_buffer #(
   // DEPTH is a power of two, so the pointers wrap by themselves.
   localparam int POINTER_WIDTH = bits_for(DEPTH);
   localparam int COUNT_WIDTH = bits_for(DEPTH + 1);
-  localparam logic [3:0] TOP_LEVEL = 4'(PROB_LEVELS - 1);
+  localparam logic [LEVEL_BITS-1:0] TOP_LEVEL = LEVEL_BITS'(PROB_LEVELS - 1);
   localparam int LAST_X = 60;
   localparam int LAST_Y = 28;
 
@@ -45,14 +46,14 @@ module hpm_map_buffer #(
   logic [POINTER_WIDTH-1:0] rock_pointer;
   logic [POINTER_WIDTH-1:0] slope_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [4:0]               rock_store [DEPTH];
-  logic [3:0]               slope_store [DEPTH];
+  logic [LEVEL_BITS:0]      rock_store [DEPTH];
+  logic [LEVEL_BITS-1:0]    slope_store [DEPTH];
   logic [5:0]               out_x;
   logic [4:0]               out_y;
   logic                     move;
   logic                     out_nodata;
-  logic [3:0]               out_rock;
-  logic [3:0]               out_slope;
+  logic [LEVEL_BITS-1:0]    out_rock;
+  logic [LEVEL_BITS-1:0]    out_slope;
 
   assign credit = free != 0;
   assign move = complete != 0 && (!map_valid || map_ready);
@@ -91,8 +92,8 @@ module hpm_map_buffer #(
   end
 
   // output word
-  assign out_nodata = rock_store[read_pointer][4];
-  assign out_rock = out_nodata ? TOP_LEVEL : rock_store[read_pointer][3:0];
+  assign out_nodata = rock_store[read_pointer][LEVEL_BITS];
+  assign out_rock = out_nodata ? TOP_LEVEL : rock_store[read_pointer][LEVEL_BITS-1:0];
   assign out_slope = out_nodata ? TOP_LEVEL : slope_store[read_pointer];
 
   always_ff @(posedge clk) begin
@@ -107,7 +108,7 @@ module hpm_map_buffer #(
 
   always_ff @(posedge clk) begin
     if (move) begin
-      map_data <= {7'd0, out_nodata, out_slope, out_rock, 3'd0, out_y, 2'd0, out_x};
+      map_data <= {7'd0, out_nodata, 4'(out_slope), 4'(out_rock), 3'd0, out_y, 2'd0, out_x};
       map_last <= out_x == 6'(LAST_X) && out_y == 5'(LAST_Y);
     end
   end
