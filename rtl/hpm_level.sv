@@ -18,7 +18,24 @@ module hpm_level #(
 
   localparam int GROUPS = (VARIANCE_WIDTH - 15) / 2;
   localparam int WIDE = 16 + 2 * GROUPS;
-  localparam int CLAMP_WIDTH = 7 + GROUPS;
+
+  function automatic int largest_multiple();
+    int largest;
+    largest = 0;
+    for (int j = 1; j < PROB_LEVELS; j++) begin
+      if (int'(LEVEL_K[j]) > largest) begin
+        largest = int'(LEVEL_K[j]);
+      end
+    end
+    return largest;
+  endfunction
+
+  // With every multiple below 128, a root of 511 already passes each boundary
+  // above and fails each one below for any 16-bit variance, so the root is
+  // kept to 9 bits.
+  localparam int ROOT_BITS = largest_multiple() < 128 ? 9 : 10;
+  localparam int ROOT_LIMIT = (1 << ROOT_BITS) - 1;
+  localparam int CLAMP_WIDTH = ROOT_BITS - 3 + GROUPS;
 
   logic [3:0]                scale;
   logic [WIDE-1:0]           variance_wide;
@@ -27,10 +44,10 @@ module hpm_level #(
   logic [CLAMP_WIDTH-1:0]    magnitude;
   logic [CLAMP_WIDTH+3:0]    magnitude_scaled;
   logic [15:0]               reduced_1;
-  logic [9:0]                root_1;
+  logic [ROOT_BITS-1:0]      root_1;
   logic                      negative_1;
   logic [15:0]               reduced_2;
-  logic [19:0]               square_2;
+  logic [2*ROOT_BITS-1:0]    square_2;
   logic                      negative_2;
 
   // stage 1: even shift of the variance
@@ -45,8 +62,8 @@ module hpm_level #(
     end
   end
 
-  // A margin of 64 << GROUPS or more saturates at every shift, so the
-  // magnitude is clamped there first.
+  // A margin that saturates the root at the largest shift saturates it at
+  // every shift, so the magnitude is clamped there first.
   assign above = margin >= MARGIN_WIDTH'(1 << (CLAMP_WIDTH - 1));
   assign below = margin <= -MARGIN_WIDTH'(1 << (CLAMP_WIDTH - 1));
   assign magnitude = above || below ? CLAMP_WIDTH'(1 << (CLAMP_WIDTH - 1))
@@ -55,7 +72,7 @@ module hpm_level #(
 
   always_ff @(posedge clk) begin
     reduced_1 <= 16'(variance_wide >> (2 * scale));
-    root_1 <= magnitude_scaled > (CLAMP_WIDTH+4)'(1023) ? 10'd1023 : magnitude_scaled[9:0];
+    root_1 <= magnitude_scaled > (CLAMP_WIDTH+4)'(ROOT_LIMIT) ? ROOT_BITS'(ROOT_LIMIT) : magnitude_scaled[ROOT_BITS-1:0];
     negative_1 <= margin < 0;
   end
 
@@ -82,11 +99,11 @@ module hpm_level #(
       end
     end else if (SIDE > 0) begin : above
       always_ff @(posedge clk) begin
-        pass[j-1] <= !negative_2 && {square_2, 5'b00000} >= 25'(MULTIPLE) * 25'(reduced_2);
+        pass[j-1] <= !negative_2 && 25'({square_2, 5'b00000}) >= 25'(MULTIPLE) * 25'(reduced_2);
       end
     end else begin : below
       always_ff @(posedge clk) begin
-        pass[j-1] <= !negative_2 || {square_2, 5'b00000} <= 25'(MULTIPLE) * 25'(reduced_2);
+        pass[j-1] <= !negative_2 || 25'({square_2, 5'b00000}) <= 25'(MULTIPLE) * 25'(reduced_2);
       end
     end
   end
