@@ -35,7 +35,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_alone",
+      "+test=reset_min +sweep=point +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_min +sweep=config +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=axi",
+      "+test=backpressure",
+      "+test=out_of_grid",
+      "+test=markers",
+      "+test=overflow",
+      "+test=hazards"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hpm_model.py",
