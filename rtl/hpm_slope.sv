@@ -23,9 +23,7 @@ module hpm_slope #(
   output logic [27:0]        variance
 );
 
-  // Stages after the input: 1 sizes, 2 normalized gradient, 3 squares,
-  // 4 to 6 Q, 4 to 9 square root, 10 Dg, then the reciprocal's answer in
-  // stage 3 + RECIP_LATENCY and Vg three stages after that.
+  // stage numbers, counted from the inputs
   localparam int ISQRT_LATENCY = 6;
   localparam int ROOT_STAGE = 4 + ISQRT_LATENCY;
   localparam int RECIP_STAGE = 3 + RECIP_LATENCY;
@@ -35,7 +33,7 @@ module hpm_slope #(
   localparam int LATENCY = VARIANCE_STAGE > MARGIN_STAGE ? VARIANCE_STAGE : MARGIN_STAGE;
   localparam int FLAT_STAGES = RECIP_STAGE > ROOT_STAGE ? RECIP_STAGE : ROOT_STAGE;
 
-  logic [LATENCY:1] valid;
+  logic [LATENCY:1]   valid;
 
   logic [20:0]        magnitude_u_1;
   logic [20:0]        magnitude_v_1;
