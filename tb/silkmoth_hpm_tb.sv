@@ -1293,8 +1293,12 @@ module silkmoth_hpm_tb;
       fork
         pulse_pt_reset(6, 1'b1, 1.7);
         begin
-          #(pt_period);
-          hold_closed($realtime + CLEAR_CYCLES * core_period);
+          realtime fall;
+          wait (!pt_rst_n);
+          fall = $realtime;
+          pt_cycles(3);
+          #(pt_period / 2);
+          hold_closed(fall + CLEAR_CYCLES * core_period);
           queue_frame(frame_of("RP1"));
         end
       join
@@ -1313,7 +1317,7 @@ module silkmoth_hpm_tb;
       fork
         pulse_pt_reset(5, 1'b0, 3.3);
         begin
-          #(pt_period);
+          wait (!pt_rst_n);
           queue_frame(frame_of("RP3"));
         end
       join
@@ -1381,7 +1385,9 @@ module silkmoth_hpm_tb;
       read_reg(ABORT_COUNT, data);
       if (int'(data[15:0]) == ((expected_aborts + 1) & 32'hFFFF)) begin
         expected_aborts++;
+        $display("%s: frame abandoned", what);
       end else if (int'(data[15:0]) == (expected_aborts & 32'hFFFF)) begin
+        $display("%s: frame mapped", what);
         expect_map(x, {what, ": the frame before the reset"}, 1'b0, alternate_used);
       end else begin
         fail($sformatf("%s: ABORT_COUNT %0d, expected %0d or one more", what, data[15:0], expected_aborts));
@@ -1849,6 +1855,7 @@ module silkmoth_hpm_tb;
           commit(1'b1);
         join
         expect_map(frame, $sformatf("commit racing pt_first, offset %0d", k), 1'b1, alternate_used);
+        $display("commit %0d cfg_clk cycles before pt_first: %s settings", 2 * k, alternate_used ? "new" : "old");
         if (!alternate_used) begin
           wait_commit_taken("commit after the race");
         end
