@@ -89,10 +89,12 @@ module hpm_control (
 
   localparam logic [8:0] COPY_ADDRESS      = 9'd4;
   localparam logic [8:0] PROPAGATE_LEAD    = 9'd504;
+  localparam logic [8:0] DIVIDER_END       = 9'd48;
   localparam logic [3:0] DRAIN_CYCLES      = 4'd4;
   localparam logic [3:0] SETTLE_CYCLES     = 4'd12;
   localparam logic [3:0] DIVIDER_CYCLES    = 4'd4;
-  localparam logic [3:0] START_CYCLES      = 4'd3;
+  localparam logic [3:0] START_CYCLES      = 4'd6;
+  localparam logic [3:0] START_AT          = 4'd4;
   localparam int         GATE_HOLD         = 4;
 
   phase_t     phase;
@@ -327,6 +329,8 @@ module hpm_control (
 
   // Unit starts and events
 
+  // Normalize and evaluate are started a few cycles into their phases, so
+  // that their clock gates, which follow the phase register, are open by then.
   logic abort_second;
   logic copy_second;
 
@@ -342,8 +346,8 @@ module hpm_control (
       copied_commit   <= 1'b0;
     end else begin
       div_start       <= copy_now;
-      normalize_start <= (phase_next == NORMALIZE) && (phase != NORMALIZE);
-      evaluate_start  <= (phase_next == EVALUATE) && (phase != EVALUATE);
+      normalize_start <= (phase == NORMALIZE) && (timer == START_AT);
+      evaluate_start  <= (phase == EVALUATE) && (timer == START_AT);
       abort_event     <= counted_abort || abort_second;
       abort_second    <= counted_abort;
       copy_event      <= copy_now || copy_second;
@@ -432,15 +436,18 @@ module hpm_control (
   // Clock enables
 
   // The enables reset to one so that the gated units see the reset, and each
-  // stays on for a few cycles after its phases so the units settle.
+  // stays on for a few cycles after its phases so the units settle. Evaluate
+  // also keeps its clock while a map word waits.
   logic [3:0] gate_active;
   logic [3:0] gate_enable;
 
   assign gate_active[0] = (phase == ACCUMULATE) || (phase == DRAIN)
                           || ((phase == CLEAR) && (clear_address >= PROPAGATE_LEAD));
-  assign gate_active[1] = (phase == CLEAR) || (phase == ACCUMULATE) || (phase == DRAIN);
-  assign gate_active[2] = (phase == DRAIN) || (phase == NORMALIZE);
-  assign gate_active[3] = (phase == NORMALIZE) || (phase == EVALUATE) || map_busy;
+  assign gate_active[1] = (phase == ACCUMULATE) || (phase == DRAIN)
+                          || ((phase == CLEAR) && ((clear_address < DIVIDER_END)
+                                                   || (clear_address >= PROPAGATE_LEAD)));
+  assign gate_active[2] = (phase == NORMALIZE);
+  assign gate_active[3] = (phase == EVALUATE) || map_busy;
 
   for (genvar g = 0; g < 4; g++) begin : gate
     logic [GATE_HOLD-1:0] history;

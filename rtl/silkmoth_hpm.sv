@@ -44,7 +44,7 @@ module silkmoth_hpm (
 
   localparam int BANKS = 4;
 
-  // Scan is stitched after synthesis
+  // Scan chains are stitched in layout
   logic unused_scan;
 
   assign scan_out    = '0;
