@@ -83,27 +83,39 @@ module hpm_level #(
     negative_2 <= negative_1;
   end
 
-  // Stage 3: boundaries. A multiple of zero leaves only the margin's sign,
-  // and on the negative side a zero square.
+  // Stage 3: boundaries. A boundary above zero matters only for a margin of
+  // at least zero and one below zero only for a negative margin, so one
+  // comparison serves a boundary and its mirror: 32 P >= K Vn for a margin of
+  // at least zero, and 32 P <= K Vn, taken as 32 P - K Vn - 1 < 0, for a
+  // negative one. A multiple of zero leaves the sign and a zero square.
+  logic [PROB_LEVELS-1:1] meets;
+
   for (genvar j = 1; j < PROB_LEVELS; j++) begin : boundary
     localparam logic [7:0] MULTIPLE = LEVEL_K[j];
     localparam logic signed [1:0] SIDE = LEVEL_Z[j];
+    localparam int MIRROR = PROB_LEVELS - j;
+    localparam bit SHARED = SIDE < 0 && LEVEL_Z[MIRROR] > 0 && LEVEL_K[MIRROR] == MULTIPLE;
 
-    if (SIDE == 0 || (SIDE > 0 && MULTIPLE == 0)) begin : sign_only
-      always_ff @(posedge clk) begin
+    if (SIDE == 0) begin : level_margin
+      assign meets[j] = 1'b0;
+    end else if (MULTIPLE == 0) begin : zero_multiple
+      assign meets[j] = negative_2 ? square_2 == 0 : 1'b1;
+    end else if (SHARED) begin : mirrored
+      assign meets[j] = meets[MIRROR];
+    end else begin : compared
+      logic smaller;
+
+      assign smaller = 25'({square_2, 5'b00000}) < 25'(MULTIPLE) * 25'(reduced_2) + 25'(negative_2);
+      assign meets[j] = smaller == negative_2;
+    end
+
+    always_ff @(posedge clk) begin
+      if (SIDE > 0) begin
+        pass[j-1] <= !negative_2 && meets[j];
+      end else if (SIDE == 0) begin
         pass[j-1] <= !negative_2;
-      end
-    end else if (SIDE < 0 && MULTIPLE == 0) begin : sign_or_zero
-      always_ff @(posedge clk) begin
-        pass[j-1] <= !negative_2 || square_2 == 0;
-      end
-    end else if (SIDE > 0) begin : above
-      always_ff @(posedge clk) begin
-        pass[j-1] <= !negative_2 && 25'({square_2, 5'b00000}) >= 25'(MULTIPLE) * 25'(reduced_2);
-      end
-    end else begin : below
-      always_ff @(posedge clk) begin
-        pass[j-1] <= !negative_2 || 25'({square_2, 5'b00000}) <= 25'(MULTIPLE) * 25'(reduced_2);
+      end else begin
+        pass[j-1] <= !negative_2 || meets[j];
       end
     end
   end
