@@ -88,15 +88,13 @@ module hpm_regs
   // Write channel
 
   logic write_ready;
-  logic write_fire;
   logic write_ok;
   logic write_error;
 
   assign axi_awready = write_ready;
   assign axi_wready  = write_ready;
   assign axi_bresp   = write_error ? RESP_SLVERR : RESP_OKAY;
-  assign write_fire  = write_ready;
-  assign write_ok    = write_fire && mapped(axi_awaddr);
+  assign write_ok    = write_ready && mapped(axi_awaddr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +103,7 @@ module hpm_regs
       write_error <= 1'b0;
     end else begin
       write_ready <= axi_awvalid && axi_wvalid && !write_ready && !axi_bvalid;
-      if (write_fire) begin
+      if (write_ready) begin
         axi_bvalid  <= 1'b1;
         write_error <= !mapped(axi_awaddr);
       end else if (axi_bready) begin
@@ -126,9 +124,9 @@ module hpm_regs
   assign write_data        = axi_wdata[23:0];
   assign write_strobe      = axi_wstrb[2:0];
   assign unused_write_bits = ^{axi_wdata[31:24], axi_wstrb[3]};
-  assign write_ctrl    = write_ok && (axi_awaddr == ADDR_CTRL);
-  assign commit        = write_ctrl && write_strobe[0] && write_data[1];
-  assign clear_aborted = write_ok && (axi_awaddr == ADDR_STATUS) && write_strobe[1] && write_data[8];
+  assign write_ctrl        = write_ok && (axi_awaddr == ADDR_CTRL);
+  assign commit            = write_ctrl && write_strobe[0] && write_data[1];
+  assign clear_aborted     = write_ok && (axi_awaddr == ADDR_STATUS) && write_strobe[1] && write_data[8];
 
   logic [15:0] origin_x;
   logic [15:0] origin_y;
