@@ -33,14 +33,15 @@ export ASPECT_RATIO ?= 1.6
 export CORE_MARGIN ?= 9.2 10.88
 export KEEPOUT_WIDTH_SHARE ?= 0.125
 export KEEPOUT_HEIGHT_SHARE ?= 0.2
-export MACRO_GAP ?= 30.36
-export EAST_MARGIN ?= 19.32
-export NORTH_STRIP ?= 27.2
-export ROW_STRIPS ?= 57.8 50.3
+export MACRO_GAPS ?= 42 56
+export EAST_MARGIN ?= 40
+export NORTH_STRIP ?= 50
+export ROW_STRIPS ?= 90 90
 export MACRO_TOP_GRID ?= 6.9
 export MACRO_TOP_OFFSET ?= 0.8
 export MACRO_HALO ?= 1.38
 export TAP_DISTANCE ?= 14
+export ROUTING_BANDS ?= 0 30 30
 export PIN_LAYERS ?= met3 met2
 
 # Power grid
@@ -59,4 +60,4 @@ export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
 # Floorplan check
 export REGION_DENSITY_LIMIT ?= 60
-export UTILIZATION_TOLERANCE ?= 5
+export UTILIZATION_RANGE ?= 43 55

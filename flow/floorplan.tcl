@@ -109,11 +109,11 @@ for {set phase 0} {$phase < $reserved_step} {incr phase $site_width} {
 puts "floorplan: macro x phase [expr {$best_phase / double($dbu)}] um, $best_count pins under reserved tracks"
 
 # Macro columns, from the east
-set column_x {}
 set x [snap_down [expr {$core_x1 - [um $::env(EAST_MARGIN)] - $macro_width}] $reserved_step $best_phase]
-for {set column 0} {$column < 3} {incr column} {
+set column_x [list $x]
+foreach gap [lreverse $::env(MACRO_GAPS)] {
+  set x [snap_down [expr {$x - [um $gap] - $macro_width}] $reserved_step $best_phase]
   set column_x [linsert $column_x 0 $x]
-  set x [snap_down [expr {$x - [um $::env(MACRO_GAP)] - $macro_width}] $reserved_step $best_phase]
 }
 
 # Macro rows, from the north
@@ -194,19 +194,50 @@ foreach bank $banks {
   }
 }
 
+# Channels
+# The gaps beside the macros and a band along the middle of each strip are
+# kept for routing. Left to itself, the placer fills them with logic, and
+# global routing then overflows along the strips and at the gaps' mouths.
+# Soft blockages keep the logic out while the taps stay.
+proc soft_blockage {x0 y0 x1 y1} {
+  if {$x1 > $x0 && $y1 > $y0} {
+    create_blockage -soft -region [list [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] \
+      [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
+  }
+}
+set macro_right [expr {[lindex $column_x 2] + $macro_width}]
+foreach y $row_y right [list $core_x1 $core_x1 [lindex $column_x 1]] {
+  foreach column {0 1 2} {
+    set x0 [expr {[lindex $column_x $column] + $macro_width}]
+    set x1 [expr {$column < 2 ? [lindex $column_x [expr {$column + 1}]] : $core_x1}]
+    if {$x1 <= $right} {
+      soft_blockage $x0 $y $x1 [expr {$y + $macro_height}]
+    }
+  }
+}
+lassign $::env(ROUTING_BANDS) north_band band_a band_b
+set north_top [expr {[lindex $row_y 0] + $macro_height}]
+soft_blockage [lindex $column_x 0] [expr {$core_y1 - [um $north_band]}] $core_x1 $core_y1
+foreach upper {0 1} band [list $band_a $band_b] right [list $core_x1 [expr {[lindex $column_x 1] + $macro_width}]] {
+  set middle [expr {([lindex $row_y $upper] + [lindex $row_y [expr {$upper + 1}]] + $macro_height) / 2}]
+  soft_blockage [lindex $column_x 0] [expr {$middle - [um $band] / 2}] $right [expr {$middle + [um $band] / 2}]
+}
+
 # Keep-out
 set keepout_x0 [snap_down [expr {$core_x1 - round($core_width * $::env(KEEPOUT_WIDTH_SHARE))}] $site_width $core_x0]
 set keepout_y1 [snap_up [expr {round($core_height * $::env(KEEPOUT_HEIGHT_SHARE))}] $row_height]
 set keepout_y1 [expr {$core_y0 + $keepout_y1}]
 odb::dbBlockage_create $block $keepout_x0 $core_y0 $core_x1 $keepout_y1
 
-# The routing blockages stop a micron short of the rows beside the keep-out.
-# Flush with them, they cut the supply rail on the row boundary and leave the
-# cells of the next row unpowered.
+# The routing blockages reach out to the die's edges, or the router takes
+# wires round the corner between core and die. They stop a micron short of
+# the rows beside the keep-out: flush with them, they cut the supply rail on
+# the row boundary and leave the cells of the next row unpowered.
 set rail_clearance [um 1]
+set die [$block getDieArea]
 foreach layer {met1 met2 met3 met4} {
   odb::dbObstruction_create $block [[$block getTech] findLayer $layer] [expr {$keepout_x0 + $rail_clearance}] \
-    $core_y0 $core_x1 [expr {$keepout_y1 - $rail_clearance}]
+    [$die yMin] [$die xMax] [expr {$keepout_y1 - $rail_clearance}]
 }
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -224,7 +255,6 @@ puts [format "floorplan: keep-out (%.2f, %.2f) to (%.2f, %.2f)" [expr {$keepout_
   [expr {$core_y0 / double($dbu)}] [expr {$core_x1 / double($dbu)}] [expr {$keepout_y1 / double($dbu)}]]
 
 # Reserved tracks
-set die [$block getDieArea]
 set reserved_tech_layer [[$block getTech] findLayer $reserved_layer]
 set blockages 0
 for {set track $reserved_first} {$track < [$die xMax]} {incr track $reserved_step} {

@@ -94,12 +94,13 @@ while {[gets $report line] >= 0} {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
   }
-  set iterm [$block findITerm $name]
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set iterm [$block findITerm $escaped]
   if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
     incr open_pins
     continue
   }
-  set endpoint [expr {$iterm ne "NULL" ? [get_pins $name] : [get_ports $name]}]
+  set endpoint [expr {$iterm ne "NULL" ? [get_pins $escaped] : [get_ports $escaped]}]
   if {[llength [find_timing_paths -to $endpoint -path_delay max]] > 0} {
     incr bounded
   } else {
@@ -262,10 +263,12 @@ foreach name $region_names {
 set keepout_area [expr {double([$core xMax] - $keepout_x0) * ($keepout_y1 - [$core yMin])}]
 set open_area [expr {double([$core dx]) * [$core dy] - [llength $macros] * double($macro_width) * $macro_height - $keepout_area}]
 set utilization [expr {100.0 * $cell_area / $open_area}]
-set target $::env(CORE_UTILIZATION)
-set line [format "utilization %.1f%% of the core less macros and keep-out, target %s%%" $utilization $target]
-if {abs($utilization - $target) > $::env(UTILIZATION_TOLERANCE)} {
-  fail "$line, off by more than $::env(UTILIZATION_TOLERANCE) points"
+# The outline starts at the target, and placement adds buffers and larger
+# cells on top, so the placed figure may lie somewhat above it.
+lassign $::env(UTILIZATION_RANGE) lowest highest
+set line [format "utilization %.1f%% of the core less macros and keep-out, start %s%%" $utilization $::env(CORE_UTILIZATION)]
+if {$utilization < $lowest || $utilization > $highest} {
+  fail "$line, outside $lowest to $highest%"
 } else {
   pass $line
 }
@@ -298,7 +301,7 @@ foreach layer_name {met1 met2 met3 met4} {
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] <= $keepout_x0 + $rail_clearance \
-        && [$box yMin] <= [$core yMin] && [$box xMax] >= [$core xMax] && [$box yMax] >= $keepout_y1 - $rail_clearance} {
+        && [$box yMin] <= [$die yMin] && [$box xMax] >= [$die xMax] && [$box yMax] >= $keepout_y1 - $rail_clearance} {
       set covered 1
     }
   }
