@@ -37,6 +37,7 @@ export MACRO_GAPS ?= 42 56
 export EAST_MARGIN ?= 40
 export NORTH_STRIP ?= 50
 export ROW_STRIPS ?= 90 90
+export ROW_ORIENTATIONS ?= R0 R0 R0
 export MACRO_TOP_GRID ?= 6.9
 export MACRO_TOP_OFFSET ?= 0.8
 export MACRO_HALO ?= 1.38

@@ -178,7 +178,7 @@ set slots {
   {2 0} {2 1}
   {0 2} {1 2}
 }
-set orientations {R0 MX R0}
+set orientations $::env(ROW_ORIENTATIONS)
 set slot 0
 foreach bank $banks {
   foreach inst $bank {

@@ -165,7 +165,7 @@ if {[llength $columns] != 3 || [llength $rows] != 3} {
     if {$column == 2 && $row == 2} {
       set south_east_taken 1
     }
-    set expected [lindex {R0 MX R0} $row]
+    set expected [lindex $::env(ROW_ORIENTATIONS) $row]
     if {[$inst getOrient] ne $expected} {
       fail "[$inst getName] in row [expr {$row + 1}] is [$inst getOrient], its row is $expected"
       incr macro_faults
@@ -177,7 +177,7 @@ if {[llength $columns] != 3 || [llength $rows] != 3} {
   }
 }
 if {$macro_faults == 0} {
-  pass "[llength $macros] macros fixed, unrotated, in a 3 by 3 grid with the south-east slot free, rows R0 MX R0"
+  pass "[llength $macros] macros fixed, unrotated, in a 3 by 3 grid with the south-east slot free, rows $::env(ROW_ORIENTATIONS)"
 }
 
 # Regions
