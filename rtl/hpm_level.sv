@@ -1,9 +1,9 @@
 // Probability level of one margin against its variance, as a pass bit per
 // boundary. Stage 1 scales the variance into 16 bits by an even shift and the
-// margin's magnitude by half that shift, limited to 10 bits, stage 2 squares
-// the margin and stage 3 compares 32 times the square with each boundary's
-// constant multiple of the variance. The bits passed form a prefix, because
-// the multiples fall over the negative boundaries and rise over the positive.
+// margin's magnitude by half that shift, stage 2 squares the margin and stage
+// 3 compares 32 times the square with constant multiples of the variance. The
+// bits passed form a prefix, because the multiples fall over the negative
+// boundaries and rise over the positive.
 module hpm_level #(
   parameter int MARGIN_WIDTH = 25,
   parameter int VARIANCE_WIDTH = 33
@@ -49,6 +49,7 @@ module hpm_level #(
   logic [15:0]               reduced_2;
   logic [2*ROOT_BITS-1:0]    square_2;
   logic                      negative_2;
+  logic [PROB_LEVELS-1:1]    meets;
 
   // stage 1: even shift of the variance
   assign variance_wide = WIDE'(variance);
@@ -83,13 +84,10 @@ module hpm_level #(
     negative_2 <= negative_1;
   end
 
-  // Stage 3: boundaries. A boundary above zero matters only for a margin of
-  // at least zero and one below zero only for a negative margin, so one
-  // comparison serves a boundary and its mirror: 32 P >= K Vn for a margin of
-  // at least zero, and 32 P <= K Vn, taken as 32 P - K Vn - 1 < 0, for a
-  // negative one. A multiple of zero leaves the sign and a zero square.
-  logic [PROB_LEVELS-1:1] meets;
-
+  // Stage 3: boundaries. A boundary above zero counts only for a margin of
+  // at least zero and its mirror below zero only for a negative one, so one
+  // comparison serves both: 32 P >= K Vn, or 32 P <= K Vn taken as
+  // 32 P < K Vn + 1, chosen by the sign.
   for (genvar j = 1; j < PROB_LEVELS; j++) begin : boundary
     localparam logic [7:0] MULTIPLE = LEVEL_K[j];
     localparam logic signed [1:0] SIDE = LEVEL_Z[j];
