@@ -87,6 +87,7 @@ module hpm_control (
     LINK_HELD
   } link_t;
 
+  // Cycle counts
   localparam logic [8:0] COPY_ADDRESS      = 9'd4;
   localparam logic [8:0] PROPAGATE_LEAD    = 9'd504;
   localparam logic [8:0] DIVIDER_END       = 9'd48;
@@ -131,6 +132,9 @@ module hpm_control (
   assign scatter_accept = accumulating && scatter_valid && (scatter_first ? !in_frame : in_frame);
   assign abort_marker   = accumulating && scatter_valid && scatter_first && in_frame;
   assign frame_end      = scatter_accept && scatter_last;
+  // A point-path reset abandons nothing while the write side is known to be
+  // closed and no frame has begun, since the grid is still clean; we then
+  // only wait for the reset to end before opening.
   assign point_abandon  = accumulating && point_reset && !frame_end
                           && ((link != LINK_CLOSED) || frame_started || in_frame);
   assign abandon        = abort_marker || point_abandon;
@@ -140,6 +144,8 @@ module hpm_control (
 
   // Link to the write side
 
+  // The timer keeps a close at least SETTLE_CYCLES behind the open before it,
+  // so the two toggles reach the write side in order through its synchronizer.
   logic copy_from_link;
   logic open_now;
   logic close_now;
