@@ -42,7 +42,7 @@ reason = "open and close requests and their answer are toggles, and the idle fla
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["point_fifo.core_request", "point_fifo.core_acknowledge", "point_fifo.pt_request", "point_fifo.pt_acknowledge", "point_fifo.pt_in_reset"]
+from = ["point_fifo.core_request", "point_fifo.core_acknowledge", "point_fifo.pt_request", "point_fifo.pt_acknowledge"]
 reason = "FIFO reset handshake levels, each held until the other side has answered"
 
 [[crossing]]
@@ -64,6 +64,11 @@ reason = "nothing reads the scan inputs until layout stitches the chains, and th
 what = "unread_input"
 names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
 reason = "no register has a bit in the top byte, the widest being VAR_FLOOR with 24 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
+reason = "a response is OKAY or SLVERR, both with bit 0 low, and reads return 0 in the top byte, where no register has a bit"
 
 [[inserted]]
 hold = { scan_en = 0 }
