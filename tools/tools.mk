@@ -22,7 +22,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_LEVELS ?=
 
 ifneq ($(SYNTH_LEVELS),)
-SYNTH_SOURCES = $(patsubst rtl/hpm_levels_pkg.sv,$(SYNTH_DIR)/hpm_levels_pkg.sv,$(RTL_FILES))
+SYNTH_SOURCES = $(patsubst %/hpm_levels_pkg.sv,$(SYNTH_DIR)/hpm_levels_pkg.sv,$(RTL_FILES))
+ifeq ($(filter $(SYNTH_DIR)/hpm_levels_pkg.sv,$(SYNTH_SOURCES)),)
+$(error SYNTH_LEVELS is set, but no hpm_levels_pkg.sv among the sources to replace)
+endif
 else
 SYNTH_SOURCES = $(RTL_FILES)
 endif
