@@ -4,7 +4,7 @@ import argparse
 import math
 from statistics import NormalDist
 
-PROB_LEVELS = 8
+PROB_LEVELS = 4
 
 
 def boundaries(levels=PROB_LEVELS):

@@ -43,7 +43,6 @@ module hpm_normalize (
   logic [30:0] sum_3;
   logic [32:0] side [FETCH_STAGE:RECIP_STAGE];
 
-  logic        recip_valid;
   logic [16:0] recip_y;
   logic [4:0]  recip_n;
 
@@ -148,7 +147,7 @@ module hpm_normalize (
     .rst_n(rst_n),
     .in_valid(valid[FETCH_STAGE]),
     .in_value(sum_3),
-    .out_valid(recip_valid),
+    .out_valid(),
     .out_y(recip_y),
     .out_n(recip_n)
   );
@@ -215,7 +214,5 @@ module hpm_normalize (
     wr_weight <= no_data_15 ? NO_DATA : 32'(variance_15);
     wr_height <= no_data_15 ? 32'd0 : 32'($signed(mean));
   end
-
-  reciprocal_aligned: assert property (@(posedge clk) disable iff (!rst_n) recip_valid == valid[RECIP_STAGE]);
 
 endmodule

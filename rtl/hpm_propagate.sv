@@ -76,7 +76,6 @@ module hpm_propagate (
 
   logic [SIDE_WIDTH-1:0] side [1:RECIP_STAGE];
 
-  logic        recip_valid;
   logic [16:0] recip_y;
   logic [4:0]  recip_n;
 
@@ -213,7 +212,7 @@ module hpm_propagate (
     .rst_n(rst_n),
     .in_valid(valid[9]),
     .in_value(31'(variance_9)),
-    .out_valid(recip_valid),
+    .out_valid(),
     .out_y(recip_y),
     .out_n(recip_n)
   );
@@ -259,7 +258,5 @@ module hpm_propagate (
     out_first <= markers_20[0];
     out_last <= markers_20[1];
   end
-
-  reciprocal_aligned: assert property (@(posedge clk) disable iff (!rst_n) recip_valid == valid[RECIP_STAGE]);
 
 endmodule

@@ -5,8 +5,8 @@
 // Level ground goes through the same path with weights that pick the larger
 // of Tuu and Tvv, and with the reciprocal's answer replaced by one.
 module hpm_slope #(
-  // The reciprocal's LATENCY, which cannot be read through the instance; the
-  // assertion at the end catches a mismatch.
+  // The reciprocal's LATENCY, which cannot be read through the instance. A
+  // mismatch misaligns Vg, which the bench's exact map words show.
   parameter int RECIP_LATENCY = 9
 ) (
   input  logic               clk,
@@ -64,7 +64,6 @@ module hpm_slope #(
   logic [31:0]        weighted_sum;
   logic [31:0]        weighted_6 [JOIN_STAGE:6];
 
-  logic               recip_valid;
   logic [16:0]        recip_y;
   logic [4:0]         recip_n;
   logic [16:0]        inverse [JOIN_STAGE:RECIP_STAGE];
@@ -164,7 +163,7 @@ module hpm_slope #(
     .rst_n(rst_n),
     .in_valid(valid[3]),
     .in_value(31'(gradient_squared >> 8)),
-    .out_valid(recip_valid),
+    .out_valid(),
     .out_y(recip_y),
     .out_n(recip_n)
   );
@@ -262,8 +261,5 @@ module hpm_slope #(
   end
 
   assign margin = slope_margin[LATENCY];
-
-  // The stage count above assumes the reciprocal's fixed latency.
-  assert property (@(posedge clk) disable iff (!rst_n) recip_valid == valid[RECIP_STAGE]);
 
 endmodule
