@@ -34,6 +34,14 @@ set_keep_hierarchy -all -across
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Synthesis margin
+# The first placement read 1.5 ns more delay on core_clk than this estimate
+# (-1.22 ns at global route against +0.29 ns here), mostly wire and repair
+# buffers in evaluate's wide sums. We therefore synthesize core_clk with
+# 1.5 ns more setup uncertainty than the constraints give; it costs 5% more
+# cells and 1.5% more cell area.
+set_clock_uncertainty -setup 1.9 [get_clocks core_clk]
+
 # Clock gates
 # The instantiated gates stay, also those whose enable is constant.
 set_dont_touch [get_cells -hierarchical *gate_cell*]
