@@ -95,6 +95,6 @@ ci_place: check_floorplan check_floorplan_fails
 # The layout picture in the documents is made here from the global route.
 PICTURE_PNG ?= doc/floorplan_layout.png
 picture: $(call STAGE_DB,groute)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/groute/$(DESIGN_NAME).def PICTURE_WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/groute/$(DESIGN_NAME).def PICTURE_WIDTH=800 \
 	  PICTURE_PNG=$(PICTURE_PNG) CONGESTION_REPORT=$(FLOW_BUILD)/groute/congestion.rpt \
 	  CONGESTION_PNG=$(FLOW_BUILD)/groute/congestion.png openroad -no_splash -gui -exit flow/picture.tcl

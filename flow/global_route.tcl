@@ -13,8 +13,8 @@ write_guides $reports/$::env(DESIGN_NAME).guide
 
 # Timing
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack > $reports/hold.rpt
 report_tns
 report_wns
 report_worst_slack -max
@@ -39,6 +39,9 @@ foreach inst $macros {
 }
 set row_spans [lsort -unique $row_spans]
 set core [$block getCoreArea]
+lassign $::env(SIGNAL_LAYERS) lowest_layer highest_layer
+set lowest_level [[$tech findLayer $lowest_layer] getRoutingLevel]
+set highest_level [[$tech findLayer $highest_layer] getRoutingLevel]
 set budget_file [open $reports/gap_budget.rpt w]
 puts $budget_file [format "%-10s %-22s %8s %8s %7s" row channel_um nets tracks share]
 foreach span $row_spans {
@@ -72,13 +75,17 @@ foreach span $row_spans {
     }
     set tracks 0
     foreach layer [$tech getLayers] {
-      if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL" || [$layer getRoutingLevel] > 4} {
+      set level [$layer getRoutingLevel]
+      if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL" || $level < $lowest_level || $level > $highest_level} {
         continue
       }
       set pitch [$layer getPitch]
       set count [expr {($x1 - $x0) / $pitch}]
+      # Every fifth track of the reserved layer is closed, and each strap of
+      # a supply pair covers two more.
       if {[$layer getName] eq $reserved_layer} {
-        set count [expr {$count * 4 / 5 - ($x1 - $x0) / round($::env(STRAP4_EVERY) * $reserved_pitch * $dbu) * 2 * 3}]
+        set strap_pitch [expr {round($::env(STRAP4_EVERY) * $reserved_pitch * $dbu)}]
+        set count [expr {$count * 4 / 5 - 4 * ($x1 - $x0) / $strap_pitch}]
       }
       incr tracks $count
     }

@@ -18,8 +18,8 @@ check_placement -verbose
 # Timing
 set reports $::env(FLOW_BUILD)/place
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 report_tns
 report_wns
