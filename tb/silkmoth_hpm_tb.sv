@@ -462,7 +462,7 @@ module silkmoth_hpm_tb;
       if (core_rst_n && core_high_edges >= 1 && map_waiting) begin
         if (!map_valid) begin
           fail("map_valid fell before the word was taken");
-        end else if (map_data != map_data_held || map_last != map_last_held) begin
+        end else if (map_data !== map_data_held || map_last !== map_last_held) begin
           fail($sformatf("map word changed while waiting: %h/%0d became %h/%0d",
                          map_data_held, map_last_held, map_data, map_last));
         end
@@ -494,7 +494,6 @@ module silkmoth_hpm_tb;
     axi_araddr = '0;
     axi_rready = 1'b0;
   end
-
 
   // AXI protocol monitor
   logic aw_seen;
