@@ -212,15 +212,19 @@ module hpm_point_fifo (
     if (pt_hold) begin
       write_state <= CLOSED;
       first_accepted <= 1'b0;
-      answer_idle <= 1'b1;
       pt_ready <= 1'b0;
     end else begin
       write_state <= state_next;
       first_accepted <= first_next;
-      if (close_event) begin
-        answer_idle <= ~first_next;
-      end
       pt_ready <= state_next != CLOSED && !full_next;
+    end
+  end
+
+  // The answer flag has no reset, so that it never moves together with
+  // the answer toggle, not even when a reset follows the close.
+  always_ff @(posedge pt_clk) begin
+    if (close_event && !pt_hold) begin
+      answer_idle <= ~first_next;
     end
   end
 
