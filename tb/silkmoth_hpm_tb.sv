@@ -963,6 +963,41 @@ module silkmoth_hpm_tb;
       if (enable) leave_idle();
     endtask
 
+    // Offer a write and a read of one register in the same cycle; old is
+    // the read data.
+    static task automatic write_beside_read(logic [7:0] address, logic [31:0] data, logic [3:0] strobes,
+                                            output logic [31:0] old);
+      bit write_done;
+      bit read_done;
+      axi_awvalid <= 1'b1;
+      axi_awaddr <= address;
+      axi_wvalid <= 1'b1;
+      axi_wdata <= data;
+      axi_wstrb <= strobes;
+      axi_bready <= 1'b1;
+      axi_arvalid <= 1'b1;
+      axi_araddr <= address;
+      axi_rready <= 1'b1;
+      write_done = 1'b0;
+      read_done = 1'b0;
+      old = 'x;
+      for (int guard = 0; guard < 40 && !(write_done && read_done); guard++) begin
+        cfg_cycles(1);
+        if (axi_awready) begin
+          axi_awvalid <= 1'b0;
+          axi_wvalid <= 1'b0;
+        end
+        if (axi_arready) axi_arvalid <= 1'b0;
+        if (axi_bvalid) write_done = 1'b1;
+        if (axi_rvalid) begin
+          read_done = 1'b1;
+          old = axi_rdata;
+        end
+      end
+      axi_idle();
+      if (!(write_done && read_done)) fail("write beside a read not answered");
+    endtask
+
     static task automatic read_status(output int phase, output bit aborted, output bit pending);
       logic [31:0] data;
       read_reg(STATUS, data);
@@ -1069,7 +1104,7 @@ module silkmoth_hpm_tb;
       int mismatches;
       logic [31:0] drops;
       alternate_used = 1'b0;
-      wait_words(1, 400000, {what, ": first map word"});
+      wait_words(1, 150000, {what, ": first map word"});
       if (map_got.size() <= map_seen) begin
         return;
       end
@@ -1079,7 +1114,7 @@ module silkmoth_hpm_tb;
           fail($sformatf("%s: DROP_COUNT %0d, expected %0d", what, drops[15:0], table_word(frame, 6)));
         end
       end
-      wait_words(MAP_WORDS, 400000, what);
+      wait_words(MAP_WORDS, 60000, what);
       if (map_got.size() < map_seen + MAP_WORDS) begin
         map_seen = map_got.size();
         return;
@@ -1263,7 +1298,7 @@ module silkmoth_hpm_tb;
       // core_rst_n while a map word waits
       frame = frame_of("RC2");
       queue_frame(frame);
-      wait_words(300, 400000, "map before core_rst_n");
+      wait_words(300, 150000, "map before core_rst_n");
       ready_mode = READY_HOLD;
       core_cycles(30);
       if (!map_valid) begin
@@ -1312,7 +1347,7 @@ module silkmoth_hpm_tb;
       // pt_rst_n while the map is sent: the map completes
       frame = frame_of("RP2");
       queue_frame(frame);
-      wait_words(300, 400000, "map before pt_rst_n");
+      wait_words(300, 150000, "map before pt_rst_n");
       fork
         pulse_pt_reset(5, 1'b0, 3.3);
         begin
@@ -1370,7 +1405,23 @@ module silkmoth_hpm_tb;
       expect_no_words("idle after cfg_rst_n");
       write_settings(b);
       commit(1'b1);
-      expect_frame(frame_of("RG1"), "frame after cfg_rst_n and a new commit");
+
+      // cfg_rst_n while a map word waits: the map holds and completes
+      wait_words(300, 150000, "map before the second cfg_rst_n");
+      ready_mode = READY_HOLD;
+      core_cycles(20);
+      if (!map_valid) begin
+        fail("no map word waiting before cfg_rst_n");
+      end
+      pulse_cfg_reset(5, 7.7);
+      wait_cfg_released();
+      expect_register_reset("registers after cfg_rst_n in evaluate");
+      core_cycles(40);
+      ready_mode = READY_ALWAYS;
+      expect_frame(frame_of("RG1"), "frame held across cfg_rst_n");
+      expect_idle = 1'b1;
+      core_cycles(CLEAR_CYCLES + 200);
+      wait_phase(PHASE_IDLE, 100, "idle after the second cfg_rst_n");
       expect_no_words("end of run");
     endtask
 
@@ -1379,7 +1430,7 @@ module silkmoth_hpm_tb;
     static task automatic either_then(int x, int y, string what);
       logic [31:0] data;
       bit alternate_used;
-      wait_words(MAP_WORDS, 400000, what);
+      wait_words(MAP_WORDS, 150000, what);
       cfg_cycles(4);
       read_reg(ABORT_COUNT, data);
       if (int'(data[15:0]) == ((expected_aborts + 1) & 32'hFFFF)) begin
@@ -1558,6 +1609,7 @@ module silkmoth_hpm_tb;
       bit alternate_used;
       bit seen [6];
       int frame;
+      int kept;
       load_cases("axi");
       power_on(1'b0);
 
@@ -1622,40 +1674,9 @@ module silkmoth_hpm_tb;
 
       // Read and write of one register in one cycle
       write_reg(ORIGIN_X, 32'h1234);
-      axi_awvalid <= 1'b1;
-      axi_awaddr <= ORIGIN_X;
-      axi_wvalid <= 1'b1;
-      axi_wdata <= 32'h5678;
-      axi_wstrb <= 4'hF;
-      axi_bready <= 1'b1;
-      axi_arvalid <= 1'b1;
-      axi_araddr <= ORIGIN_X;
-      axi_rready <= 1'b1;
-      begin
-        bit write_done;
-        bit read_done;
-        int guard;
-        write_done = 1'b0;
-        read_done = 1'b0;
-        guard = 0;
-        while (!(write_done && read_done) && guard < 40) begin
-          cfg_cycles(1);
-          guard++;
-          if (axi_awready) begin
-            axi_awvalid <= 1'b0;
-            axi_wvalid <= 1'b0;
-          end
-          if (axi_arready) axi_arvalid <= 1'b0;
-          if (axi_bvalid) write_done = 1'b1;
-          if (axi_rvalid) begin
-            read_done = 1'b1;
-            old = axi_rdata;
-          end
-        end
-        axi_idle();
-        if (old !== 32'h1234) begin
-          fail($sformatf("read in the cycle of a write returned %h, expected the old value 1234", old));
-        end
+      write_beside_read(ORIGIN_X, 32'h5678, 4'hF, old);
+      if (old !== 32'h1234) begin
+        fail($sformatf("read in the cycle of a write returned %h, expected the old value 1234", old));
       end
       expect_reg(ORIGIN_X, 32'h5678, "write beside a read");
 
@@ -1813,29 +1834,43 @@ module silkmoth_hpm_tb;
       if (!aborted) fail("ABORTED cleared by a write without its bit or strobe");
 
       // w1c beside a read of STATUS
-      axi_awvalid <= 1'b1;
-      axi_awaddr <= STATUS;
-      axi_wvalid <= 1'b1;
-      axi_wdata <= 32'h100;
-      axi_wstrb <= 4'h2;
-      axi_bready <= 1'b1;
-      axi_arvalid <= 1'b1;
-      axi_araddr <= STATUS;
-      axi_rready <= 1'b1;
-      old = 32'h0;
-      for (int guard = 0; guard < 20; guard++) begin
-        cfg_cycles(1);
-        if (axi_awready) begin
-          axi_awvalid <= 1'b0;
-          axi_wvalid <= 1'b0;
-        end
-        if (axi_arready) axi_arvalid <= 1'b0;
-        if (axi_rvalid && axi_rready) old = axi_rdata;
-      end
-      axi_idle();
+      write_beside_read(STATUS, 32'h100, 4'h2, old);
       if (!old[8]) fail("read beside the w1c did not return ABORTED set");
       read_status(phase, aborted, pending);
       if (aborted) fail("ABORTED not cleared by w1c");
+
+      // w1c of ABORTED at each cfg_clk offset after an abort marker. A read
+      // in the write's cycle that still shows ABORTED clear means the set
+      // came with or after the write, so ABORTED must stay set.
+      frame = frame_of("AXB");
+      kept = 0;
+      for (int offset = 0; offset < 32; offset++) begin
+        wait_phase(PHASE_ACCUMULATE, 2000, "waiting before an abort");
+        expect_reg(STATUS, 32'h0, "ABORTED before the marker", 32'h100);
+        queue_points(frame, 0, 3, 1'b0, 1'b1);
+        queue_points(frame, 0, 1, 1'b0, 1'b1);
+        wait_sent(1, 20000, "abort marker");
+        expected_aborts++;
+        cfg_cycles(offset);
+        write_beside_read(STATUS, 32'h100, 4'h2, old);
+        cfg_cycles(64 - offset);
+        read_status(phase, aborted, pending);
+        if (!old[8] && !aborted) begin
+          fail($sformatf("w1c %0d cfg_clk cycles after an abort marker cleared an ABORTED set with it", offset));
+        end
+        if (old[8] && aborted) begin
+          fail($sformatf("w1c %0d cfg_clk cycles after an abort marker left ABORTED set", offset));
+        end
+        if (aborted) begin
+          kept++;
+          write_reg(STATUS, 32'h100);
+        end
+      end
+      $display("w1c of ABORTED after an abort marker: kept at %0d of 32 offsets", kept);
+      if (kept == 0 || kept == 32) begin
+        fail("the w1c sweep did not reach the cycle in which the abort sets ABORTED");
+      end
+      expect_no_words("aborts");
 
       // Commit racing the first point of a frame
       for (int k = 0; k < 6; k++) begin
@@ -1981,7 +2016,7 @@ module silkmoth_hpm_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    limit_us = 30000.0;
+    limit_us = 8000.0;
     fork
       begin
         #(limit_us * 1000.0);
