@@ -714,9 +714,9 @@ module silkmoth_hpm_tb;
       end
     endtask
 
-    // Returns just after the second edge of the domain's clock with the port
-    // high: the synchronized reset has ended and the next cycle is the first
-    // in which a transfer may be offered.
+    // These return just after the second edge of the domain's clock with the
+    // port high, when the synchronized reset has ended. The next cycle is the
+    // first in which a transfer may be offered.
     static task automatic wait_core_released();
       while (!(core_rst_n && core_high_edges >= 1)) @(posedge core_clk);
     endtask
@@ -749,8 +749,9 @@ module silkmoth_hpm_tb;
       return word;
     endfunction
 
-    // Queue points from..from+count-1 of a frame, with the frame's filler
-    // points in their place; markers as in the case unless stripped.
+    // Queue count points of a frame from point from on, with the frame's
+    // filler points in their place. The markers stay as in the case unless
+    // stripped.
     static task automatic queue_points(int frame, int from, int count, bit strip_first = 1'b0, bit strip_last = 1'b0);
       int start;
       int filler_line;
@@ -963,8 +964,8 @@ module silkmoth_hpm_tb;
       if (enable) leave_idle();
     endtask
 
-    // Offer a write and a read of one register in the same cycle; old is
-    // the read data.
+    // Offer a write and a read of one register in the same cycle. The read
+    // data come back in old.
     static task automatic write_beside_read(logic [7:0] address, logic [31:0] data, logic [3:0] strobes,
                                             output logic [31:0] old);
       bit write_done;
@@ -1098,8 +1099,8 @@ module silkmoth_hpm_tb;
       return mismatches;
     endfunction
 
-    // Check the next map against frame's words (or its alternate), reading
-    // DROP_COUNT while the map is still being sent.
+    // Check the next map against the frame's words (or its alternate), and
+    // read DROP_COUNT while the map is still being sent.
     static task automatic expect_map(int frame, string what, bit check_drops, output bit alternate_used);
       int mismatches;
       logic [31:0] drops;
@@ -1282,7 +1283,7 @@ module silkmoth_hpm_tb;
       commit(1'b1);
       ready_mode = READY_ALWAYS;
 
-      // core_rst_n while points flow: the rest of the frame is dropped
+      // core_rst_n while points flow
       frame = frame_of("RC0");
       queue_frame(frame);
       wait_sent(150, 20000, "before core_rst_n");
@@ -1320,7 +1321,7 @@ module silkmoth_hpm_tb;
       expect_no_words("core_rst_n in evaluate");
       learn_counters();
 
-      // pt_rst_n in the middle of a frame: abandoned
+      // pt_rst_n in the middle of a frame
       frame = frame_of("RP0");
       queue_frame(frame);
       wait_sent(150, 20000, "before pt_rst_n");
@@ -1344,7 +1345,7 @@ module silkmoth_hpm_tb;
         fail("STATUS.ABORTED not set by pt_rst_n inside a frame");
       end
 
-      // pt_rst_n while the map is sent: the map completes
+      // pt_rst_n while the map is sent
       frame = frame_of("RP2");
       queue_frame(frame);
       wait_words(300, 150000, "map before pt_rst_n");
@@ -1406,7 +1407,7 @@ module silkmoth_hpm_tb;
       write_settings(b);
       commit(1'b1);
 
-      // cfg_rst_n while a map word waits: the map holds and completes
+      // cfg_rst_n while a map word waits
       wait_words(300, 150000, "map before the second cfg_rst_n");
       ready_mode = READY_HOLD;
       core_cycles(20);
@@ -1426,7 +1427,7 @@ module silkmoth_hpm_tb;
     endtask
 
     // A reset near the end of frame x either abandons it or lets its map
-    // through; ABORT_COUNT tells which, and frame y must be exact after it.
+    // through. ABORT_COUNT tells which, and frame y must be exact after it.
     static task automatic either_then(int x, int y, string what);
       logic [31:0] data;
       bit alternate_used;
