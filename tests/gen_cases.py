@@ -543,27 +543,37 @@ def flat_cell_points(settings, ix, iy, z, count, sigma_range):
     return points
 
 
-def tune_rock(settings, place, boundary_level, ground_sigma):
-    """Rock height (1/256 m) where a footprint with the rock at place reaches the given level."""
+def rock_footprint(settings, place, h, ground_sigma):
+    """Level and margin in sigmas of a footprint at (0, 0) with a rock of height h at place."""
     ground = flat_cell_points(settings, 0, 0, settings.ref_z / 256, 1, ground_sigma)
-    grid_points = []
+    ri, rj = place
+    points = []
     for i in range(4):
         for j in range(4):
-            grid_points += [replace(p, x=p.x + i * settings.cell_size, y=p.y + j * settings.cell_size) for p in ground]
-    ri, rj = place
-    points = [p for p in grid_points if not (p.x // settings.cell_size == ri and p.y // settings.cell_size == rj)]
+            z = settings.ref_z + (h if (i, j) == place else 0)
+            points += [replace(p, x=p.x + i * settings.cell_size, y=p.y + j * settings.cell_size, z=z) for p in ground]
+    grid = model.run_frame(points, settings).grid
+    calls = []
+    original = model.level
+    model.level = lambda d, v, k, z, count: calls.append((d, v)) or original(d, v, k, z, count)
+    try:
+        word = model.footprint(grid, 0, 0, settings)
+    finally:
+        model.level = original
+    d, v = calls[ri * 4 + rj]
+    return (word >> 16) & 15, 16 * d / math.sqrt(v)
 
-    def level_at(h):
-        rock = [replace(p, x=p.x + ri * settings.cell_size, y=p.y + rj * settings.cell_size, z=settings.ref_z + h)
-                for p in ground]
-        return (model.run_frame(points + rock, settings).words[0] >> 16) & 15
 
+def tune_rock(settings, place, reached, ground_sigma):
+    """Lowest rock height (1/256 m) at which reached(level, margin) holds for a rock at place."""
     low, high = settings.rock_height - 64, settings.rock_height + 1024
-    if level_at(low) >= boundary_level or level_at(high) < boundary_level:
+    if reached(*rock_footprint(settings, place, low, ground_sigma)):
+        return None
+    if not reached(*rock_footprint(settings, place, high, ground_sigma)):
         return None
     while high - low > 1:
         middle = (low + high) // 2
-        if level_at(middle) >= boundary_level:
+        if reached(*rock_footprint(settings, place, middle, ground_sigma)):
             high = middle
         else:
             low = middle
@@ -573,21 +583,27 @@ def tune_rock(settings, place, boundary_level, ground_sigma):
 def run_hazards(rng):
     frames = []
 
-    # Rocks at a corner, an edge and inside a footprint, just below and just above each level
+    # Rocks at a corner, an edge and inside a footprint, just below and just
+    # above each level boundary and a margin of two sigma
     settings = replace(DEFAULT, origin_x=0, origin_y=0, ref_z=0)
     sigma = 0.05
     heights = {}
     places = {"corner": (0, 0), "edge": (1, 0), "inside": (1, 1)}
+    targets = [("level", level) for level in range(1, PROB_LEVELS)] + [("sigma", 2.0)]
     for name, place in places.items():
-        for level in range(1, PROB_LEVELS):
-            heights[name, level] = tune_rock(settings, place, level, sigma)
+        for kind, value in targets:
+            if kind == "level":
+                reached = lambda level, margin, value=value: level >= value
+            else:
+                reached = lambda level, margin, value=value: margin >= value
+            heights[name, kind, value] = tune_rock(settings, place, reached, sigma)
     rock_cells = {}
     sites = [(x, y) for y in range(2, 30, 5) for x in range(2, 62, 5)]
-    picks = [(name, level, side) for name in places for level in range(1, PROB_LEVELS) for side in (0, 1)]
-    for (name, level, side), site in zip(picks, sites):
-        h = heights[name, level]
-        if h is not None:
-            rock_cells[site] = h - 1 + side
+    picks = [(key, side) for key in heights for side in (0, 1)]
+    assert len(picks) <= len(sites)
+    for (key, side), site in zip(picks, sites):
+        if heights[key] is not None:
+            rock_cells[site] = heights[key] - 1 + side
     points = []
     for iy in range(32):
         row = range(64) if iy % 2 == 0 else range(63, -1, -1)
