@@ -34,7 +34,7 @@ export CORE_MARGIN ?= 9.2 10.88
 export KEEPOUT_WIDTH_SHARE ?= 0.125
 export KEEPOUT_HEIGHT_SHARE ?= 0.2
 export MACRO_GAPS ?= 50 56
-export EAST_MARGIN ?= 28
+export EAST_MARGIN ?= 34
 export NORTH_STRIP ?= 40
 export ROW_STRIPS ?= 90 90
 export ROW_ORIENTATIONS ?= R0 R0 R0
@@ -42,7 +42,7 @@ export MACRO_TOP_GRID ?= 6.9
 export MACRO_TOP_OFFSET ?= 0.8
 export MACRO_HALO ?= 1.38
 export TAP_DISTANCE ?= 14
-export ROUTING_BANDS ?= 0 16 16
+export ROUTING_BANDS ?= 0 10 10
 export PIN_LAYERS ?= met3 met2
 
 # Power grid

@@ -283,12 +283,16 @@ for {set track $reserved_first} {$track < [$die xMax]} {incr track $reserved_ste
 puts "floorplan: $blockages blockages on reserved $reserved_layer tracks"
 
 # Pins
+# The core clock enters at the middle of the north edge, the root that the
+# clock tree is planned from.
 set west_column_x1 [expr {([lindex $column_x 0] - [um $::env(MACRO_HALO)]) / double($dbu)}]
 set map_y0 [expr {($keepout_y1 + [um 10]) / double($dbu)}]
 set map_y1 [expr {([lindex $row_y 1] - [um $::env(MACRO_HALO)]) / double($dbu)}]
 set_io_pin_constraint -pin_names [get_ports pt_*] -region left:*
 set_io_pin_constraint -pin_names [get_ports map_*] -region right:$map_y0-$map_y1
-set_io_pin_constraint -pin_names [get_ports {axi_* core_clk core_rst_n cfg_clk cfg_rst_n}] -region top:0-$west_column_x1
+set_io_pin_constraint -pin_names [get_ports {axi_* core_rst_n cfg_clk cfg_rst_n}] -region top:0-$west_column_x1
+set die_middle [expr {[$die xMax] / 2.0 / $dbu}]
+set_io_pin_constraint -pin_names [get_ports core_clk] -region top:[expr {$die_middle - 5}]-[expr {$die_middle + 5}]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:0-[expr {[$die xMax] / 2.0 / $dbu}]
 lassign $::env(PIN_LAYERS) horizontal_layer vertical_layer
 place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -corner_avoidance 20

@@ -355,8 +355,9 @@ if {$keepout_faults == 0} {
 
 # Pins
 # Each group of ports keeps to its edge: the point stream west, the map stream
-# east above the keep-out, the register interface with its clocks north, and
-# the test ports south in the west half.
+# east above the keep-out, the register interface with its clocks north and
+# the core clock in the middle of that edge, and the test ports south in the
+# west half.
 set pin_faults 0
 set pin_count 0
 foreach bterm [$block getBTerms] {
@@ -387,6 +388,10 @@ foreach bterm [$block getBTerms] {
     }
   } elseif {[string match axi_* $name] || $name in {core_clk core_rst_n cfg_clk cfg_rst_n}} {
     set expected north
+    if {$name eq "core_clk" && abs($x - ([$die xMin] + [$die xMax]) / 2) > round(10 * $dbu)} {
+      fail "core_clk lies [format %.1f [um [expr {abs($x - ([$die xMin] + [$die xMax]) / 2)}]]] um off the middle of the north edge"
+      incr pin_faults
+    }
   } elseif {[string match scan_* $name] || $name eq "test_mode"} {
     set expected south
     if {$x > ([$die xMin] + [$die xMax]) / 2} {
