@@ -137,9 +137,35 @@ module hpm_regs
   logic [15:0] rock_height;
   logic [15:0] slope_limit;
 
+  logic        commit_pending;
+  logic        aborted;
   logic [23:0] merged;
 
-  assign merged = merge(read_value(axi_awaddr), write_data, write_strobe);
+  // Register values by word address
+  // Entries above CONFIG and the unused bits read as 0.
+  logic [15:0][23:0] register_value;
+
+  always_comb begin
+    register_value = '0;
+    register_value[ADDR_CTRL[5:2]][0] = enable;
+    register_value[ADDR_STATUS[5:2]][2:0] = core_phase;
+    register_value[ADDR_STATUS[5:2]][8] = aborted;
+    register_value[ADDR_STATUS[5:2]][9] = commit_pending;
+    register_value[ADDR_ORIGIN_X[5:2]] = 24'(origin_x);
+    register_value[ADDR_ORIGIN_Y[5:2]] = 24'(origin_y);
+    register_value[ADDR_CELL_SIZE[5:2]] = 24'(cell_size);
+    register_value[ADDR_REF_Z[5:2]] = 24'(ref_z);
+    register_value[ADDR_VAR_FLOOR[5:2]] = var_floor;
+    register_value[ADDR_WEIGHT_SHIFT[5:2]] = 24'(weight_shift);
+    register_value[ADDR_ROCK_HEIGHT[5:2]] = 24'(rock_height);
+    register_value[ADDR_SLOPE_LIMIT[5:2]] = 24'(slope_limit);
+    register_value[ADDR_FRAME_COUNT[5:2]] = 24'(frame_count);
+    register_value[ADDR_DROP_COUNT[5:2]] = 24'(drop_count);
+    register_value[ADDR_ABORT_COUNT[5:2]] = 24'(abort_count);
+    register_value[ADDR_CONFIG[5:2]] = 24'(PROB_LEVELS);
+  end
+
+  assign merged = merge(register_value[axi_awaddr[5:2]], write_data, write_strobe);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,9 +225,6 @@ module hpm_regs
   // The core samples commit_toggle together with the committed set when it
   // copies the shadow settings, so a copy that raced a later commit leaves
   // copied_commit behind commit_toggle and the flag stays set.
-  logic commit_pending;
-  logic aborted;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
@@ -220,32 +243,6 @@ module hpm_regs
     end
   end
 
-  // Read mux
-
-  function automatic logic [23:0] read_value(input logic [7:0] address);
-    read_value = '0;
-    case (address)
-      ADDR_CTRL:         read_value[0]     = enable;
-      ADDR_STATUS: begin
-        read_value[2:0] = core_phase;
-        read_value[8]   = aborted;
-        read_value[9]   = commit_pending;
-      end
-      ADDR_ORIGIN_X:     read_value[15:0]  = origin_x;
-      ADDR_ORIGIN_Y:     read_value[15:0]  = origin_y;
-      ADDR_CELL_SIZE:    read_value[15:0]  = cell_size;
-      ADDR_REF_Z:        read_value[15:0]  = ref_z;
-      ADDR_VAR_FLOOR:    read_value[23:0]  = var_floor;
-      ADDR_WEIGHT_SHIFT: read_value[4:0]   = weight_shift;
-      ADDR_ROCK_HEIGHT:  read_value[15:0]  = rock_height;
-      ADDR_SLOPE_LIMIT:  read_value[15:0]  = slope_limit;
-      ADDR_FRAME_COUNT:  read_value[15:0]  = frame_count;
-      ADDR_DROP_COUNT:   read_value[15:0]  = drop_count;
-      ADDR_ABORT_COUNT:  read_value[15:0]  = abort_count;
-      ADDR_CONFIG:       read_value[4:0]   = 5'(PROB_LEVELS);
-      default: ;
-    endcase
-  endfunction
 
   // Read channel
 
@@ -275,7 +272,7 @@ module hpm_regs
 
   always_ff @(posedge clk) begin
     if (read_ready) begin
-      read_data <= read_value(axi_araddr);
+      read_data <= mapped(axi_araddr) ? register_value[axi_araddr[5:2]] : '0;
     end
   end
 
