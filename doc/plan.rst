@@ -431,6 +431,33 @@ lane compares its address with the three updates in flight one cycle early,
 registers the match, and in cycle 2 takes the newest matching sum in place of
 the read data. The loop is then a 32-bit add behind two multiplexer levels.
 
+Size
+----
+
+``PROB_LEVELS`` was set after the first synthesis of the whole RTL. The
+levels move the count only a little, because the level comparators are a
+small part of evaluate, so the setting nearest the planned 36,000 logic
+cells is 4.
+
+========== ============= ==============================================
+Levels     Logic cells   Evaluate
+========== ============= ==============================================
+4          69,756        43,097
+8          72,737        45,755
+16         78,695        51,776
+========== ============= ==============================================
+
+These counts leave out buffers and tie cells and come from synthesis with
+the constraints' own uncertainty. The flow synthesizes ``core_clk`` with
+1.5 ns more margin, which gives 73,638 logic cells at 4 levels (commit
+edc5cf3). The planned size is therefore corrected from about 36,000 to
+about 74,000 logic cells. The difference is in the arithmetic that this
+plan fixes to the bit: the 16 residual margins and their exact variances
+(about 13,000 cells), the slope path with its normalization, square root
+and reciprocal (about 12,000), the plane sums (about 6,400) and the level
+functions (about 8,000), and the ten-stage propagate with its products
+(about 12,000). No function was cut and nothing was added to reach a size.
+
 Memories
 --------
 
