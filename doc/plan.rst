@@ -455,7 +455,7 @@ about 74,000 logic cells. The difference is in the arithmetic that this
 plan fixes to the bit: the 16 residual margins and their exact variances
 (about 13,000 cells), the slope path with its normalization, square root
 and reciprocal (about 12,000), the plane sums (about 6,400) and the level
-functions (about 8,000), and the ten-stage propagate with its products
+functions (about 8,000), and propagate with its 21 stages of products
 (about 12,000). No function was cut and nothing was added to reach a size.
 
 Memories
