@@ -1,0 +1,270 @@
+Silkmoth-HPM floorplan
+======================
+
+The block is a rectangle of about 2.6 by 1.7 mm. Its eight SRAMs stand in a
+grid of three columns and three rows pushed into the north-east corner, with
+the south-east slot of the grid left to logic and a keep-out in the die's
+south-east corner. The west column, the band south of the macros and the
+south-east slot hold most of the logic. Between the macro rows run two
+horizontal strips that hold each bank's port logic next to the macro pins,
+and between the columns run two vertical gaps that carry the buses that
+cross a macro row.
+
+.. figure:: floorplan_layout.png
+
+   Placement density at the first placement (dark red are the macros, blue
+   the gaps and the routing bands, hatched the keep-out). The picture is
+   written by ``make picture`` from the global route of the layout flow.
+
+Everything below is derived by the floorplan script from the synthesized
+netlist and the flow's settings, so the outline follows the netlist when it
+changes. The numbers are those of netlist ``n3`` (74,233 cells, 15,272
+registers) in run ``r28`` of Layout runs.
+
+Outline
+-------
+
+The core is sized so that the standard cells fill 45% of the area that is
+left once the macros and the keep-out are taken out. Every flop is counted at
+the area of its scan twin, since the flow swaps the flops before placement.
+
+==================================================== ====================
+Quantity                                             Value
+==================================================== ====================
+Cell area, flops at their scan twins                 862,691 um2
+Open area at 45%                                     1,917,091 um2
+Macros, 8 x 683.10 x 416.54 um                       2,276,308 um2
+Keep-out share of the core, 1/8 x 1/5                1/40
+Core area, (1,917,091 + 2,276,308) / (1 - 1/40)      4,300,922 um2
+Core width at 1.6:1, rounded up to 4.6 um            2,626.60 um
+Core height, rounded up to 603 rows of 2.72 um       1,640.16 um
+Core ratio                                           1.601:1
+Die, core plus 9.20 um west and east, 10.88 um       2,645.00 x 1,661.92 um
+south and north
+==================================================== ====================
+
+The core width is a whole number of reserved-track steps (4.6 um), and the
+margins keep the core's lower left corner on both the site grid and the row
+grid. With a margin that is not a whole number of rows, the floorplan tool
+moves the first row up and the core shrinks by a fraction of a row.
+
+For the plan's estimate of about 36,000 cells the same rule gives a core of
+about 2.29 by 1.43 mm. The present RTL is twice that size, mostly in
+evaluate, and the outline has grown with it.
+
+Macro grid
+----------
+
+The macros are found by their master, ``sky130_sram_2kbyte_1rw1r_32x512_8``.
+They keep their orientation (R0), so that their met4 supply stripes run
+north to south under the met5 straps. Port 0 (72 pins on met4 along the
+south edge and ten on met3 on the west edge) and port 1 (35 pins on met4
+along the north edge and six on met3 on the east edge) lie on opposite edges.
+With every row R0, each strip between two rows gets the port 0 edge of the
+row above and the port 1 edge of the row below.
+
+The two macros of a bank share their address nets, and the floorplan pairs
+them by that. Banks 0, 1 and 2 stand side by side in the two west columns of
+rows 1 to 3. Bank 3 takes the east column of rows 1 and 2, and the
+south-east slot stays free.
+
+===================================== ========= ========= ======
+Macro                                 x (um)    y (um)    Orient
+===================================== ========= ========= ======
+``bank[0].memory.height_memory``      438.84    1,191.96  R0
+``bank[0].memory.weight_memory``      1,174.84  1,191.96  R0
+``bank[1].memory.height_memory``      438.84    681.36    R0
+``bank[1].memory.weight_memory``      1,174.84  681.36    R0
+``bank[2].memory.height_memory``      438.84    170.76    R0
+``bank[2].memory.weight_memory``      1,174.84  170.76    R0
+``bank[3].memory.height_memory``      1,915.44  1,191.96  R0
+``bank[3].memory.weight_memory``      1,915.44  681.36    R0
+===================================== ========= ========= ======
+
+Columns are set from the east edge and rows from the north edge. Each
+column's x position lies 1.84 um past a multiple of 4.6 um from the die's
+origin. Of the ten site steps within one reserved-track step, this one leaves
+the fewest signal pins of the macro under a reserved met4 track, 11 of 107
+(the worst step leaves 24). These are ``din0[2]``, ``din0[6]``,
+``din0[28]``, ``addr0[1]``, ``wmask0[3]``, ``dout0[5]``, ``dout0[15]``,
+``dout0[29]``, ``dout1[1]``, ``dout1[5]`` and ``dout1[26]``, and they must be
+reached without a met4 wire outside the macro. Each macro's top edge lies
+0.8 um above a multiple of 6.9 um, where the upper pins of these SRAMs are
+known to route; other steps have overflowed there.
+
+Strips, gaps and bands
+----------------------
+
+================= =========== ============================================
+Region            Width (um)  Holds
+================= =========== ============================================
+West column       429.64      logic, point stream and AXI pins
+Gap 1             52.90       routing only (soft blockage)
+Gap 2             57.50       routing only
+East margin       37.26       routing only, east-side met3 pins of bank 3
+North strip       42.54       port 1 logic of row 1, core clock pin
+Strip A           94.06       port 0 of row 1, port 1 of row 2
+Strip B           94.06       port 0 of row 2, port 1 of row 3
+South band        159.88      port 0 of row 3, logic, test pins
+South-east slot   778 x 670   logic, map stream pins, keep-out
+================= =========== ============================================
+
+The widths were set from the first placements and global routes. The gaps
+and the east margin carry the nets that cross a macro row. Each bank reads
+its sums at port 1 and writes them back at port 0, on the other side of its
+row, so every bank's scatter lane sends about 80 nets across its own row,
+and evaluate and normalize add their reads. The gaps sit between the two
+macros of a bank, and that is where these nets cross.
+
+A gap offers about 2.9 free vertical tracks per micron. Met2 gives 2.17 at
+its 0.46 um pitch. Met4 gives 1.09, less the reserved fifth and the two
+tracks under each strap of a pair every 27.6 um, which leaves 0.72. With 70%
+of the tracks as the budget, a gap carries about 2 crossing nets per micron.
+At the first placement of the real netlist, 119 nets crossed the middle row
+at gap 1 and 186 at gap 2 (by the channel nearest each net), which asks for
+59 and 92 um. We could not give the gaps that much. Placement fills every
+region it can reach to about 57% and repair adds 8% of area on top, so the
+open area left after the channel blockages decides whether the 60% density
+limit holds. The gaps, the east margin and the bands together take about
+178,000 um2, which is all that the limit leaves. Wider gaps also drew more
+nets into them: at 71 um, gap 1 carried 184 nets at the middle row instead
+of 109. See `Results`_ for the shares that remain above 70%.
+
+Without blockages the placer fills the gaps with logic. On the stub netlist
+the gaps and the east margin reached 38 to 41% density, and the east margin
+carried 81 to 91% of its tracks. Soft placement blockages over the gaps and
+the east margin keep them for routing while their tap cells stay in place.
+
+The strips route horizontally on met1 and met3 only, and they overflowed
+where the datapath units were spread along them. A soft blockage 10 um high
+along the middle of strips A and B (a routing band) keeps that part free of
+cells. Bands of 30 to 35 um gave the least overflow (5 to 8% of the die over
+capacity, at most 92 short gcell edges) but pushed the west column or the
+south-east slot to 60.0 to 61.2% density, so the bands are 10 um.
+
+Pins
+----
+
+Pins are placed on met3 (east and west) and met2 (north and south), so no
+pin of the block lies on a reserved met4 track. The ports are found by name.
+
+====================================== ====== ==============================
+Ports                                  Edge   Stretch
+====================================== ====== ==============================
+``pt_*``, with ``pt_clk``, ``pt_rst_n`` west   whole edge
+``map_*``                              east   10 um above the keep-out to the
+                                              bottom of row 2
+``axi_*``, ``cfg_clk``, ``cfg_rst_n``, north  above the west column
+``core_rst_n``
+``core_clk``                           north  within 5 um of the middle
+``scan_*``, ``test_mode``              south  west half
+====================================== ====== ==============================
+
+The core clock enters at the middle of the north edge, where the plan roots
+its tree.
+
+Keep-out
+--------
+
+The keep-out is the south-east corner of the core, an eighth of its width by
+a fifth of its height, rounded out to sites and rows: (2,307.36, 10.88) to
+(2,635.80, 340.00). It has a hard placement blockage, and its rows are cut
+short at its west edge. Routing blockages on met1 to met4 cover it and reach
+out to the die's south and east edges, or the router takes wires round the
+corner between core and die. They stop 1 um short of the keep-out's north
+and west edges. Flush with them, pdngen cut the supply rail on the row
+boundary above, and the cells of that row were left unpowered.
+
+Reserved tracks
+---------------
+
+Every fifth met4 track, at x = 0.46 + 4.6 k um from the die's origin, carries
+no wire, via, strap or pin of the block outside the SRAM outlines. The rule
+set-up reads the met4 pitch (0.92 um), offset (0.46 um) and width (0.30 um)
+from the kit's technology LEF. The floorplan puts a routing blockage of one
+wire's width on each of the 575 tracks, from the die's south edge to its
+north edge, broken only where a macro covers the track (1,759 blockages).
+
+Power grid
+----------
+
+=========== ============================================================
+Layer       Shapes
+=========== ============================================================
+met1        rails of 0.48 um along the rows
+met4        straps of 1.6 um, a VDD and VSS pair every 27.6 um, centred
+            2.76 um past a reserved track, so they lie halfway between two
+met5        straps of 1.6 um every 27.2 um (13.6 um apart), the block's
+            supply pins
+=========== ============================================================
+
+The met4 pitch is six reserved-track steps. A strap's edge then stays 1.35 um
+from the nearest reserved track, and its vias to met1 and met5 sit on the
+strap. Over the macros the met5 straps cross the SRAMs' met4 supply stripes,
+and a macro grid puts vias there, so ``vccd1`` and ``vssd1`` join VDD and VSS
+(global connections by pin name).
+
+Rows and taps
+-------------
+
+Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed every 14 um, 25,133 in
+all. Rows are cut 1.38 um from each macro. Every row piece next to a macro
+is at least 14 um long, since no space between a macro and the core edge or
+another macro is narrower than 37 um, so every row gets its taps. The early
+sign-off run found every cell within reach of a tap.
+
+Placement rules
+---------------
+
+The rule set-up script writes three rules from the kit into
+``build/flow/rules``:
+
+* clock nets above the leaf buffers route on met3 and met4 only, and signal
+  nets on met1 to met4;
+* scan flops (``sdf*``, ``sedf*``), ``mux4`` and the four-input AND-OR and
+  OR-AND cells of either polarity (``a22o``, ``a31o``, ``a211o``,
+  ``a2bb2o``, ``o22a``, ``o31a``, ``o211a``, ``o2bb2a`` and their inverting
+  forms) keep one free site on each side, 75 masters of the kit in all;
+* the reserved met4 tracks described above.
+
+The tie cell ``conb_1`` also keeps a free site on each side, since beside some
+cells it breaks the n-well rule npc.2.
+
+Results
+-------
+
+The first placement and global route of netlist ``n3`` (run ``r28``):
+
+================= ======== ==================================================
+Region            Density  Crossing nets / tracks at the middle of each row
+================= ======== ==================================================
+West column       58.3%    419/1245 (34%), 639/1245 (51%), 723/1245 (58%)
+Gap 1             2.7%     102/153 (67%), 134/153 (88%), 144/153 (94%)
+Gap 2             2.0%     50/166 (30%), 133/166 (80%)
+East margin       5.9%     42/108 (39%), 40/108 (37%)
+North strip       55.5%
+Strip A           44.2%
+Strip B           44.4%
+South band        53.3%
+South-east slot   57.8%
+================= ======== ==================================================
+
+Placement adds 7.8% of cell area in buffers and larger cells, to a
+utilization of 50.1% of the open area. Global routing leaves 11% of the die
+above its capacity and 386 gcell edges short of free tracks, mostly along
+strips A and B and in gap 1 (the congestion map is written next to the
+global route). At ss_100C_1v60 with ideal clocks the worst setup slack is
++1.33 ns after placement and -1.10 ns (total -2.36 ns) after global route,
+on three paths of bank 0's and bank 1's scatter lanes. The worst hold slack
+is +0.26 ns.
+
+Open points:
+
+* Gap 1 carries 88 and 94% of its tracks at rows 2 and 3, and gap 2 80% at
+  row 2. The floorplan trades them against the 60% density limit; the
+  detailed route will show whether gap 1 closes.
+* The 11 macro pins under reserved tracks need a route that leaves them on
+  met3 inside the pin, which is not yet proven.
+* The clock gates' scan enables (``SCE``) are fed only by ``test_mode``, which
+  the flow's constraints leave free, so the floorplan check counts them as
+  unconstrained endpoints until the constraints bound them.
