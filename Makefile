@@ -80,12 +80,9 @@ check_floorplan_fails: $(call STAGE_DB,place)
 	! CHECK_DEF=$(BAD_DIR)/bad.def FLOW_SDC=$(BAD_DIR)/bad.sdc \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1
 	grep "^FAIL" $(BAD_DIR)/check.log
-	grep -q "^FAIL constraint query matches nothing" $(BAD_DIR)/check.log
-	grep -q "^FAIL .* unconstrained endpoints" $(BAD_DIR)/check.log
-	grep -q "^FAIL .* is turned" $(BAD_DIR)/check.log
-	grep -q "^FAIL .* lies in the keep-out" $(BAD_DIR)/check.log
-	grep -q "^FAIL pt_.* side" $(BAD_DIR)/check.log
-	grep -q "^FAIL .* is on no supply net" $(BAD_DIR)/check.log
+	while read -r fault; do \
+	  grep -qF "FAIL $$fault" $(BAD_DIR)/check.log || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done < $(BAD_DIR)/expected_faults.txt
 	@echo "check_floorplan refused the bad layout"
 
 # Continuous integration: the flow up to placement, then both checks

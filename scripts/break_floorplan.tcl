@@ -7,6 +7,7 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 file mkdir $::env(BAD_DIR)
+set expected [open $::env(BAD_DIR)/expected_faults.txt w]
 
 # Turned macro
 foreach inst [$block getInsts] {
@@ -14,7 +15,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     $inst setOrient R90
     $inst setPlacementStatus FIRM
-    puts "break: [$inst getName] turned"
+    puts $expected "[$inst getName] is turned"
     break
   }
 }
@@ -31,7 +32,8 @@ foreach inst [$block getInsts] {
   if {$moved eq ""} {
     $inst setLocation [expr {[$die xMax] - 20000}] 20000
     set moved [$inst getName]
-  } elseif {$unclocked eq "" && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+  } elseif {$unclocked eq "" && [$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL"
+      && [[$inst findITerm CLK] getNet] ne "NULL"} {
     [$inst findITerm CLK] disconnect
     set unclocked [$inst getName]
   } elseif {$unpowered eq "" && [$inst findITerm VPWR] ne "NULL"} {
@@ -39,7 +41,9 @@ foreach inst [$block getInsts] {
     set unpowered [$inst getName]
   }
 }
-puts "break: $moved in the keep-out, $unclocked unclocked, $unpowered unpowered"
+puts $expected "$moved lies in the keep-out"
+puts $expected "unconstrained endpoint [string map {\\ {}} $unclocked]/D"
+puts $expected "$unpowered/VPWR is on no supply net"
 
 # Point stream pin on the north edge
 foreach bterm [$block getBTerms] {
@@ -52,7 +56,7 @@ foreach bterm [$block getBTerms] {
     set x [expr {[$die xMax] / 3 / 460 * 460 + 230}]
     odb::dbBox_create $bpin $layer [expr {$x - 70}] [expr {[$die yMax] - 1000}] [expr {$x + 70}] [$die yMax]
     $bpin setPlacementStatus PLACED
-    puts "break: [$bterm getName] moved north"
+    puts $expected "[$bterm getName] on the north side"
     break
   }
 }
@@ -63,3 +67,5 @@ set sdc [open $::env(BAD_DIR)/bad.sdc w]
 puts $sdc "source [file normalize $::env(FLOW_SDC)]"
 puts $sdc "set_false_path -to \[get_pins no_such_cell/D\]"
 close $sdc
+puts $expected "constraint query matches nothing: get_pins no_such_cell/D"
+close $expected

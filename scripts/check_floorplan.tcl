@@ -111,7 +111,12 @@ close $report
 if {[llength $unconstrained] == 0} {
   pass "no unconstrained endpoint ($bounded bounded by a path delay, $open_pins open scan pins)"
 } else {
-  fail "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
+  foreach name [lrange $unconstrained 0 49] {
+    fail "unconstrained endpoint $name"
+  }
+  if {[llength $unconstrained] > 50} {
+    fail "[expr {[llength $unconstrained] - 50}] more unconstrained endpoints, listed in $unconstrained_file"
+  }
 }
 
 # Macros
