@@ -19,7 +19,7 @@ cross a macro row.
 Everything below is derived by the floorplan script from the synthesized
 netlist and the flow's settings, so the outline follows the netlist when it
 changes. The numbers are those of netlist ``n3`` (74,233 cells, 15,272
-registers) in run ``r28`` of Layout runs.
+registers) in run ``r29`` of Layout runs.
 
 Outline
 -------
@@ -100,8 +100,9 @@ Region            Width (um)  Holds
 ================= =========== ============================================
 West column       429.64      logic, point stream and AXI pins
 Gap 1             52.90       routing only (soft blockage)
-Gap 2             57.50       routing only
-East margin       37.26       routing only, east-side met3 pins of bank 3
+Gap 2             57.50       routing only below row 1
+East margin       37.26       routing only below row 1, east-side met3
+                              pins of bank 3
 North strip       42.54       port 1 logic of row 1, core clock pin
 Strip A           94.06       port 0 of row 1, port 1 of row 2
 Strip B           94.06       port 0 of row 2, port 1 of row 3
@@ -126,21 +127,24 @@ at gap 1 and 186 at gap 2 (by the channel nearest each net), which asks for
 region it can reach to about 57% and repair adds 8% of area on top, so the
 open area left after the channel blockages decides whether the 60% density
 limit holds. The gaps, the east margin and the bands together take about
-178,000 um2, which is all that the limit leaves. Wider gaps also drew more
+160,000 um2, which is about all that the limit leaves. Wider gaps also drew more
 nets into them: at 71 um, gap 1 carried 184 nets at the middle row instead
 of 109. See `Results`_ for the shares that remain above 70%.
 
 Without blockages the placer fills the gaps with logic. On the stub netlist
 the gaps and the east margin reached 38 to 41% density, and the east margin
-carried 81 to 91% of its tracks. Soft placement blockages over the gaps and
+carried 78 to 84% of its tracks. Soft placement blockages over the gaps and
 the east margin keep them for routing while their tap cells stay in place.
+Beside row 1, gap 2 and the east margin carried only 30 to 40% of their
+tracks, so they are left open to logic there. That returns about 40,000 um2
+to placement, which pays for wider bands.
 
 The strips route horizontally on met1 and met3 only, and they overflowed
 where the datapath units were spread along them. A soft blockage 10 um high
 along the middle of strips A and B (a routing band) keeps that part free of
 cells. Bands of 30 to 35 um gave the least overflow (5 to 8% of the die over
 capacity, at most 92 short gcell edges) but pushed the west column or the
-south-east slot to 60.0 to 61.2% density, so the bands are 10 um.
+south-east slot to 60.0 to 61.2% density, so the bands are 16 um.
 
 Pins
 ----
@@ -233,34 +237,33 @@ cells it breaks the n-well rule npc.2.
 Results
 -------
 
-The first placement and global route of netlist ``n3`` (run ``r28``):
+The first placement and global route of netlist ``n3`` (run ``r29``):
 
 ================= ======== ==================================================
 Region            Density  Crossing nets / tracks at the middle of each row
 ================= ======== ==================================================
-West column       58.3%    419/1245 (34%), 639/1245 (51%), 723/1245 (58%)
-Gap 1             2.7%     102/153 (67%), 134/153 (88%), 144/153 (94%)
-Gap 2             2.0%     50/166 (30%), 133/166 (80%)
-East margin       5.9%     42/108 (39%), 40/108 (37%)
-North strip       55.5%
-Strip A           44.2%
-Strip B           44.4%
-South band        53.3%
-South-east slot   57.8%
+West column       57.7%    513/1245 (41%), 571/1245 (46%), 585/1245 (47%)
+Gap 1             2.8%     101/153 (66%), 140/153 (92%), 146/153 (95%)
+Gap 2             27.9%    92/166 (55%), 133/166 (80%)
+East margin       30.3%    55/108 (51%), 42/108 (39%)
+North strip       55.7%
+Strip A           37.4%
+Strip B           41.8%
+South band        53.7%
+South-east slot   57.5%
 ================= ======== ==================================================
 
 Placement adds 7.8% of cell area in buffers and larger cells, to a
-utilization of 50.1% of the open area. Global routing leaves 11% of the die
-above its capacity and 386 gcell edges short of free tracks, mostly along
-strips A and B and in gap 1 (the congestion map is written next to the
-global route). At ss_100C_1v60 with ideal clocks the worst setup slack is
-+1.33 ns after placement and -1.10 ns (total -2.36 ns) after global route,
-on three paths of bank 0's and bank 1's scatter lanes. The worst hold slack
-is +0.26 ns.
+utilization of 49.8% of the open area. Global routing leaves 9% of the die
+above its capacity and 62 gcell edges short of free tracks, the worst at
+158%, mostly along strips A and B and in gap 1 (the congestion map is
+written next to the global route). At ss_100C_1v60 with ideal clocks the
+worst setup slack is +1.03 ns after placement and +0.38 ns after global
+route, with no failing endpoint. The worst hold slack is +0.26 ns.
 
 Open points:
 
-* Gap 1 carries 88 and 94% of its tracks at rows 2 and 3, and gap 2 80% at
+* Gap 1 carries 92 and 95% of its tracks at rows 2 and 3, and gap 2 80% at
   row 2. The floorplan trades them against the 60% density limit; the
   detailed route will show whether gap 1 closes.
 * The 11 macro pins under reserved tracks need a route that leaves them on

@@ -42,7 +42,8 @@ export MACRO_TOP_GRID ?= 6.9
 export MACRO_TOP_OFFSET ?= 0.8
 export MACRO_HALO ?= 1.38
 export TAP_DISTANCE ?= 14
-export ROUTING_BANDS ?= 0 10 10
+export ROUTING_BANDS ?= 0 16 16
+export OPEN_CHANNELS ?= gap2:1 east:1
 export PIN_LAYERS ?= met3 met2
 
 # Power grid

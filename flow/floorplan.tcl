@@ -205,18 +205,16 @@ proc soft_blockage {x0 y0 x1 y1} {
       [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
   }
 }
-set macro_right [expr {[lindex $column_x 2] + $macro_width}]
-foreach y $row_y right [list $core_x1 $core_x1 [lindex $column_x 1]] {
-  foreach column {0 1 2} {
+foreach y $row_y row {1 2 3} right [list $core_x1 $core_x1 [lindex $column_x 1]] {
+  foreach column {0 1 2} channel {gap1 gap2 east} {
     set x0 [expr {[lindex $column_x $column] + $macro_width}]
     set x1 [expr {$column < 2 ? [lindex $column_x [expr {$column + 1}]] : $core_x1}]
-    if {$x1 <= $right} {
+    if {$x1 <= $right && "$channel:$row" ni $::env(OPEN_CHANNELS)} {
       soft_blockage $x0 $y $x1 [expr {$y + $macro_height}]
     }
   }
 }
 lassign $::env(ROUTING_BANDS) north_band band_a band_b
-set north_top [expr {[lindex $row_y 0] + $macro_height}]
 soft_blockage [lindex $column_x 0] [expr {$core_y1 - [um $north_band]}] $core_x1 $core_y1
 foreach upper {0 1} band [list $band_a $band_b] right [list $core_x1 [expr {[lindex $column_x 1] + $macro_width}]] {
   set middle [expr {([lindex $row_y $upper] + [lindex $row_y [expr {$upper + 1}]] + $macro_height) / 2}]

@@ -55,12 +55,13 @@ r25 n2      east margin 28                           0.73    0      -1.34   -11.
 r26 n3      bands 16                                 0.45    0      -2.23   -2.23  0.26 8% 27      984,712 +7.9%   58.6%
 r27 n3      core clock pin at the north middle       0.72    0      -1.70   -4.59  0.26 6% 0       988,700 +8.4%   61.0%
 r28 n3      bands 10, east 34                        1.33    0      -1.10   -2.36  0.26 11% 386    983,586 +7.8%   58.3%
+r29 n3      row 1 channels open east, bands 16       1.03    0      0.38    0      0.26 9% 62      983,327 +7.8%   57.7%
 === ======= ======================================== ======= ====== ======= ====== ==== ========== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
 rounds the gaps to the reserved-track step and the rows to the 6.9 um grid.
 From r13 on, the gap budgets count met2 and met4 tracks, where before they
-counted li1 in place of met4. A ``..`` marks a figure that was not taken. r28
+counted li1 in place of met4. A ``..`` marks a figure that was not taken. r29
 is the present floorplan, and ``make groute`` repeats it.
 
 The runs that decided something have a record of their own in this folder:
@@ -72,3 +73,4 @@ The runs that decided something have a record of their own in this folder:
 * Row orientation (r12)
 * Wider gaps (r14)
 * Bands and density (r28)
+* Open channels (r29)
