@@ -71,9 +71,9 @@ initialize_floorplan -site $::env(SITE) \
 make_tracks
 
 # Macro x phase
-# The column origins keep one phase against the reserved tracks: the one that
-# leaves the fewest signal pins of the macro under a reserved track, among the
-# site steps, since the router cannot reach a pin that lies under one.
+# The column origins keep the one phase against the reserved tracks, among
+# the site steps, that leaves the fewest signal pins of the macro under a
+# reserved track. A pin under one cannot be left on met4.
 set reserved_half [expr {[um $reserved_width] / 2}]
 set reserved_first [um $reserved_offset]
 set best_phase 0
@@ -117,8 +117,8 @@ foreach gap [lreverse $::env(MACRO_GAPS)] {
 }
 
 # Macro rows, from the north
-# Each top edge sits 0.8 um above a multiple of 6.9 um, where the router
-# reached the upper pins of these macros; other steps overflowed there.
+# Each top edge sits 0.8 um above a multiple of 6.9 um, where the upper pins
+# of these macros are known to route; other steps have overflowed there.
 set top_grid [um $::env(MACRO_TOP_GRID)]
 set top_offset [um $::env(MACRO_TOP_OFFSET)]
 set row_y {}
@@ -170,8 +170,9 @@ while {[llength $unpaired] > 0} {
 }
 
 # Macro placement
-# Rows alternate R0, MX, R0, so the lower-port edges of the two upper rows face
-# one strip and the upper-port edges of the two lower rows face the next.
+# With every row R0, each strip between two rows faces the port 0 edge of the
+# row above and the port 1 edge of the row below, so the two strips carry
+# about the same number of pins.
 set slots {
   {0 0} {0 1}
   {1 0} {1 1}
@@ -291,7 +292,7 @@ set_io_pin_constraint -pin_names [get_ports map_*] -region right:$map_y0-$map_y1
 set_io_pin_constraint -pin_names [get_ports {axi_* core_rst_n cfg_clk cfg_rst_n}] -region top:0-$west_column_x1
 set die_middle [expr {[$die xMax] / 2.0 / $dbu}]
 set_io_pin_constraint -pin_names [get_ports core_clk] -region top:[expr {$die_middle - 5}]-[expr {$die_middle + 5}]
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:0-[expr {[$die xMax] / 2.0 / $dbu}]
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:0-$die_middle
 lassign $::env(PIN_LAYERS) horizontal_layer vertical_layer
 place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -corner_avoidance 20
 
