@@ -7,8 +7,9 @@ ideal clocks, after placement (P) and after global route (G). Hold is the
 worst hold slack after placement. Overflow gives the share of the die that global routing fills
 beyond its capacity, then the gcell edges short of free tracks. Area is the
 cell area after placement, with the share that placement added. Density is
-the highest region density that the floorplan check found. No run went past
-global route, so none has a DRC count.
+the highest region density that the floorplan check found. Stage is the last
+step reached, global route (groute) or detailed route (droute), and DRC is
+the router's count of violations left after detailed routing.
 
 ========== ==============================================
 Netlist    Source
@@ -24,39 +25,42 @@ n3         synthesis of 23:39: 74,233 cells, 862,691 um2
 
 Cell areas count every flop at its scan twin.
 
-=== ======= ======================================== ======= ====== ======= ====== ==== ========== =============== =======
-Run Netlist Change                                   P slack P TNS  G slack G TNS  Hold Overflow   Area (um2)      Density
-=== ======= ======================================== ======= ====== ======= ====== ==== ========== =============== =======
-r01 stub    first floorplan, no channel blockages    3.81    0      3.07    0      0.58 32% 46,045 450,211 +2.2%   ..
-r02 stub    soft blockages over gaps, east margin    3.54    0      2.78    0      0.58 33% 49,090 451,015 +2.4%   ..
-r03 n0      same floorplan on the real netlist       -1.32   -6.04  -2.41   -51.4  0.26 13% 16,373 1,023,701 +8.4% 55.8%
-r04 n0      gaps 46/60, strips 80/80, north 40       -0.32   -0.56  -2.97   -18.1  0.25 8% 0       1,025,336 +8.6% 57.9%
-r05 n0      datapath units fenced out of strips      -7.95   -294   -25.2   -1261  0.25 30% 50,611 ..              ..
-r06 n0      strips 100/100, north 50, east 30        0.16    0      -1.94   -9.50  0.26 11% 6,039  1,021,082 +8.1% ..
-r07 n0      routing bands 20/40/40 um                -0.20   -0.34  -0.72   -8.07  0.26 8% 4       1,023,432 +8.4% 63.1%
-r08 n0      bands 10/25/25, gaps 46/50, east 19      -0.61   -3.64  -0.77   -9.40  0.25 10% 953    1,021,589 +8.2% 59.4%
-r09 n0      bands 35, gaps 46/56, east 30            -0.12   -0.19  -1.74   -9.93  0.26 5% 0       1,019,304 +7.9% 61.2%
-r10 n0      strips 90, bands 30, gaps 42/56, east 40 -0.19   -0.67  -0.52   -2.82  0.26 8% 838     1,020,100 +8.0% 59.6%
-r11 n0      routability-driven placement             -0.18   -0.51  -0.34   -1.72  0.26 9% 2,060   1,020,100 +8.0% 58.7%
-r12 n0      all macro rows R0                        -0.21   -0.70  -0.87   -4.28  0.26 7% 2       1,020,800 +8.1% 60.0%
-r13 n0      gaps 53/62, bands 22                     0.12    0      -0.30   -0.44  0.26 8% 12      1,021,542 +8.2% 59.6%
-r14 n0      gaps 70/62, bands 16                     0.13    0      -1.22   -11.2  0.25 9% 8       1,024,565 +8.5% 59.8%
-r15 n0      gaps 75/73, east 25, bands 15            0.22    0      -1.82   -47.6  0.26 12% 128    1,023,163 +8.3% 60.0%
-r16 n1      r12's settings on the synthesis netlist  1.03    0      0.52    0      0.26 8% 92      983,120 +7.8%   60.2%
-r17 n2      gaps 50/56, east 28, bands 25            1.07    0      -1.04   -11.4  0.26 8% 8       986,431 +8.3%   60.1%
-r18 n2      east 34, bands 22                        1.21    0      -0.66   -1.91  0.26 8% 48      984,796 +8.2%   60.3%
-r19 n2      placement overflow target 0.05           1.25    0      -0.37   -1.37  0.25 8% 53      984,796 +8.2%   60.3%
-r20 n2      bands 18                                 0.99    0      0.08    0      0.26 9% 1,113   982,007 +7.8%   59.6%
-r21 n2      north strip 40, bands 22                 0.49    0      -1.65   -8.28  0.26 6% 0       981,466 +7.8%   60.8%
-r22 n2      no routing bands                         -0.41   -0.86  -3.03   -65.2  0.26 11% 4,403  985,429 +8.2%   57.7%
-r23 n2      placement keeps the synthesized netlist  -32.0   -18560 -42.0   -24810 0.25 13% 580    918,096 +0.0%   59.4%
-r24 n2      bands 20                                 0.49    0      -1.54   -6.02  0.26 6% 0       981,466 +7.8%   60.8%
-r25 n2      east margin 28                           0.73    0      -1.34   -11.0  0.26 7% 2       983,697 +8.0%   60.2%
-r26 n3      bands 16                                 0.45    0      -2.23   -2.23  0.26 8% 27      984,712 +7.9%   58.6%
-r27 n3      core clock pin at the north middle       0.72    0      -1.70   -4.59  0.26 6% 0       988,700 +8.4%   61.0%
-r28 n3      bands 10, east 34                        1.33    0      -1.10   -2.36  0.26 11% 386    983,586 +7.8%   58.3%
-r29 n3      row 1 channels open east, bands 16       1.03    0      0.38    0      0.26 9% 62      983,327 +7.8%   57.7%
-=== ======= ======================================== ======= ====== ======= ====== ==== ========== =============== =======
+=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== === =============== =======
+Run Netlist Change                                   Stage  P slack P TNS  G slack G TNS  Hold Overflow   DRC Area (um2)      Density
+=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== === =============== =======
+r01 stub    first floorplan, no channel blockages    groute 3.81    0      3.07    0      0.58 32% 46,045 ..  450,211 +2.2%   ..
+r02 stub    soft blockages over gaps, east margin    groute 3.54    0      2.78    0      0.58 33% 49,090 ..  451,015 +2.4%   ..
+r03 n0      same floorplan on the real netlist       groute -1.32   -6.04  -2.41   -51.4  0.26 13% 16,373 ..  1,023,701 +8.4% 55.8%
+r04 n0      gaps 46/60, strips 80/80, north 40       groute -0.32   -0.56  -2.97   -18.1  0.25 8% 0       ..  1,025,336 +8.6% 57.9%
+r05 n0      datapath units fenced out of strips      groute -7.95   -294   -25.2   -1261  0.25 30% 50,611 ..  ..              ..
+r06 n0      strips 100/100, north 50, east 30        groute 0.16    0      -1.94   -9.50  0.26 11% 6,039  ..  1,021,082 +8.1% ..
+r07 n0      routing bands 20/40/40 um                groute -0.20   -0.34  -0.72   -8.07  0.26 8% 4       ..  1,023,432 +8.4% 63.1%
+r08 n0      bands 10/25/25, gaps 46/50, east 19      groute -0.61   -3.64  -0.77   -9.40  0.25 10% 953    ..  1,021,589 +8.2% 59.4%
+r09 n0      bands 35, gaps 46/56, east 30            groute -0.12   -0.19  -1.74   -9.93  0.26 5% 0       ..  1,019,304 +7.9% 61.2%
+r10 n0      strips 90, bands 30, gaps 42/56, east 40 groute -0.19   -0.67  -0.52   -2.82  0.26 8% 838     ..  1,020,100 +8.0% 59.6%
+r11 n0      routability-driven placement             groute -0.18   -0.51  -0.34   -1.72  0.26 9% 2,060   ..  1,020,100 +8.0% 58.7%
+r12 n0      all macro rows R0                        groute -0.21   -0.70  -0.87   -4.28  0.26 7% 2       ..  1,020,800 +8.1% 60.0%
+r13 n0      gaps 53/62, bands 22                     groute 0.12    0      -0.30   -0.44  0.26 8% 12      ..  1,021,542 +8.2% 59.6%
+r14 n0      gaps 70/62, bands 16                     groute 0.13    0      -1.22   -11.2  0.25 9% 8       ..  1,024,565 +8.5% 59.8%
+r15 n0      gaps 75/73, east 25, bands 15            groute 0.22    0      -1.82   -47.6  0.26 12% 128    ..  1,023,163 +8.3% 60.0%
+r16 n1      r12's settings on the synthesis netlist  groute 1.03    0      0.52    0      0.26 8% 92      ..  983,120 +7.8%   60.2%
+r17 n2      gaps 50/56, east 28, bands 25            groute 1.07    0      -1.04   -11.4  0.26 8% 8       ..  986,431 +8.3%   60.1%
+r18 n2      east 34, bands 22                        groute 1.21    0      -0.66   -1.91  0.26 8% 48      ..  984,796 +8.2%   60.3%
+r19 n2      placement overflow target 0.05           groute 1.25    0      -0.37   -1.37  0.25 8% 53      ..  984,796 +8.2%   60.3%
+r20 n2      bands 18                                 groute 0.99    0      0.08    0      0.26 9% 1,113   ..  982,007 +7.8%   59.6%
+r21 n2      north strip 40, bands 22                 groute 0.49    0      -1.65   -8.28  0.26 6% 0       ..  981,466 +7.8%   60.8%
+r22 n2      no routing bands                         groute -0.41   -0.86  -3.03   -65.2  0.26 11% 4,403  ..  985,429 +8.2%   57.7%
+r23 n2      placement keeps the synthesized netlist  groute -32.0   -18560 -42.0   -24810 0.25 13% 580    ..  918,096 +0.0%   59.4%
+r24 n2      bands 20                                 groute 0.49    0      -1.54   -6.02  0.26 6% 0       ..  981,466 +7.8%   60.8%
+r25 n2      east margin 28                           groute 0.73    0      -1.34   -11.0  0.26 7% 2       ..  983,697 +8.0%   60.2%
+r26 n3      bands 16                                 groute 0.45    0      -2.23   -2.23  0.26 8% 27      ..  984,712 +7.9%   58.6%
+r27 n3      core clock pin at the north middle       groute 0.72    0      -1.70   -4.59  0.26 6% 0       ..  988,700 +8.4%   61.0%
+r28 n3      bands 10, east 34                        groute 1.33    0      -1.10   -2.36  0.26 11% 386    ..  983,586 +7.8%   58.3%
+r29 n3      row 1 channels open east, bands 16       groute 1.03    0      0.38    0      0.26 9% 62      ..  983,327 +7.8%   57.7%
+r30 n3      detailed route of r29                    droute 1.03    0      ..      ..     0.26 9% 62      539 983,327 +7.8%   57.7%
+r31 n3      r30 without reserved-track blockages     droute 1.03    0      ..      ..     0.26 8% 12      0   983,327 +7.8%   57.7%
+r32 n3      r30, blockages 1 um short of macros      droute 1.03    0      ..      ..     0.26 9% 48      0   983,327 +7.8%   57.7%
+=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== === =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
 rounds the gaps to the reserved-track step and the rows to the 6.9 um grid.
@@ -74,3 +78,4 @@ The runs that decided something have a record of their own in this folder:
 * Wider gaps (r14)
 * Bands and density (r28)
 * Open channels (r29)
+* Detailed route trial (r30 to r32)

@@ -45,6 +45,19 @@ puts $expected "$moved lies in the keep-out"
 puts $expected "unconstrained endpoint [string map {\\ {}} $unclocked]/D"
 puts $expected "$unpowered/VPWR is on no supply net"
 
+# Cell in a padding
+source $::env(RULE_DIR)/padding.tcl
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $padded_masters && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    set intruder [$block findInst $unpowered]
+    $intruder setLocation [$box xMax] [$box yMin]
+    $intruder setOrient [$inst getOrient]
+    puts $expected "[$inst getName] has $unpowered in its right padding"
+    break
+  }
+}
+
 # Point stream pin on the north edge
 foreach bterm [$block getBTerms] {
   if {[string match pt_* [$bterm getName]]} {

@@ -80,12 +80,13 @@ if {[llength $unmatched] == 0} {
   }
 }
 
-set unconstrained_file [file join [file dirname $::env(CHECK_DEF)] unconstrained.rpt]
-check_setup -verbose -unconstrained_endpoints > $unconstrained_file
+# Unconstrained endpoints
 # The scan data and enable pins stay open until the chains are stitched, so
 # an open pin does not count. Nor does an endpoint that only a path delay
 # bounds, such as a reset synchronizer's first stage, since the setup check
 # lists it although it is timed.
+set unconstrained_file [file join [file dirname $::env(CHECK_DEF)] unconstrained.rpt]
+check_setup -verbose -unconstrained_endpoints > $unconstrained_file
 set unconstrained {}
 set open_pins 0
 set bounded 0
@@ -186,8 +187,8 @@ if {$macro_faults == 0} {
 }
 
 # Regions
-# The free area is cut into the west column, the horizontal strips, the gaps
-# between columns, the east margin and the south-east slot.
+# The free area is cut into the west column, the horizontal strips, the south
+# band, the gaps between columns, the east margin and the south-east slot.
 set macro_width [[lindex $macros 0] getBBox]
 set macro_width [$macro_width getDX]
 set macro_height [[[lindex $macros 0] getBBox] getDY]
@@ -203,7 +204,7 @@ set regions [list \
   north_strip [list [list $column1 [expr {$row1 + $macro_height}] [$core xMax] [$core yMax]]] \
   strip_A [list [list $column1 [expr {$row2 + $macro_height}] [$core xMax] $row1]] \
   strip_B [list [list $column1 [expr {$row3 + $macro_height}] [expr {$column2 + $macro_width}] $row2]] \
-  south_strip [list [list $column1 [$core yMin] [expr {$column2 + $macro_width}] $row3]] \
+  south_band [list [list $column1 [$core yMin] [expr {$column2 + $macro_width}] $row3]] \
   gap_1 [list [list [expr {$column1 + $macro_width}] $row1 $column2 [expr {$row1 + $macro_height}]] \
               [list [expr {$column1 + $macro_width}] $row2 $column2 [expr {$row2 + $macro_height}]] \
               [list [expr {$column1 + $macro_width}] $row3 $column2 [expr {$row3 + $macro_height}]]] \
@@ -232,8 +233,6 @@ foreach row [$block getRows] {
   }
 }
 set cell_area 0.0
-set padded_masters {}
-source $::env(RULE_DIR)/padding.tcl
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} {
@@ -546,6 +545,7 @@ if {$layer_faults == 0} {
 
 # Padding
 # Every padded cell keeps one free site on either side within its row.
+source $::env(RULE_DIR)/padding.tcl
 set padding_faults 0
 set padded_count 0
 set row_cells [dict create]
