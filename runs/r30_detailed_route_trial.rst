@@ -14,8 +14,9 @@ question about the gaps and raises another one::
 
 Of the 539 violations, 321 lie within 3 um of a macro's port edge, and 102
 name an obstruction as one of their shapes. Most of the others are net-to-net
-shorts on met1 and met2 near the west corners of the middle row. Gap 1 and
-the routing bands are not among the hot spots.
+shorts on met1 and met2 close to the macros' corners. Gap 1 holds 16 of the
+violations and gap 2 holds 38, so the gaps' high budgets are not what stops
+the route.
 
 To find the cause we routed the same placement twice more:
 

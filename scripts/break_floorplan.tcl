@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $padded_masters && [$inst isPlaced]} {
     set box [$inst getBBox]
     set intruder [$block findInst $unpowered]
-    $intruder setLocation [$box xMax] [$box yMin]
     $intruder setOrient [$inst getOrient]
+    $intruder setLocation [$box xMax] [$box yMin]
     puts $expected "[$inst getName] has $unpowered in its right padding"
     break
   }
