@@ -264,10 +264,16 @@ route, with no failing endpoint. The worst hold slack is +0.26 ns.
 Open points:
 
 * Gap 1 carries 92 and 95% of its tracks at rows 2 and 3, and gap 2 80% at
-  row 2. The floorplan trades them against the 60% density limit; the
-  detailed route will show whether gap 1 closes.
-* The 11 macro pins under reserved tracks need a route that leaves them on
-  met3 inside the pin, which is not yet proven.
+  row 2, above the 70% budget. The floorplan trades them against the 60%
+  density limit. A trial detailed route (Layout runs, r30) left only 16
+  violations in gap 1 and 38 in gap 2.
+* The same trial left 539 violations, 321 of them at the macros' port edges,
+  where the reserved-track blockages meet the outlines within met4 spacing
+  of 26 signal pins of each macro. Without the blockages, or with them
+  ending 1 um short of the macros, the route closes, but in the latter case
+  with 242 met4 shapes on reserved tracks. Whether those pins are reached on
+  met3 from inside the pin or the rule allows that micron is for the routing
+  stage to settle.
 * The clock gates' scan enables (``SCE``) are fed only by ``test_mode``, which
   the flow's constraints leave free, so the floorplan check counts them as
   unconstrained endpoints until the constraints bound them.
