@@ -8,12 +8,9 @@ units (point FIFO, propagate, bin, normalize, evaluate, control and the
 register file, 70,868 cells) to the west column, the south band and the
 south-east slot, and left the strips to the banks.
 
-The first try stopped in placement::
-
-    [ERROR GPL-0301] Utilization 136.872 % exceeds 100% in region top-level.
-
-The scan swap makes each flop anew and the new flop lost its region, so
-15,519 flops counted against the rest of the die. With the region carried
+The first try stopped in placement, with the area outside the region filled
+to 137%. The scan swap makes each flop anew and the new flop lost its region,
+so 15,519 flops counted against the rest of the die. With the region carried
 over, placement ran, but the fenced units then filled their region to 61%
 and every path into a bank crossed the strips:
 

@@ -5,12 +5,17 @@ The floorplan's open question was whether gap 1, above 90% of its tracks, and
 the strips would close in detailed routing. We routed the global route of r29
 in detail, without a clock tree (the core clock routes as one signal net)
 and without timing, in 30 seconds on 8 threads. The result answers the
-question about the gaps and raises another one::
+question about the gaps and raises another one. After three rounds the
+router stopped with 539 violations:
 
-    Violations left: 105 Metal Spacing on met4, 94 Short on met2, 91 Short on met3,
-      85 Metal Spacing on met3, 51 Short on met4, 48 Metal Spacing on met2,
-      43 Short on met1, 14 Metal Spacing on met1.
-    [WARNING DRT-9910] 539 violations are left after 3 rounds; this layout does not close.
+======= ============= =====
+Layer   Metal spacing Short
+======= ============= =====
+met1    14            43
+met2    48            94
+met3    85            91
+met4    105           51
+======= ============= =====
 
 Of the 539 violations, 321 lie within 3 um of a macro's port edge, and 102
 name an obstruction as one of their shapes. Most of the others are net-to-net
