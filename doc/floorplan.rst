@@ -65,8 +65,9 @@ row above and the port 1 edge of the row below.
 
 The two macros of a bank share their address nets, and the floorplan pairs
 them by that. Banks 0, 1 and 2 stand side by side in the two west columns of
-rows 1 to 3. Bank 3 takes the east column of rows 1 and 2, and the
-south-east slot stays free.
+rows 1 to 3. With the south-east slot free, rows 1 and 2 each have one slot
+left in the east column, so bank 3 stands there with one macro above the
+other.
 
 ===================================== ========= ========= ======
 Macro                                 x (um)    y (um)    Orient
