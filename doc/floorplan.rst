@@ -101,8 +101,8 @@ Region            Width (um)  Holds
 ================= =========== ============================================
 West column       429.64      logic, point stream and AXI pins
 Gap 1             52.90       routing only (soft blockage)
-Gap 2             57.50       routing only below row 1
-East margin       37.26       routing only below row 1, east-side met3
+Gap 2             57.50       routing only beside row 2
+East margin       37.26       routing only beside row 2, east-side met3
                               pins of bank 3
 North strip       42.54       port 1 logic of row 1, core clock pin
 Strip A           94.06       port 0 of row 1, port 1 of row 2
@@ -141,7 +141,7 @@ tracks, so they are left open to logic there. That returns about 40,000 um2
 to placement, which pays for wider bands.
 
 The strips route horizontally on met1 and met3 only, and they overflowed
-where the datapath units were spread along them. A soft blockage 10 um high
+where the datapath units were spread along them. A soft blockage 16 um high
 along the middle of strips A and B (a routing band) keeps that part free of
 cells. Bands of 30 to 35 um gave the least overflow (5 to 8% of the die over
 capacity, at most 92 short gcell edges) but pushed the west column or the
