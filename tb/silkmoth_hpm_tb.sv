@@ -131,6 +131,7 @@ module silkmoth_hpm_tb;
   // rising edges line up as they do at the pins.
   real core_period;
   real pt_period;
+  real drive_delay;
 
   initial begin
     core_period = 12.5;
@@ -140,6 +141,7 @@ module silkmoth_hpm_tb;
       end
     end
     pt_period = core_period * 1.6;
+    drive_delay = core_period / 10;
     core_clk = 1'b0;
     cfg_clk = 1'b0;
     forever begin
@@ -158,6 +160,99 @@ module silkmoth_hpm_tb;
       #(pt_period / 2);
       pt_clk = ~pt_clk;
     end
+  end
+
+  // Pin drivers
+  // The simulator does not re-evaluate a continuous assignment when a class
+  // method writes a variable that it reads, and the netlists are made of
+  // such assignments. So the steps below only set these values, and the
+  // module-level processes here put them on the pins: the synchronous inputs
+  // a fixed time after their clock's rising edge, the resets at once.
+  typedef struct packed {
+    logic awvalid;
+    logic [7:0] awaddr;
+    logic wvalid;
+    logic [31:0] wdata;
+    logic [3:0] wstrb;
+    logic bready;
+    logic arvalid;
+    logic [7:0] araddr;
+    logic rready;
+  } axi_master_t;
+
+  axi_master_t axi_master;
+  logic source_valid;
+  logic [127:0] source_data;
+  logic source_first;
+  logic source_last;
+  logic sink_ready;
+  logic core_reset_level;
+  logic cfg_reset_level;
+  logic pt_reset_level;
+  event reset_change;
+
+  initial begin
+    axi_master = '0;
+    source_valid = 1'b0;
+    source_data = '0;
+    source_first = 1'b0;
+    source_last = 1'b0;
+    sink_ready = 1'b0;
+    core_reset_level = 1'b0;
+    cfg_reset_level = 1'b0;
+    pt_reset_level = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    pt_rst_n = 1'b0;
+    pt_valid = 1'b0;
+    pt_data = '0;
+    pt_first = 1'b0;
+    pt_last = 1'b0;
+    map_ready = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+  end
+
+  always @(posedge cfg_clk) begin
+    #(drive_delay);
+    axi_awvalid = axi_master.awvalid;
+    axi_awaddr = axi_master.awaddr;
+    axi_wvalid = axi_master.wvalid;
+    axi_wdata = axi_master.wdata;
+    axi_wstrb = axi_master.wstrb;
+    axi_bready = axi_master.bready;
+    axi_arvalid = axi_master.arvalid;
+    axi_araddr = axi_master.araddr;
+    axi_rready = axi_master.rready;
+  end
+
+  always @(posedge pt_clk) begin
+    #(drive_delay);
+    pt_valid = source_valid;
+    pt_data = source_data;
+    pt_first = source_first;
+    pt_last = source_last;
+  end
+
+  always @(posedge core_clk) begin
+    #(drive_delay);
+    map_ready = sink_ready;
+  end
+
+  always @(reset_change) begin
+    core_rst_n = core_reset_level;
+    cfg_rst_n = cfg_reset_level;
+    pt_rst_n = pt_reset_level;
   end
 
   // Case files
@@ -198,9 +293,6 @@ module silkmoth_hpm_tb;
   int pt_high_edges;
 
   initial begin
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    pt_rst_n = 1'b0;
     core_checks = 1'b0;
     cfg_checks = 1'b0;
     pt_checks = 1'b0;
@@ -210,9 +302,6 @@ module silkmoth_hpm_tb;
     core_high_edges = 0;
     cfg_high_edges = 0;
     pt_high_edges = 0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 8'h00;
   end
 
   always @(posedge core_clk) begin
@@ -239,10 +328,6 @@ module silkmoth_hpm_tb;
   longint frame_base;
 
   initial begin
-    pt_valid = 1'b0;
-    pt_first = 1'b0;
-    pt_last = 1'b0;
-    pt_data = '0;
     source_gap_percent = 0;
     source_burst = 0;
     source_sent = 0;
@@ -250,20 +335,20 @@ module silkmoth_hpm_tb;
 
   always @(posedge pt_clk) begin
     if (!pt_rst_n) begin
-      pt_valid <= 1'b0;
+      source_valid = 1'b0;
     end else begin
       if (pt_valid && pt_ready) begin
-        source_sent <= source_sent + 1;
+        source_sent = source_sent + 1;
       end
       if (!pt_valid || pt_ready) begin
         if (source_queue.size() > 0 && pt_high_edges >= 1 && !source_pause()) begin
           source_word = source_queue.pop_front();
-          pt_valid <= 1'b1;
-          pt_data <= source_word[127:0];
-          pt_first <= source_word[128];
-          pt_last <= source_word[129];
+          source_valid = 1'b1;
+          source_data = source_word[127:0];
+          source_first = source_word[128];
+          source_last = source_word[129];
         end else begin
-          pt_valid <= 1'b0;
+          source_valid = 1'b0;
         end
       end
     end
@@ -395,7 +480,6 @@ module silkmoth_hpm_tb;
   logic map_last_held;
 
   initial begin
-    map_ready = 1'b0;
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
     ready_burst = 0;
@@ -410,33 +494,33 @@ module silkmoth_hpm_tb;
 
   always @(posedge core_clk) begin
     case (ready_mode)
-      READY_ALWAYS: map_ready <= 1'b1;
-      READY_HOLD: map_ready <= 1'b0;
+      READY_ALWAYS: sink_ready <= 1'b1;
+      READY_HOLD: sink_ready <= 1'b0;
       // One word per two cycles, holding the last word for last_hold cycles
       READY_STEP: begin
         if (map_ready || !map_valid) begin
-          map_ready <= 1'b0;
+          sink_ready <= 1'b0;
         end else if (map_last && last_hold > 0) begin
           last_hold = last_hold - 1;
           last_held = 1'b1;
-          map_ready <= 1'b0;
+          sink_ready <= 1'b0;
         end else begin
-          map_ready <= 1'b1;
+          sink_ready <= 1'b1;
         end
       end
-      READY_RANDOM: map_ready <= $urandom_range(0, 99) < ready_percent;
+      READY_RANDOM: sink_ready <= $urandom_range(0, 99) < ready_percent;
       READY_BURSTS: begin
         if (ready_burst > 0) begin
           ready_burst <= ready_burst - 1;
-          map_ready <= 1'b0;
+          sink_ready <= 1'b0;
         end else if ($urandom_range(0, 999) == 0) begin
           ready_burst <= $urandom_range(50, 800);
-          map_ready <= 1'b0;
+          sink_ready <= 1'b0;
         end else begin
-          map_ready <= $urandom_range(0, 99) < ready_percent;
+          sink_ready <= $urandom_range(0, 99) < ready_percent;
         end
       end
-      default: map_ready <= 1'b1;
+      default: sink_ready <= 1'b1;
     endcase
   end
 
@@ -480,19 +564,6 @@ module silkmoth_hpm_tb;
         end
       end
     end
-  end
-
-  // AXI4-Lite master
-  initial begin
-    axi_awvalid = 1'b0;
-    axi_awaddr = '0;
-    axi_wvalid = 1'b0;
-    axi_wdata = '0;
-    axi_wstrb = '0;
-    axi_bready = 1'b0;
-    axi_arvalid = 1'b0;
-    axi_araddr = '0;
-    axi_rready = 1'b0;
   end
 
   // AXI protocol monitor
@@ -608,6 +679,21 @@ module silkmoth_hpm_tb;
   // The steps are static class tasks because the simulator copies a module
   // task into every call site, which made the bench megabytes of C++.
   class Steps;
+
+    static function automatic void set_core_reset(logic level);
+      core_reset_level = level;
+      -> reset_change;
+    endfunction
+
+    static function automatic void set_cfg_reset(logic level);
+      cfg_reset_level = level;
+      -> reset_change;
+    endfunction
+
+    static function automatic void set_pt_reset(logic level);
+      pt_reset_level = level;
+      -> reset_change;
+    endfunction
 
     static task automatic finish_run();
       if (errors == 0) begin
@@ -758,7 +844,7 @@ module silkmoth_hpm_tb;
       int filler_count;
       int filler_at;
       logic [131:0] word;
-      frame_base = source_sent + longint'(source_queue.size()) + (pt_valid ? 1 : 0);
+      frame_base = source_sent + longint'(source_queue.size()) + (source_valid ? 1 : 0);
       start = table_word(frame, 1);
       filler_line = table_word(frame, 7);
       filler_count = table_word(frame, 8);
@@ -800,11 +886,11 @@ module silkmoth_hpm_tb;
     endtask
 
     static task automatic axi_idle();
-      axi_awvalid <= 1'b0;
-      axi_wvalid <= 1'b0;
-      axi_arvalid <= 1'b0;
-      axi_bready <= 1'b0;
-      axi_rready <= 1'b0;
+      axi_master.awvalid = 1'b0;
+      axi_master.wvalid = 1'b0;
+      axi_master.arvalid = 1'b0;
+      axi_master.bready = 1'b0;
+      axi_master.rready = 1'b0;
     endtask
 
     static function automatic logic [31:0] read_mask(logic [7:0] address);
@@ -824,19 +910,19 @@ module silkmoth_hpm_tb;
                              input logic [3:0] strobes, output logic [1:0] response,
                              input int b_delay = 0);
       int guard;
-      axi_awvalid <= 1'b1;
-      axi_awaddr <= address;
-      axi_wvalid <= 1'b1;
-      axi_wdata <= data;
-      axi_wstrb <= strobes;
-      axi_bready <= b_delay == 0;
+      axi_master.awvalid = 1'b1;
+      axi_master.awaddr = address;
+      axi_master.wvalid = 1'b1;
+      axi_master.wdata = data;
+      axi_master.wstrb = strobes;
+      axi_master.bready = b_delay == 0;
       guard = 0;
       do begin
         @(posedge cfg_clk);
         guard++;
       end while (!(axi_awready && axi_wready) && guard < 64);
-      axi_awvalid <= 1'b0;
-      axi_wvalid <= 1'b0;
+      axi_master.awvalid = 1'b0;
+      axi_master.wvalid = 1'b0;
       if (guard >= 64) begin
         fail($sformatf("write to %h not accepted", address));
         response = 2'bxx;
@@ -848,12 +934,12 @@ module silkmoth_hpm_tb;
         guard++;
         if (axi_bvalid && b_delay > 0) begin
           b_delay--;
-          if (b_delay == 0) axi_bready <= 1'b1;
+          if (b_delay == 0) axi_master.bready = 1'b1;
           guard = 0;
         end
       end while (!(axi_bvalid && axi_bready) && guard < 64);
       response = axi_bresp;
-      axi_bready <= 1'b0;
+      axi_master.bready = 1'b0;
       if (guard >= 64) begin
         fail($sformatf("no write response for %h", address));
       end
@@ -862,15 +948,15 @@ module silkmoth_hpm_tb;
     static task automatic axi_read(input logic [7:0] address, output logic [31:0] data,
                             output logic [1:0] response, input int r_delay = 0);
       int guard;
-      axi_arvalid <= 1'b1;
-      axi_araddr <= address;
-      axi_rready <= r_delay == 0;
+      axi_master.arvalid = 1'b1;
+      axi_master.araddr = address;
+      axi_master.rready = r_delay == 0;
       guard = 0;
       do begin
         @(posedge cfg_clk);
         guard++;
       end while (!axi_arready && guard < 64);
-      axi_arvalid <= 1'b0;
+      axi_master.arvalid = 1'b0;
       if (guard >= 64) begin
         fail($sformatf("read of %h not accepted", address));
         data = 'x;
@@ -883,13 +969,13 @@ module silkmoth_hpm_tb;
         guard++;
         if (axi_rvalid && r_delay > 0) begin
           r_delay--;
-          if (r_delay == 0) axi_rready <= 1'b1;
+          if (r_delay == 0) axi_master.rready = 1'b1;
           guard = 0;
         end
       end while (!(axi_rvalid && axi_rready) && guard < 64);
       data = axi_rdata;
       response = axi_rresp;
-      axi_rready <= 1'b0;
+      axi_master.rready = 1'b0;
       if (guard >= 64) begin
         fail($sformatf("no read data for %h", address));
       end
@@ -970,25 +1056,25 @@ module silkmoth_hpm_tb;
                                             output logic [31:0] old);
       bit write_done;
       bit read_done;
-      axi_awvalid <= 1'b1;
-      axi_awaddr <= address;
-      axi_wvalid <= 1'b1;
-      axi_wdata <= data;
-      axi_wstrb <= strobes;
-      axi_bready <= 1'b1;
-      axi_arvalid <= 1'b1;
-      axi_araddr <= address;
-      axi_rready <= 1'b1;
+      axi_master.awvalid = 1'b1;
+      axi_master.awaddr = address;
+      axi_master.wvalid = 1'b1;
+      axi_master.wdata = data;
+      axi_master.wstrb = strobes;
+      axi_master.bready = 1'b1;
+      axi_master.arvalid = 1'b1;
+      axi_master.araddr = address;
+      axi_master.rready = 1'b1;
       write_done = 1'b0;
       read_done = 1'b0;
       old = 'x;
       for (int guard = 0; guard < 40 && !(write_done && read_done); guard++) begin
         cfg_cycles(1);
         if (axi_awready) begin
-          axi_awvalid <= 1'b0;
-          axi_wvalid <= 1'b0;
+          axi_master.awvalid = 1'b0;
+          axi_master.wvalid = 1'b0;
         end
-        if (axi_arready) axi_arvalid <= 1'b0;
+        if (axi_arready) axi_master.arvalid = 1'b0;
         if (axi_bvalid) write_done = 1'b1;
         if (axi_rvalid) begin
           read_done = 1'b1;
@@ -1164,22 +1250,22 @@ module silkmoth_hpm_tb;
       core_checks = 1'b0;
       cfg_checks = 1'b0;
       pt_checks = 1'b0;
-      core_rst_n = 1'b0;
-      cfg_rst_n = 1'b0;
-      pt_rst_n = 1'b0;
+      set_core_reset(1'b0);
+      set_cfg_reset(1'b0);
+      set_pt_reset(1'b0);
       axi_idle();
       fork
         begin
           #(core_period * (minimum ? 4 : 8));
-          core_rst_n = 1'b1;
+          set_core_reset(1'b1);
         end
         begin
           #(core_period * 2 * (minimum ? 4 : 8));
-          cfg_rst_n = 1'b1;
+          set_cfg_reset(1'b1);
         end
         begin
           #(3.1 + pt_period * (minimum ? 4 : 8));
-          pt_rst_n = 1'b1;
+          set_pt_reset(1'b1);
         end
       join
       fork
@@ -1211,31 +1297,31 @@ module silkmoth_hpm_tb;
     static task automatic pulse_core_reset(int cycles, real offset = 0.9);
       @(posedge core_clk);
       #(offset);
-      core_rst_n = 1'b0;
+      set_core_reset(1'b0);
       counters_known = 1'b0;
       #(core_period * cycles);
-      core_rst_n = 1'b1;
+      set_core_reset(1'b1);
     endtask
 
     static task automatic pulse_cfg_reset(int cycles, real offset = 0.9);
       @(posedge cfg_clk);
       #(offset);
-      cfg_rst_n = 1'b0;
+      set_cfg_reset(1'b0);
       counters_known = 1'b0;
       axi_idle();
       #(2 * core_period * cycles);
-      cfg_rst_n = 1'b1;
+      set_cfg_reset(1'b1);
     endtask
 
     static task automatic pulse_pt_reset(int cycles, bit flush, real offset = 0.9);
       @(posedge pt_clk);
       #(offset);
-      pt_rst_n = 1'b0;
+      set_pt_reset(1'b0);
       if (flush) begin
         source_queue.delete();
       end
       #(pt_period * cycles);
-      pt_rst_n = 1'b1;
+      set_pt_reset(1'b1);
     endtask
 
     // Registers after a cfg reset
@@ -1365,26 +1451,26 @@ module silkmoth_hpm_tb;
       queue_frame(frame);
       wait_sent(150, 20000, "before cfg_rst_n");
       queue_frame(frame_of("RG1"));
-      axi_awvalid <= 1'b1;
-      axi_awaddr <= ROCK_HEIGHT;
-      axi_wvalid <= 1'b1;
-      axi_wdata <= 32'h1234;
-      axi_wstrb <= 4'hF;
-      axi_bready <= 1'b0;
-      axi_arvalid <= 1'b1;
-      axi_araddr <= CTRL;
-      axi_rready <= 1'b0;
+      axi_master.awvalid = 1'b1;
+      axi_master.awaddr = ROCK_HEIGHT;
+      axi_master.wvalid = 1'b1;
+      axi_master.wdata = 32'h1234;
+      axi_master.wstrb = 4'hF;
+      axi_master.bready = 1'b0;
+      axi_master.arvalid = 1'b1;
+      axi_master.araddr = CTRL;
+      axi_master.rready = 1'b0;
       write_taken = 1'b0;
       read_taken = 1'b0;
       for (int guard = 0; guard < 20 && !(write_taken && read_taken); guard++) begin
         cfg_cycles(1);
         if (axi_awready) begin
-          axi_awvalid <= 1'b0;
-          axi_wvalid <= 1'b0;
+          axi_master.awvalid = 1'b0;
+          axi_master.wvalid = 1'b0;
           write_taken = 1'b1;
         end
         if (axi_arready) begin
-          axi_arvalid <= 1'b0;
+          axi_master.arvalid = 1'b0;
           read_taken = 1'b1;
         end
       end
@@ -1561,21 +1647,21 @@ module silkmoth_hpm_tb;
           counters_known = 1'b0;
           fork
             begin
-              core_rst_n = 1'b0;
+              set_core_reset(1'b0);
               #(4 * core_period);
-              core_rst_n = 1'b1;
+              set_core_reset(1'b1);
             end
             begin
-              cfg_rst_n = 1'b0;
+              set_cfg_reset(1'b0);
               axi_idle();
               #(8 * core_period);
-              cfg_rst_n = 1'b1;
+              set_cfg_reset(1'b1);
             end
             begin
               #(0.11 * offset);
-              pt_rst_n = 1'b0;
+              set_pt_reset(1'b0);
               #(4 * pt_period);
-              pt_rst_n = 1'b1;
+              set_pt_reset(1'b1);
             end
           join
           fork
@@ -1690,21 +1776,21 @@ module silkmoth_hpm_tb;
       if (data !== 32'h5678) fail($sformatf("read under back-pressure returned %h", data));
 
       // Write while a read response waits
-      axi_arvalid <= 1'b1;
-      axi_araddr <= ORIGIN_X;
-      axi_rready <= 1'b0;
+      axi_master.arvalid = 1'b1;
+      axi_master.araddr = ORIGIN_X;
+      axi_master.rready = 1'b0;
       for (int guard = 0; guard < 10 && !axi_arready; guard++) cfg_cycles(1);
       if (!axi_arready) cfg_cycles(1);
-      axi_arvalid <= 1'b0;
+      axi_master.arvalid = 1'b0;
       cfg_cycles(2);
       write_reg(ORIGIN_X, 32'h2222);
-      axi_arvalid <= 1'b1;
-      axi_araddr <= ORIGIN_Y;
+      axi_master.arvalid = 1'b1;
+      axi_master.araddr = ORIGIN_Y;
       cfg_cycles(6);
       if (!axi_rvalid || axi_rdata !== 32'h5678) begin
         fail($sformatf("waiting read response lost or changed: %h", axi_rdata));
       end
-      axi_rready <= 1'b1;
+      axi_master.rready = 1'b1;
       begin
         int responses;
         bit second_taken;
@@ -1713,7 +1799,7 @@ module silkmoth_hpm_tb;
         for (int guard = 0; guard < 20 && responses < 2; guard++) begin
           cfg_cycles(1);
           if (axi_arready) begin
-            axi_arvalid <= 1'b0;
+            axi_master.arvalid = 1'b0;
             second_taken = 1'b1;
           end
           if (axi_rvalid && axi_rready) begin
