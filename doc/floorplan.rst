@@ -48,9 +48,9 @@ margins keep the core's lower left corner on both the site grid and the row
 grid. With a margin that is not a whole number of rows, the floorplan tool
 moves the first row up and the core shrinks by a fraction of a row.
 
-For the plan's estimate of about 36,000 cells the same rule gives a core of
-about 2.29 by 1.43 mm. The present RTL is twice that size, mostly in
-evaluate, and the outline has grown with it.
+The first estimate of about 36,000 cells gave a core of about 2.29 by
+1.43 mm by the same rule. The implementation plan's Size section corrects
+the size to about 74,000 logic cells, and the outline has grown with it.
 
 Macro grid
 ----------
