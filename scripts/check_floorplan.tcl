@@ -343,6 +343,7 @@ if {[info exists ::env(CHECK_GUIDES)] && $::env(CHECK_GUIDES) ne ""} {
       set net_name $line
     } elseif {[llength $line] == 5} {
       lassign $line x0 y0 x1 y1 layer_name
+      lappend guide_layers($layer_name) $net_name
       if {$layer_name in {met1 met2 met3 met4} && $x1 > $keepout_x0 + $gcell_margin \
           && $y0 < $keepout_y1 - $gcell_margin && $net_name ni {VDD VSS}} {
         fail "route guide of $net_name on $layer_name enters the keep-out"
@@ -527,16 +528,12 @@ if {![regexp -- "-signal $signal_low-$signal_high" $settings]} {
   incr layer_faults
 }
 set top_level [[$tech findLayer $signal_high] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
-      fail "[$net getName] is guided on [[$guide getLayer] getName]"
-      incr layer_faults
-      break
-    }
+foreach layer_name [array names guide_layers] {
+  set layer [$tech findLayer $layer_name]
+  if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+    set nets [lsort -unique $guide_layers($layer_name)]
+    fail "[llength $nets] nets are guided on $layer_name, such as [lindex $nets 0]"
+    incr layer_faults
   }
 }
 if {$layer_faults == 0} {
