@@ -71,13 +71,13 @@ check_floorplan: $(call STAGE_DB,place)
 	CHECK_DEF=$(CHECK_DEF) CHECK_GUIDES=$(CHECK_GUIDES) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must refuse a layout with a turned macro, a cell in the keep-out,
-# a pin on the wrong side, an unclocked flop, an unpowered cell and a
-# constraint that matches nothing.
+# a cell in a padding, a pin on the wrong side, an unclocked flop, an
+# unpowered cell, a net guided on met5 and a constraint that matches nothing.
 BAD_DIR = $(FLOW_BUILD)/check_fails
 check_floorplan_fails: $(call STAGE_DB,place)
 	mkdir -p $(BAD_DIR)
 	CHECK_DEF=$(CHECK_DEF) BAD_DIR=$(BAD_DIR) openroad -no_splash -exit scripts/break_floorplan.tcl > $(BAD_DIR)/break.log 2>&1
-	! CHECK_DEF=$(BAD_DIR)/bad.def FLOW_SDC=$(BAD_DIR)/bad.sdc \
+	! CHECK_DEF=$(BAD_DIR)/bad.def FLOW_SDC=$(BAD_DIR)/bad.sdc CHECK_GUIDES=$(BAD_DIR)/bad.guide \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1
 	grep "^FAIL" $(BAD_DIR)/check.log
 	while read -r fault; do \

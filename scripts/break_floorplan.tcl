@@ -75,6 +75,17 @@ foreach bterm [$block getBTerms] {
 }
 write_def $::env(BAD_DIR)/bad.def
 
+# Net guided on met5
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    set guide [open $::env(BAD_DIR)/bad.guide w]
+    puts $guide "[$net getName]\n(\n0 0 6900 6900 met5\n)"
+    close $guide
+    puts $expected "1 nets are guided on met5, such as [$net getName]"
+    break
+  }
+}
+
 # Constraint that matches nothing
 set sdc [open $::env(BAD_DIR)/bad.sdc w]
 puts $sdc "source [file normalize $::env(FLOW_SDC)]"

@@ -343,7 +343,9 @@ if {[info exists ::env(CHECK_GUIDES)] && $::env(CHECK_GUIDES) ne ""} {
       set net_name $line
     } elseif {[llength $line] == 5} {
       lassign $line x0 y0 x1 y1 layer_name
-      lappend guide_layers($layer_name) $net_name
+      if {$net_name ni {VDD VSS}} {
+        lappend guide_layers($layer_name) $net_name
+      }
       if {$layer_name in {met1 met2 met3 met4} && $x1 > $keepout_x0 + $gcell_margin \
           && $y0 < $keepout_y1 - $gcell_margin && $net_name ni {VDD VSS}} {
         fail "route guide of $net_name on $layer_name enters the keep-out"
