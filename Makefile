@@ -17,7 +17,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE rules floorplan scan_swap place groute picture check_floorplan check_floorplan_fails ci_place
+.PHONY: FORCE rules floorplan scan_swap place groute picture check_floorplan check_floorplan_fails ci_place ci
 
 # Rules
 RULES_SCRIPTS = flow/rules.py
@@ -85,8 +85,10 @@ check_floorplan_fails: $(call STAGE_DB,place)
 	done < $(BAD_DIR)/expected_faults.txt
 	@echo "check_floorplan refused the bad layout"
 
-# Continuous integration: the flow up to placement, then both checks
+# Continuous integration
+# The layout's part runs the flow up to placement, then both checks.
 ci_place: check_floorplan check_floorplan_fails
+ci: ci_place
 
 # Pictures
 # The layout picture in the documents is made here from the global route.
