@@ -31,6 +31,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # Functional use holds scan_en and test_mode low.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
+} else {
+  # The layout flow leaves scan_en and test_mode free, so that shift paths
+  # get their hold repair. Both are static within a mode, so we bound their
+  # fan-out (clock-gate test pins, SRAM selects) by the shift port budget and
+  # leave out hold.
+  set_max_delay 20.0 -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Derates
