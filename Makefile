@@ -88,7 +88,38 @@ check_floorplan_fails: $(call STAGE_DB,place)
 # Continuous integration
 # The layout's part runs the flow up to placement, then both checks.
 ci_place: check_floorplan check_floorplan_fails
-ci: ci_place
+
+CI_DIR = build/ci
+
+# The reference model against its floating-point derivations
+ci_model:
+	python3 -m pytest -q tests
+
+# The level package and the bench cases equal what their generators give now.
+ci_generated:
+	rm -rf $(CI_DIR)/generated
+	mkdir -p $(CI_DIR)/generated/cases
+	python3 model/levels.py --package $(CI_DIR)/generated/hpm_levels_pkg.sv
+	cmp rtl/hpm_levels_pkg.sv $(CI_DIR)/generated/hpm_levels_pkg.sv
+	python3 tests/gen_cases.py --out $(CI_DIR)/generated/cases > /dev/null
+	diff -r -q tests/cases $(CI_DIR)/generated/cases
+
+# Sources, bench and mutants, judged by the sign-off command
+ci_function:
+	signoff run signoff/silkmoth_hpm.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+# Constraints and taps of the placed layout, judged by the sign-off command
+ci_early: $(call STAGE_DB,place)
+	signoff run signoff/silkmoth_hpm.toml --early $(FLOW_BUILD)/place/$(DESIGN_NAME).def --out $(CI_DIR)/early
+
+CI_STEPS = ci_model ci_generated ci_function ci_place equiv ci_early
+.PHONY: ci ci_model ci_generated ci_function ci_early
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Pictures
 # The layout picture in the documents is made here from the global route.
