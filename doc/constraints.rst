@@ -127,10 +127,16 @@ In sign-off the functional mode holds ``scan_en`` and ``test_mode`` at 0 and
 the shift mode holds both at 1, by case analysis. With ``test_mode`` high the
 clock gates are open and the SRAM chip selects are inactive. The layout
 flow leaves both inputs free, so both modes' paths are repaired, and the
-constraints give them no port delay because they are static in use.
+constraints give them no port delay because they are static in use. Left
+with no bound at all, the clock gates' test pins would be unconstrained
+endpoints in the flow, so the flow alone bounds both inputs by the shift
+budget of 20 ns and leaves out their hold check.
 
 Exceptions
 ----------
+
+Besides the crossings below, the flow's bound on ``scan_en`` and
+``test_mode`` is the only exception, and sign-off never reads it.
 
 Every exception in the SDC is a crossing into an asynchronous domain. Each
 is a ``set_max_delay -ignore_clock_latency`` with a matching
