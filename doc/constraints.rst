@@ -138,7 +138,7 @@ Exceptions
 Besides the crossings below, the flow's bound on ``scan_en`` and
 ``test_mode`` is the only exception, and sign-off never reads it.
 
-Every exception in the SDC is a crossing into an asynchronous domain. Each
+Every other exception is a crossing into an asynchronous domain. Each
 is a ``set_max_delay -ignore_clock_latency`` with a matching
 ``set_false_path -hold``, never a false path or a clock group, so that
 every crossing keeps a bound on its wire. The bound is one ``core_clk``
