@@ -2064,6 +2064,24 @@ module silkmoth_hpm_tb;
       queue_frame(frame_of("MK9"));
       expected_aborts++;
       run_frame(frame_of("MKA"), "frame after an abort marker outside the grid");
+
+      // An abort marker after ENABLE was cleared leaves the block idle
+      write_reg(STATUS, 32'h100);
+      frame = frame_of("MK1");
+      queue_frame(frame);
+      wait_sent(frame_points(frame), 20000, "MK1 before disable");
+      set_enable(1'b0);
+      queue_points(frame_of("MK2"), 0, 1);
+      wait_sent(1, 20000, "abort marker after disable");
+      expected_aborts++;
+      expect_idle = 1'b1;
+      wait_phase(PHASE_IDLE, 2000, "idle after an abort with ENABLE clear");
+      pt_cycles(200);
+      expect_no_words("abort with ENABLE clear");
+      read_status(phase, aborted, pending);
+      if (!aborted) fail("ABORTED not set by an abort marker with ENABLE clear");
+      set_enable(1'b1);
+      run_frame(frame_of("MK3"), "frame after ENABLE was set again");
       expect_counters("end of run");
       expect_no_words("end of run");
     endtask
@@ -2119,8 +2137,8 @@ module silkmoth_hpm_tb;
       "backpressure": Steps::test_backpressure();
       "out_of_grid": Steps::run_frames("out_of_grid", "OG0 OG1 OG2 OG3 OG4 OG5 OG6");
       "markers": Steps::test_markers();
-      "overflow": Steps::run_frames("overflow", "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8");
-      "hazards": Steps::run_frames("hazards", "HZ0 HZ1 HZ2");
+      "overflow": Steps::run_frames("overflow", "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8 OV9 OVA");
+      "hazards": Steps::run_frames("hazards", "HZ0 HZ1 HZ2 HZ3 HZ4");
       default: fail($sformatf("no run named %s", test_name));
     endcase
     Steps::finish_run();

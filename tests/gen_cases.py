@@ -532,6 +532,42 @@ def run_overflow(rng):
     for tag, shift, per_cell in (("OV6", 0, 2), ("OV7", 20, 4), ("OV8", 31, 2)):
         s = replace(DEFAULT, weight_shift=shift)
         frames.append(patch_frame(tag, rng, s, 0, 0, 22, 14, per_cell=per_cell, terrain=terrain))
+
+    # Weight sum past 2^30 in bank 2
+    # 16,400 points of weight 65535 and height 1/256 m leave the sum just
+    # above 2^30 and below the flag, where the cell's mean of 1/256 m needs
+    # every bit of both sums.
+    cell = (4, 21)
+    assert model.bank_address(*cell)[0] == 2
+    heavy_point = floor_point(*cell_centre(heavy, *cell), 1 / 256)
+    ground = [floor_point(*cell_centre(heavy, ix, iy, 0.3, 0.6), 0.01 * ix) for iy in range(17, 25) for ix in range(9)]
+    frame = Frame("OV9", heavy, mark(ground), filler=heavy_point, filler_count=16400, filler_at=10)
+    weight = model.run_frame(stream(frame), heavy).grid.weight[cell[0]][cell[1]]
+    assert weight != model.NODATA_WORD
+    frames.append(frame)
+
+    # Grazing shots at growing range
+    # At a level line of sight the elevation variance is the pointing term
+    # alone, so the range sets its leading one, from bit 10 to bit 25. Each
+    # cell of row 4 takes 64 shots of one range, enough to keep the cell's
+    # variance of the mean below no-data.
+    points = []
+    ranges = {}
+    for bit in range(10, 26):
+        ranges[bit - 8, 4] = min(65535, round(math.sqrt(1.5 * 2**bit * 64)))
+    for iy in range(10):
+        for ix in range(20):
+            if (ix, iy) in ranges:
+                for k in range(64):
+                    x, y = cell_centre(heavy, ix, iy, (k + 0.5) / 64, 0.5)
+                    points.append(raw_point(metres(x), metres(y), metres(0.02 * ix), ranges[ix, iy], 0, 0, 2**24 - 1))
+            else:
+                for k in range(2):
+                    points.append(floor_point(*cell_centre(heavy, ix, iy, 0.3 + 0.4 * k, 0.5), 0.02 * ix))
+    frame = Frame("OVA", heavy, mark(points))
+    grid = model.run_frame(frame.points, heavy).grid
+    assert all(grid.weight[ix][iy] != model.NODATA_WORD for ix, iy in ranges)
+    frames.append(frame)
     return frames
 
 
@@ -578,6 +614,74 @@ def tune_rock(settings, place, reached, ground_sigma):
         else:
             low = middle
     return high
+
+
+# Boundary blocks
+# With WEIGHT_SHIFT 0 and VAR_FLOOR 1, a lone point at 512 m range and a
+# level line of sight gives its cell a variance within 1% of its pointing
+# variance word, and a mean one step below its height. The raised heights
+# and the rock height of 12 put the raised cells' margins at 9, 15 and 62
+# (corner, edge and inside) and every other cell of a block far below 0.
+EXACT = model.Settings(origin_x=0, origin_y=0, ref_z=0, var_floor=1, weight_shift=0,
+                       rock_height=12, slope_limit=0x10)
+FOOT = model.FOOT
+RAISED = {18: 18, 10: 16, 2: 15}
+
+
+def variance_point(settings, ix, iy, z, variance):
+    x, y = cell_centre(settings, ix, iy)
+    return raw_point(metres(x), metres(y), z, 32768, 0, 0, variance)
+
+
+def block_level(settings, block):
+    """Rock level of a footprint that holds the block alone, or None for no-data."""
+    grid = model.Grid()
+    for (i, j), (z, variance) in block.items():
+        w, wz, povf = model.propagate(variance_point(settings, i, j, z, variance), settings)
+        model.scatter(grid, i, j, w, wz, povf)
+        grid.weight[i][j], grid.height[i][j] = model.normalize_cell(grid.weight[i][j], grid.height[i][j], settings)
+    word = model.footprint(grid, 0, 0, settings)
+    return None if word >> 24 else (word >> 16) & 15
+
+
+def unit_neighbour(place):
+    """A cell whose variance enters the margin variance at place with a weight of 1."""
+    u, v = 2 * place[0] - 3, 2 * place[1] - 3
+    return next((i, j) for i in range(FOOT) for j in range(FOOT)
+                if (i, j) != place and abs(5 + u * (2 * i - 3) + v * (2 * j - 3)) == 1)
+
+
+def last_passing(test, low, high):
+    while high - low > 1:
+        middle = (low + high) // 2
+        if test(middle):
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def boundary_pair(settings, place, own, limit=4096):
+    """Blocks with the raised cell's margin at the last passing and first failing variance."""
+    # The ground's variance moves the raised cell's margin variance in steps
+    # of thousands, and the unit neighbour's then finds the exact boundary.
+    u, v = 2 * place[0] - 3, 2 * place[1] - 3
+    neighbour = unit_neighbour(place)
+
+    def block(ground, step):
+        cells = {(i, j): (0, ground) for i in range(FOOT) for j in range(FOOT)}
+        cells[neighbour] = (0, ground + step)
+        cells[place] = (RAISED[u * u + v * v], own)
+        return cells
+
+    def top(ground, step=0):
+        return block_level(settings, block(ground, step)) == PROB_LEVELS - 1
+
+    if not top(1) or top(limit):
+        return []
+    ground = last_passing(top, 1, limit)
+    step = last_passing(lambda s: top(ground, s), 0, limit)
+    return [block(ground, step), block(ground, step + 1)]
 
 
 def run_hazards(rng):
@@ -640,6 +744,31 @@ def run_hazards(rng):
             else:
                 points += flat_cell_points(settings, ix, iy, 0.5, 1, math.sqrt(target / 2**24))
     frames.append(Frame("HZ2", settings, mark(points)))
+
+    # Level ground at REF_Z with zero rock height and slope limit
+    # Every margin is exactly 0, which passes the middle boundary and, with
+    # the cells' variance of 1, not the top one: both levels are 2.
+    settings = replace(EXACT, rock_height=0, slope_limit=0)
+    points = [variance_point(settings, ix, iy, 0, 1) for iy in range(16) for ix in range(32)]
+    frame = Frame("HZ3", settings, mark(points))
+    words = model.run_frame(frame.points, settings).words
+    assert all((word >> 16) & 0xFF == 0x22 for word in words if not word >> 24)
+    frames.append(frame)
+
+    # Margins on both sides of the top boundary, with small variances
+    # Each 4 x 4 block has its footprint to itself, one raised cell at each
+    # of the 16 places, and the ground's variance tuned to the boundary.
+    settings = EXACT
+    blocks = []
+    for own in (1, 16):
+        for place in [(i, j) for i in range(FOOT) for j in range(FOOT)]:
+            blocks += boundary_pair(settings, place, own)
+    sites = [(4 * a, 4 * b) for b in range(8) for a in range(16)]
+    assert len(blocks) <= len(sites)
+    points = []
+    for (x0, y0), block in zip(sites, blocks):
+        points += [variance_point(settings, x0 + i, y0 + j, z, variance) for (i, j), (z, variance) in block.items()]
+    frames.append(Frame("HZ4", settings, mark(points)))
     return frames
 
 
