@@ -1,6 +1,7 @@
 include flow/config.mk
 include tools/tools.mk
 include tools/pnr.mk
+include tools/scan.mk
 
 STAMPS = $(FLOW_BUILD)/stamps
 STAGE_DB = $(FLOW_BUILD)/$(1)/$(DESIGN_NAME).odb
@@ -17,7 +18,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE rules floorplan scan_swap place groute picture check_floorplan check_floorplan_fails ci_place ci
+.PHONY: FORCE rules floorplan scan_swap place groute scan cts route gds scan_check signoff picture check_floorplan check_floorplan_fails ci_place ci
 
 # Rules
 RULES_SCRIPTS = flow/rules.py
@@ -64,6 +65,59 @@ $(call STAGE_DB,groute): $(STAMPS)/groute.sum $(call STAGE_DB,place)
 	$(call pnr_run,flow/global_route.tcl,$(@D)/global_route.log)
 groute: $(call STAGE_DB,groute)
 
+# Scan chains
+STITCH_SCRIPTS = flow/scan_stitch.tcl
+$(STAMPS)/scan.sum: $(STAMPS)/place.sum FORCE
+	$(call content_stamp,$(STITCH_SCRIPTS),$(STITCH_SCRIPTS) $(STAMPS)/place.sum)
+$(call STAGE_DB,scan): $(STAMPS)/scan.sum $(call STAGE_DB,place)
+	mkdir -p $(@D)
+	$(call pnr_run,flow/scan_stitch.tcl,$(@D)/scan_stitch.log)
+scan: $(call STAGE_DB,scan)
+
+# Clock trees and timing repair
+CTS_SCRIPTS = flow/clock_tree.tcl flow/corners.tcl
+$(STAMPS)/cts.sum: $(STAMPS)/scan.sum $(FLOW_SDC) FORCE
+	$(call content_stamp,$(CTS_SCRIPTS),$(CTS_SCRIPTS) $(FLOW_SDC) $(STAMPS)/scan.sum)
+$(call STAGE_DB,cts): $(STAMPS)/cts.sum $(call STAGE_DB,scan)
+	mkdir -p $(@D)
+	$(call pnr_run,flow/clock_tree.tcl,$(@D)/clock_tree.log)
+cts: $(call STAGE_DB,cts)
+
+# Routing, antennas and fill
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
+	$(call content_stamp,$(ROUTE_SCRIPTS),$(ROUTE_SCRIPTS) $(STAMPS)/cts.sum)
+$(call STAGE_DB,route): $(STAMPS)/route.sum $(call STAGE_DB,cts)
+	mkdir -p $(@D)
+	$(call pnr_run,flow/route.tcl,$(@D)/route.log)
+route: $(call STAGE_DB,route)
+
+# GDS
+FINAL_GDS = $(FLOW_BUILD)/final/$(DESIGN_NAME).gds
+$(FINAL_GDS): $(call STAGE_DB,route) flow/stream_gds.py
+	python3 flow/stream_gds.py $(FLOW_BUILD)/final/$(DESIGN_NAME).def $@ > $(FLOW_BUILD)/final/stream_gds.log
+gds: $(FINAL_GDS)
+
+# Scan chain check
+# Every chain of the final netlist is filled and flushed in shift mode, and
+# each flop is read against the stitch's order. The same bench must refuse a
+# copy of the netlist in which two flops of a chain swapped their scan data.
+SCAN_CHECK_DIR = $(FLOW_BUILD)/scan_check
+scan_check: $(call STAGE_DB,route)
+	python3 scripts/scan_flush.py --netlist $(FLOW_BUILD)/final/$(DESIGN_NAME).v --chains $(FLOW_BUILD)/scan/chains.txt \
+	  --out $(SCAN_CHECK_DIR) --swap-links $(SCAN_CHECK_DIR)/swapped.v
+	$(call scan_sim,$(SCAN_CHECK_DIR)/scan_flush_bench.sv $(FLOW_BUILD)/final/$(DESIGN_NAME).v,$(SCAN_CHECK_DIR)/flush.log) \
+	  || { tail -30 $(SCAN_CHECK_DIR)/flush.log; exit 1; }
+	grep "^scan flush: .* no mismatch" $(SCAN_CHECK_DIR)/flush.log
+	! $(call scan_sim,$(SCAN_CHECK_DIR)/scan_flush_bench.sv $(SCAN_CHECK_DIR)/swapped.v,$(SCAN_CHECK_DIR)/swapped.log)
+	grep -m 3 "chain 0" $(SCAN_CHECK_DIR)/swapped.log
+	@echo "scan check refused the swapped chain"
+
+# Sign-off
+# A whole run takes about an hour and up to 30 GB: run nothing heavy beside it.
+signoff: $(FINAL_GDS)
+	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full
+
 # Floorplan check
 CHECK_DEF ?= $(FLOW_BUILD)/place/$(DESIGN_NAME).def
 CHECK_GUIDES ?= $(wildcard $(FLOW_BUILD)/groute/$(DESIGN_NAME).guide)
@@ -104,9 +158,9 @@ ci_generated:
 	python3 tests/gen_cases.py --out $(CI_DIR)/generated/cases > /dev/null
 	diff -r -q tests/cases $(CI_DIR)/generated/cases
 
-# Sources, bench and mutants, judged by the sign-off command
+# Sources, bench, coverage and mutants, judged by the sign-off command
 ci_function:
-	signoff run signoff/silkmoth_hpm.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/silkmoth_hpm.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # Constraints and taps of the placed layout, judged by the sign-off command
 ci_early: $(call STAGE_DB,place)
