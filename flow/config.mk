@@ -8,6 +8,7 @@ export KIT_ROOT ?= $(PDK_ROOT)/sky130A
 export TECH_LEF ?= $(KIT_ROOT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 export CELL_LEF ?= $(KIT_ROOT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 export SLOW_LIB ?= $(KIT_ROOT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB ?= $(KIT_ROOT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export MACRO_NAME ?= sky130_sram_2kbyte_1rw1r_32x512_8
 export MACRO_LEF ?= $(KIT_ROOT)/libs.ref/sky130_sram_macros/lef/$(MACRO_NAME).lef
 export MACRO_LIB ?= $(KIT_ROOT)/libs.ref/sky130_sram_macros/lib/$(MACRO_NAME)_TT_1p8V_25C.lib
@@ -26,6 +27,7 @@ export RESERVED_LAYER ?= met4
 export RESERVED_EVERY ?= 5
 export PADDED_CELLS ?= sdf* sedf* mux4_* a22o* a31o* a211o* a2bb2o* o22a* o31a* o211a* o2bb2a*
 export PADDING_SITES ?= 1
+export MACRO_PIN_REACH ?= 0.5
 
 # Floorplan
 export CORE_UTILIZATION ?= 45
@@ -57,8 +59,26 @@ export STRAP5_PITCH ?= 27.2
 export PLACE_DENSITY ?= 0.55
 export PLACE_SEED ?= 1
 
+# Clock tree and timing repair
+export CTS_MAX_SKEW ?= 0.3
+export SETUP_MARGIN ?= 0.1
+export HOLD_MARGIN ?= 0.1
+
 # Global route
 export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# Antennas, detailed route and fill
+export DIODE_CELL ?= sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN ?= 30
+export ROUTE_TIME_LIMIT ?= 1800
+export ROUTE_CALLS ?= 3
+export FILL_CELLS ?= sky130_fd_sc_hd__fill_*
+export EXTRACTION_RULES ?= $(KIT_ROOT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+# GDS
+export KLAYOUT_TECH ?= $(KIT_ROOT)/libs.tech/klayout/tech/sky130A.lyt
+export CELL_GDS ?= $(KIT_ROOT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export MACRO_GDS ?= $(KIT_ROOT)/libs.ref/sky130_sram_macros/gds/$(MACRO_NAME).gds
 
 # Floorplan check
 export REGION_DENSITY_LIMIT ?= 60
