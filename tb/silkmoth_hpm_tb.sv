@@ -165,9 +165,10 @@ module silkmoth_hpm_tb;
   // Pin drivers
   // The simulator does not re-evaluate a continuous assignment when a class
   // method writes a variable that it reads, and the netlists are made of
-  // such assignments. So the steps below only set these values, and the
-  // module-level processes here put them on the pins: the synchronous inputs
-  // a fixed time after their clock's rising edge, the resets at once.
+  // such assignments. So the steps, the point source and the map sink only
+  // set the values below, and these module-level processes put them on the
+  // pins: the synchronous inputs a fixed time after their clock's rising
+  // edge, clear of the edge itself, and the resets at once.
   typedef struct packed {
     logic awvalid;
     logic [7:0] awaddr;
