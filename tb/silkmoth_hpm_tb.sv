@@ -2138,7 +2138,7 @@ module silkmoth_hpm_tb;
       "backpressure": Steps::test_backpressure();
       "out_of_grid": Steps::run_frames("out_of_grid", "OG0 OG1 OG2 OG3 OG4 OG5 OG6");
       "markers": Steps::test_markers();
-      "overflow": Steps::run_frames("overflow", "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8 OV9 OVA");
+      "overflow": Steps::run_frames("overflow", "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8 OV9 OVA OVB");
       "hazards": Steps::run_frames("hazards", "HZ0 HZ1 HZ2 HZ3 HZ4");
       default: fail($sformatf("no run named %s", test_name));
     endcase

@@ -568,6 +568,31 @@ def run_overflow(rng):
     grid = model.run_frame(frame.points, heavy).grid
     assert all(grid.weight[ix][iy] != model.NODATA_WORD for ix, iy in ranges)
     frames.append(frame)
+
+    # Cells across the no-data boundary
+    # One steep shot to a cell, with the range variance chosen for each
+    # point weight from 32,760 to 32,775. With WEIGHT_SHIFT 19 the cell's
+    # variance of the mean reaches 2^20 inside that span.
+    steep = replace(DEFAULT, origin_x=0, origin_y=0, var_floor=1, weight_shift=19)
+    slant = -32765
+    variances = {}
+    for var_range in range(2**20 - 1000, 2**20 + 1000):
+        weight = model.propagate(raw_point(0, 0, 0, 0, slant, var_range, 0), steep)[0]
+        variances.setdefault(weight, var_range)
+    sweep = {(2 + k, 4): variances[weight] for k, weight in enumerate(range(32760, 32776))}
+    points = []
+    for iy in range(10):
+        for ix in range(20):
+            if (ix, iy) in sweep:
+                x, y = cell_centre(steep, ix, iy)
+                points.append(raw_point(metres(x), metres(y), 0, 0, slant, sweep[ix, iy], 0))
+            else:
+                points += [floor_point(*cell_centre(steep, ix, iy, 0.3 + 0.4 * k, 0.5), 0.0) for k in range(2)]
+    frame = Frame("OVB", steep, mark(points))
+    grid = model.run_frame(frame.points, steep).grid
+    empty = [grid.weight[ix][iy] == model.NODATA_WORD for ix, iy in sorted(sweep)]
+    assert any(empty) and not all(empty)
+    frames.append(frame)
     return frames
 
 
