@@ -643,14 +643,14 @@ def tune_rock(settings, place, reached, ground_sigma):
 
 # Boundary blocks
 # With WEIGHT_SHIFT 0 and VAR_FLOOR 1, a lone point at 512 m range and a
-# level line of sight gives its cell a variance within 1% of its pointing
+# level line of sight gives its cell a variance close to its pointing
 # variance word, and a mean one step below its height. The raised heights
 # and the rock height of 12 put the raised cells' margins at 9, 15 and 62
 # (corner, edge and inside) and every other cell of a block far below 0.
 EXACT = model.Settings(origin_x=0, origin_y=0, ref_z=0, var_floor=1, weight_shift=0,
                        rock_height=12, slope_limit=0x10)
 FOOT = model.FOOT
-RAISED = {18: 18, 10: 16, 2: 15}
+RAISED = {18: 18, 10: 16, 2: 15}  # by u^2 + v^2: corner, edge, inside
 
 
 def variance_point(settings, ix, iy, z, variance):
