@@ -12,7 +12,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import hpm_model as model  # noqa: E402
-from levels import PROB_LEVELS  # noqa: E402
+from levels import PROB_LEVELS, boundaries  # noqa: E402
 
 FRAME_WORDS = 24
 HEADER_WORDS = 24
@@ -771,13 +771,14 @@ def run_hazards(rng):
     frames.append(Frame("HZ2", settings, mark(points)))
 
     # Level ground at REF_Z with zero rock height and slope limit
-    # Every margin is exactly 0, which passes the middle boundary and, with
-    # the cells' variance of 1, not the top one: both levels are 2.
+    # Every margin is exactly 0, which passes the boundaries at and below
+    # zero and, with the cells' variance of 1, none above.
     settings = replace(EXACT, rock_height=0, slope_limit=0)
     points = [variance_point(settings, ix, iy, 0, 1) for iy in range(16) for ix in range(32)]
     frame = Frame("HZ3", settings, mark(points))
+    middle = sum(1 for sign in boundaries()[1][1:] if sign <= 0)
     words = model.run_frame(frame.points, settings).words
-    assert all((word >> 16) & 0xFF == 0x22 for word in words if not word >> 24)
+    assert all((word >> 16) & 0xFF == middle * 0x11 for word in words if not word >> 24)
     frames.append(frame)
 
     # Margins on both sides of the top boundary, with small variances
