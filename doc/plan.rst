@@ -509,3 +509,40 @@ They stop the clocks of the point FIFO's storage entries and of the units
 that are idle for whole phases. Scan chains stay within one clock domain,
 eight in all (six on ``core_clk``, one on ``pt_clk``, one on ``cfg_clk``),
 and none ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The reference model (``model/hpm_model.py``) follows this plan line by line.
+Its own tests (``tests/test_model.py``) check it against floating-point
+derivations: the residual variance against the full hat matrix of the plane
+fit, the slope variance against its formula, the level multiples against the
+normal distribution and the reciprocal against exact division. The
+self-checking testbench (``tb/silkmoth_hpm_tb.sv``) compares every map word
+of every completed frame with the model's, and checks the three interfaces,
+the status and the counters against :doc:`interface`. Its runs are:
+
+================ ==============================================================
+Run              Checks
+================ ==============================================================
+workload         full-rate frames with repeated and neighbouring hits; the two
+                 throughput figures; the activity for power
+reset_alone      each reset alone in mid-traffic, with a transfer in the first
+                 cycle after it; a point-path reset mid-frame and in evaluate
+reset_min        every reset at its minimum length, alone and together, from a
+                 random start and at each offset of a transfer between clocks
+axi              register accesses that meet, strobes, errors, back-pressure,
+                 commit and ENABLE cases
+backpressure     random map back-pressure and point gaps
+out_of_grid      points and a last point outside the grid, DROP_COUNT
+markers          stray points, a pt_first inside a frame, a missing pt_last
+overflow         sums driven past overflow, the variance floor, large heights
+hazards          rocks near level boundaries at corners, edges and inside,
+                 equal slopes over unequal variances, level ground
+================ ==============================================================
+
+Three checks wait for the routed block. A script measures skew within
+``core_clk``, SRAM clock pins included, at every corner against 0.7 ns, and
+checks the SRAM read-hold rule of `Clock structure`_ at both corners. A
+script shifts a pattern through every scan chain of the final netlist. The
+rule check counts violations of the three layout rules on the routed block.
