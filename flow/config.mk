@@ -46,6 +46,7 @@ export MACRO_HALO ?= 1.38
 export TAP_DISTANCE ?= 14
 export ROUTING_BANDS ?= 0 16 16
 export OPEN_CHANNELS ?= gap2:1 east:1
+export RESERVED_MACRO_CLEARANCE ?= 0.3
 export PIN_LAYERS ?= met3 met2
 
 # Power grid
@@ -58,6 +59,9 @@ export STRAP5_PITCH ?= 27.2
 # Placement
 export PLACE_DENSITY ?= 0.55
 export PLACE_SEED ?= 1
+
+# Scan chains
+export SCAN_END_EXCLUDE ?= *first_stage* *entry*word*
 
 # Clock tree and timing repair
 export CTS_MAX_SKEW ?= 0.3
@@ -72,8 +76,10 @@ export DIODE_CELL ?= sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN ?= 30
 export ROUTE_TIME_LIMIT ?= 1800
 export ROUTE_CALLS ?= 3
+export REPAIR_ROUNDS ?= 2
 export FILL_CELLS ?= sky130_fd_sc_hd__fill_*
 export EXTRACTION_RULES ?= $(KIT_ROOT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+export REPAIR_EXTRACTION_RULES ?= $(KIT_ROOT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # GDS
 export KLAYOUT_TECH ?= $(KIT_ROOT)/libs.tech/klayout/tech/sky130A.lyt

@@ -254,14 +254,41 @@ puts [format "floorplan: keep-out (%.2f, %.2f) to (%.2f, %.2f)" [expr {$keepout_
   [expr {$core_y0 / double($dbu)}] [expr {$core_x1 / double($dbu)}] [expr {$keepout_y1 / double($dbu)}]]
 
 # Reserved tracks
+# A blockage that meets a macro edge within met4 spacing of a pin on that
+# edge, without covering the pin, stops that spacing short of the outline.
+# Flush with the outline, its corner lies closer to the pin's corner than the
+# spacing rule allows, which the router reports as soon as the pin is wired.
+# A wire cannot enter the remaining gap, which is no wider than the spacing.
 set reserved_tech_layer [[$block getTech] findLayer $reserved_layer]
+set clearance [um $::env(RESERVED_MACRO_CLEARANCE)]
+proc pin_beside_track {inst track edge} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {($edge eq "south" && [$pin yMin] != [$box yMin]) || ($edge eq "north" && [$pin yMax] != [$box yMax])} {
+      continue
+    }
+    set gap [expr {max([$pin xMin] - ($track + $::reserved_half), ($track - $::reserved_half) - [$pin xMax])}]
+    if {$gap > 0 && $gap < $::clearance} {
+      return 1
+    }
+  }
+  return 0
+}
 set blockages 0
+set shortened 0
 for {set track $reserved_first} {$track < [$die xMax]} {incr track $reserved_step} {
   set open {}
   foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < $track && [$box xMax] > $track} {
-      lappend open [list [$box yMin] [$box yMax]]
+      set below [expr {[pin_beside_track $inst $track south] ? $clearance : 0}]
+      set above [expr {[pin_beside_track $inst $track north] ? $clearance : 0}]
+      incr shortened [expr {($below > 0) + ($above > 0)}]
+      lappend open [list [expr {[$box yMin] - $below}] [expr {[$box yMax] + $above}]]
     }
   }
   set y [$die yMin]
@@ -279,6 +306,7 @@ for {set track $reserved_first} {$track < [$die xMax]} {incr track $reserved_ste
     incr blockages
   }
 }
+puts "floorplan: $shortened blockage ends held $::env(RESERVED_MACRO_CLEARANCE) um off a macro edge beside a pin"
 puts "floorplan: $blockages blockages on reserved $reserved_layer tracks"
 
 # Pins

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the layout rules for the installed kit into the rule folder."""
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -111,7 +112,96 @@ lef = Path(env("MACRO_LEF")).read_text()
 lef, count = re.subn(r"(DIRECTION INPUT ;\n)", r"\1      ANTENNAGATEAREA 0.06 ;\n", lef)
 if count == 0:
     sys.exit("rules: the macro's LEF has no input pins")
+
+# Pin access on met3
+# A macro pin under a reserved met4 track, or within met4 spacing of one,
+# cannot be left on met4 outside the outline. Such a pin also gets a met3
+# shape inside the outline, under its own met4 shape, which the router may
+# reach on met3, and the flow puts a via between the two wherever the router
+# took that way. The pins are found at the macro's x phase against the
+# reserved tracks that the floorplan chooses: the site step that leaves the
+# fewest pins under a track. The abstract's met3 slivers along the north and
+# south edges (0.14 um, 0.62 um inside) go, since the macro's layout has no
+# met3 within 1.3 um of either edge, and they would keep the met3 shapes out
+# of reach.
+size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", lef, re.M)
+macro_height = float(size.group(2))
+reach = float(env("MACRO_PIN_REACH"))
+edge_band = 1.3
+tech_text = Path(env("TECH_LEF")).read_text()
+site = re.search(rf"^SITE {env('SITE')}\n.*?SIZE ([\d.]+) BY", tech_text, re.M | re.S)
+site_width = float(site.group(1))
+met4_spacing = float(re.search(r"^LAYER met4\n.*?WIDTH 0 ([\d.]+)", tech_text, re.M | re.S).group(1))
+half_width = reserved["width"] / 2
+pin_rects = [
+    tuple(float(v) for v in rect)
+    for body in re.findall(r"^   PIN \S+\n(.*?)^   END", lef, re.M | re.S)
+    if not re.search(r"USE (POWER|GROUND)", body)
+    for rect in re.findall(r"LAYER met4 ;\n\s*RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", body)
+]
+
+
+def near_track(x0, x1, phase, margin):
+    first = math.floor((x0 + phase - reserved["offset"]) / reserved_pitch) - 1
+    for k in range(first, first + 3):
+        track = reserved["offset"] + k * reserved_pitch
+        if x0 + phase < track + half_width + margin - 1e-6 and x1 + phase > track - half_width - margin + 1e-6:
+            return True
+    return False
+
+
+phases = [i * site_width for i in range(round(reserved_pitch / site_width))]
+counts = [sum(near_track(r[0], r[2], phase, 0) for r in pin_rects) for phase in phases]
+macro_phase = phases[counts.index(min(counts))]
+
+
+def add_met3_access(match):
+    body = match.group(0)
+    if re.search(r"USE (POWER|GROUND)", body):
+        return body
+    rect = re.search(r"LAYER met4 ;\n(\s*)RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;\n", body)
+    if not rect:
+        return body
+    indent = rect.group(1)
+    x0, y0, x1, y1 = (float(v) for v in rect.group(2, 3, 4, 5))
+    if not near_track(x0, x1, macro_phase, met4_spacing):
+        return body
+    if y0 == 0.0:
+        low, high = 0.0, reach
+    elif y1 == macro_height:
+        low, high = macro_height - reach, macro_height
+    else:
+        return body
+    shape = f"{indent[:-3]}LAYER met3 ;\n{indent}RECT  {x0:.3f} {low:.3f} {x1:.3f} {high:.3f} ;\n"
+    return body[:rect.end()] + shape + body[rect.end():]
+
+
+access_count = 0
+if reach > 0:
+    lef = re.sub(r"^   PIN (\S+)\n.*?^   END \1\n", add_met3_access, lef, flags=re.M | re.S)
+    access_count = lef.count("LAYER met3 ;\n") - Path(env("MACRO_LEF")).read_text().count("LAYER met3 ;\n")
+    if access_count == 0:
+        sys.exit("rules: no macro pin got a met3 shape")
+
+obstructions = re.search(r"^   OBS\n(.*?)^   END\n", lef, re.M | re.S)
+kept = []
+layer = None
+dropped = 0
+for line in obstructions.group(1).splitlines(keepends=True):
+    layer_match = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+    if layer_match:
+        layer = layer_match.group(1)
+    rect = re.match(r"\s*RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", line)
+    if rect and layer == "met3" and reach > 0:
+        y0, y1 = float(rect.group(2)), float(rect.group(4))
+        if y1 <= edge_band or y0 >= macro_height - edge_band:
+            dropped += 1
+            continue
+    kept.append(line)
+lef = lef[:obstructions.start(1)] + "".join(kept) + lef[obstructions.end(1):]
 (rule_dir / f"{macro}.lef").write_text(lef)
+print(f"rules: macro x phase {macro_phase:.2f} um, {min(counts)} pins under reserved tracks, "
+      f"{access_count} reachable on met3, {dropped} met3 slivers dropped")
 
 print(f"rules: {len(padded)} padded masters, reserved {env('RESERVED_LAYER')} pitch {reserved_pitch}, "
       f"clock on {clock_low}-{clock_high}")

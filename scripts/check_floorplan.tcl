@@ -10,7 +10,7 @@ proc pass {message} {
 }
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
-foreach name {CHECK_DEF FLOW_SDC RULE_DIR TECH_LEF CELL_LEF MACRO_NAME SLOW_LIB} {
+foreach name {CHECK_DEF FLOW_SDC RULE_DIR TECH_LEF CELL_LEF MACRO_NAME SLOW_LIB RESERVED_MACRO_CLEARANCE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
     exit 1
@@ -460,10 +460,13 @@ for {set track $reserved_first} {$track < [$die xMax]} {incr track $reserved_ste
   if {[dict exists $blocked_tracks $track]} {
     set spans [dict get $blocked_tracks $track]
   }
+  # The floorplan may stop a blockage the met4 spacing short of a macro edge
+  # beside a pin, so each outline counts that much wider here.
+  set clearance [expr {round($::env(RESERVED_MACRO_CLEARANCE) * $dbu)}]
   foreach inst $macros {
     set outline [$inst getBBox]
     if {[$outline xMin] < $track && [$outline xMax] > $track} {
-      lappend spans [list [$outline yMin] [$outline yMax]]
+      lappend spans [list [expr {[$outline yMin] - $clearance}] [expr {[$outline yMax] + $clearance}]]
     }
   }
   set spans [lsort -integer -index 0 $spans]
