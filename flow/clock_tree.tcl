@@ -1,26 +1,39 @@
 source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/scan/$::env(DESIGN_NAME).odb
 read_sdc $::env(FLOW_SDC)
+source flow/scan_ports.sdc
 source $::env(RULE_DIR)/routing_layers.tcl
+
+# Wire estimates follow the slow extraction rules. Estimates from the layer
+# values alone read about half the capacitance that sign-off extracts, which
+# left thousands of nets over the slew limit once routed.
+set_extraction_rules_file $::env(REPAIR_EXTRACTION_RULES)
 source $::env(RULE_DIR)/padding.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set reports $::env(FLOW_BUILD)/cts
 
-# Scan nets
-# The chains and the scan enable tree came in after placement, so their
-# cells are legalized and their nets repaired before the tree goes in.
+# Port buffers and scan nets
+# Every port that switches gets a buffer of its own. The chains and the scan
+# enable tree came in after placement, so their cells are legalized and their
+# nets repaired before the tree goes in.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
 # Clock trees
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+# The trees aim at 0.4 ns on their own nets: at 0.5 ns, ten nets of the
+# gated evaluate tree ended a few tens of ps over the limit once extracted.
+# That would also relax the registers' clock pins, which keep their own aim.
+set_max_transition 0.4 -clock_path [all_clocks]
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_SINK_SLEW) -apply_ndr none
 report_clock_skew > $reports/skew_tree.rpt
 
 # Port budgets follow the tree, so the constraints are read again once it
 # stands. Reading them drops the propagated clocks, which we set back.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source flow/scan_ports.sdc
 set_propagated_clock [all_clocks]
 
 # Timing repair

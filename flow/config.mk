@@ -65,6 +65,7 @@ export SCAN_END_EXCLUDE ?= *first_stage* *entry*word*
 
 # Clock tree and timing repair
 export CTS_MAX_SKEW ?= 0.3
+export CTS_SINK_SLEW ?= 0.16
 export SETUP_MARGIN ?= 0.1
 export HOLD_MARGIN ?= 0.1
 

@@ -94,20 +94,31 @@ if {[dict size $flops] != 3} {
   error "scan stitch: flops on [dict keys $flops], three clocks expected"
 }
 
-# A chain must not end on a synchronizer's first stage: its output would
-# then leave the block unsynchronized. Such a flop trades places with the
-# nearest earlier flop that is not one.
+# A chain must not end on a synchronizer's first stage, whose output would
+# then leave the block unsynchronized, nor on a flop that the constraints
+# hold to a crossing bound (the FIFO words), which no shift-mode port budget
+# can meet. Such a flop trades places with the nearest earlier flop that is
+# neither.
+proc ends_badly {inst} {
+  foreach pattern $::env(SCAN_END_EXCLUDE) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set ordered_chains {}
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]
   set other $last
-  while {[string match *first_stage* [[lindex $chain $other] getName]]} {
+  while {[ends_badly [lindex $chain $other]]} {
     incr other -1
   }
   if {$other != $last} {
     set moved [lindex $chain $last]
     set chain [lreplace $chain $last $last [lindex $chain $other]]
     set chain [lreplace $chain $other $other $moved]
+    puts "scan stitch: [$moved getName] moved back from the end of its chain"
   }
   lappend ordered_chains $chain
 }
@@ -137,16 +148,16 @@ proc centre {insts} {
 }
 
 # Stitching
-# scan_in[i] enters through a buffer, and the buffer that tied scan_out[i]
-# low now takes the chain's last flop.
+# scan_in[i] enters through a buffer at its pin, and the buffer that tied
+# scan_out[i] low now takes the chain's last flop.
 file mkdir $::env(FLOW_BUILD)/scan
 set chain_report [open $::env(FLOW_BUILD)/scan/chains.txt w]
 set index 0
 foreach chain $chains {
   set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  set first_inst [lindex $chain 0]
-  set scan_in_buffer [new_cell sky130_fd_sc_hd__buf_2 scan_in_buffer_$index {*}[$first_inst getLocation]]
+  set in_pin [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+  set scan_in_buffer [new_cell sky130_fd_sc_hd__buf_2 scan_in_buffer_$index [$in_pin xMin] [expr {[$in_pin yMax] + 10 * $dbu}]]
   [$scan_in_buffer findITerm A] connect $in_net
   set previous_net [new_net scan_in_buffered_$index]
   [$scan_in_buffer findITerm X] connect $previous_net
@@ -172,6 +183,10 @@ foreach chain $chains {
   if {$out_driver eq "" || ![string match {*buf*} [[$out_driver getMaster] getName]]} {
     error "scan stitch: scan_out\[$index\] has no buffer to take over"
   }
+  # The tie buffer stood beside the tie cell, so it moves to the pin.
+  set out_pin [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  $out_driver setLocation [$out_pin xMin] [expr {[$out_pin yMax] + 10 * $dbu}]
+  $out_driver setPlacementStatus PLACED
   set out_input [$out_driver findITerm A]
   set tie_net [$out_input getNet]
   $out_input disconnect

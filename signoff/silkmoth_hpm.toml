@@ -8,6 +8,7 @@ gds = "build/flow/final/silkmoth_hpm.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/rules/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[mode]]
@@ -49,16 +50,6 @@ reason = "FIFO reset handshake levels, each held until the other side has answer
 scheme = "qualified"
 from = ["point_fifo.entry[*].word"]
 reason = "FIFO words are read only after the synchronized write pointer shows them, and stay until they are popped"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan outputs are tied low until layout stitches the chains, and this entry goes when it does"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in", "scan_en"]
-reason = "nothing reads the scan inputs until layout stitches the chains, and this entry goes when it does"
 
 [[allow]]
 what = "unread_input"

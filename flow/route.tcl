@@ -1,0 +1,144 @@
+source flow/corners.tcl
+read_db $::env(FLOW_BUILD)/cts/$::env(DESIGN_NAME).odb
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+source flow/scan_ports.sdc
+set_propagated_clock [all_clocks]
+source $::env(RULE_DIR)/routing_layers.tcl
+set_extraction_rules_file $::env(REPAIR_EXTRACTION_RULES)
+source $::env(RULE_DIR)/padding.tcl
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set reports $::env(FLOW_BUILD)/route
+
+# Global route
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+# Timing repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+# The macro inputs carry the gate area that the rule set-up gave them, so
+# nets into the SRAMs are judged too.
+global_route -start_incremental
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# Detailed route
+# The route does not close in one call on this floorplan: each call stops
+# once its count falls too slowly, and a further call goes on from its wires.
+# We call it again while the count keeps falling.
+lassign $::env(SIGNAL_LAYERS) lowest_layer highest_layer
+proc route_in_detail {report} {
+  detailed_route -output_drc $report -bottom_routing_layer $::lowest_layer \
+    -top_routing_layer $::highest_layer -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  return [llength [regexp -all -inline {violation type:} [read_file $report]]]
+}
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+set violations [route_in_detail $reports/route_drc_1.rpt]
+for {set round 2} {$round <= $::env(ROUTE_CALLS) && $violations > 0} {incr round} {
+  set before $violations
+  set violations [route_in_detail $reports/route_drc_$round.rpt]
+  puts "detailed route: call $round left $violations violations, $before before"
+  if {$violations >= $before} {
+    break
+  }
+}
+
+# Antennas after the detailed route
+set antenna_nets [check_antennas -report_file $reports/antenna_route.rpt]
+if {$antenna_nets > 0} {
+  global_route -start_incremental
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  set violations [route_in_detail $reports/route_drc_antenna.rpt]
+}
+
+# Timing repair on extracted wires
+# Estimates on global routes read about 2 ns better than the routed wires
+# at the slow corner, mostly on long nets into the macros, so setup and hold
+# are repaired once more on extracted wires, and the changed nets routed again.
+# The new buffers' own wires are known only once routed, so this runs twice.
+for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
+  extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  set violations [route_in_detail $reports/route_drc_timing_$round.rpt]
+}
+
+# Antennas left by the repair
+# Diodes alone here: a repeater put in now would drive a wire that no
+# repair sees any more.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  global_route -start_incremental
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+  detailed_placement
+  global_route -end_incremental
+  set violations [route_in_detail $reports/route_drc_antenna_2.rpt]
+}
+
+# Macro pin vias
+source flow/macro_pin_vias.tcl
+macro_pin_vias
+
+# Checks after routing
+check_antennas -report_file $reports/antenna.rpt
+detailed_route -check_only -output_drc $reports/check_drc.rpt
+source flow/check_reserved_tracks.tcl
+set on_tracks [reserved_track_shapes]
+if {$on_tracks > 0} {
+  error "route: $on_tracks wires or vias on reserved tracks outside the macros"
+}
+puts "reserved tracks: no wire or via outside the macros"
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Final views
+file mkdir $::env(FLOW_BUILD)/final
+write_db $::env(FLOW_BUILD)/route/$::env(DESIGN_NAME).odb
+write_def $::env(FLOW_BUILD)/final/$::env(DESIGN_NAME).def
+write_verilog $::env(FLOW_BUILD)/final/$::env(DESIGN_NAME).v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/hold_$corner.rpt
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew > $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+report_design_area
