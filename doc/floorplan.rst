@@ -189,6 +189,8 @@ set-up reads the met4 pitch (0.92 um), offset (0.46 um) and width (0.30 um)
 from the kit's technology LEF. The floorplan puts a routing blockage of one
 wire's width on each of the 575 tracks, from the die's south edge to its
 north edge, broken only where a macro covers the track (1,759 blockages).
+Where a blockage would meet a macro edge beside a pin, it stops 0.3 um short
+(see `Macro pins beside the reserved tracks`_).
 
 Power grid
 ----------
@@ -266,15 +268,116 @@ Open points:
 
 * Gap 1 carries 92 and 95% of its tracks at rows 2 and 3, and gap 2 80% at
   row 2, above the 70% budget. The floorplan trades them against the 60%
-  density limit. A trial detailed route (Layout runs, r30) left only 16
-  violations in gap 1 and 38 in gap 2.
-* The same trial left 539 violations, 321 of them at the macros' port edges,
-  where the reserved-track blockages meet the outlines within met4 spacing
-  of 26 signal pins of each macro. Without the blockages, or with them
-  ending 1 um short of the macros, the route closes, but in the latter case
-  with 242 met4 shapes on reserved tracks. Whether those pins are reached on
-  met3 from inside the pin or the rule allows that micron is for the routing
-  stage to settle.
+  density limit. On netlist ``n4`` the first placement left 1,129 short
+  gcell edges where ``n3`` left 62, so the margin is thin (Layout runs, r33
+  to r35).
 * The clock gates' scan enables (``SCE``) are fed only by ``test_mode``, which
   the flow's constraints leave free, so the floorplan check counts them as
   unconstrained endpoints until the constraints bound them.
+
+Scan chains
+-----------
+
+The flops are swapped for their scan twins before placement and stitched
+after it. The stitch traces each flop's clock pin back through buffers and
+clock gates to its clock port and builds eight chains, each within one
+domain:
+
+============ ========== ========= =============================================
+Chains       Clock      Flops     Order
+============ ========== ========= =============================================
+0 to 5       core_clk   2,318     bands of equal count from west to east
+6            pt_clk     1,078     whole domain
+7            cfg_clk    286       whole domain
+============ ========== ========= =============================================
+
+Within a band the chain runs through strips of 20 um from south to north,
+west to east in one strip and back in the next, so most links are a few
+microns long. A synchronizer's first stage never ends a chain: its output
+would leave the block unsynchronized, and the crossing check would fail.
+Nor does a FIFO word register, whose paths the constraints bound to 12.5 ns,
+which no shift-mode budget at ``scan_out`` can meet.
+``scan_in[i]`` enters chain ``i`` through a buffer at the pin, and the
+buffer that tied ``scan_out[i]`` low in the RTL moves to its pin and takes
+the chain's last flop. ``scan_en`` reaches the flops through a buffer tree:
+one root at the pin, 20 branch buffers and 383 leaf buffers, each leaf
+driving 40 flops that follow each other in a chain. The chain order is
+written to ``build/flow/scan/chains.txt``.
+
+``make scan_check`` writes a bench from that order and runs the final
+netlist in shift mode on the kit's functional cell models. It shifts a
+random stream into every chain, reads each flop once all chains are full,
+and compares every ``scan_out`` bit of a second fill with the bit shifted
+in one chain length earlier. The same bench must then fail on a copy of the
+netlist in which two flops of chain 0 swapped their scan data.
+
+The flow's constraints time the scan ports in the shift mode only. So that
+their long nets and their hold are repaired, the layout flow adds its own
+port delays for them (``flow/scan_ports.sdc``): 0 ns minimum and 5 ns
+maximum, against ``core_clk`` as in shift mode, except for the
+``pt_clk`` chain, whose ports go against ``pt_clk``.
+
+Clock trees
+-----------
+
+``core_clk``, ``pt_clk`` and ``cfg_clk`` each get their own tree, on
+clock buffers of one family, with a skew target of 0.3 ns. The trees aim at
+a slew of 0.4 ns on their own nets and 0.16 ns at the registers' clock
+pins, since at the 0.5 ns of the constraints some long nets of the gated
+trees ended just over the limit once extracted. The inputs of 19 leaf
+buffers of the gated ``evaluate`` tree still end over 0.5 ns at the slow
+corner (Layout runs, r38). Nets above the
+leaf buffers route on met3 and met4. The SRAM clock pins hang on the
+``core_clk`` tree with the registers and are balanced with them. Once the
+trees stand, the constraints are read again, so that the port budgets count
+from the mean clock arrival, and setup and hold are repaired at the slow
+(ss, 100 C, 1.60 V) and fast (ff, -40 C, 1.95 V) corners with 0.1 ns of
+margin each. The flow reads a run-time copy of the SRAM's Liberty view
+without its 0.04 ns limit on the address and mask pins.
+
+Wire estimates follow the kit's slow extraction rules
+(``rules.openrcx.sky130A.max.calibre``). With the technology LEF's layer
+values the estimates read about half the capacitance that the routed
+layout has, and repair left over 8,000 pins above the 0.5 ns slew limit
+(Layout runs, r34).
+
+Routing
+-------
+
+Global and detailed routing use met1 to met4. The detailed router stops
+once its violation count falls too slowly, so the flow calls it again while
+the count keeps falling. Antennas are then checked and repaired. After
+that, wires are extracted with the slow rules, and slew, load, setup and
+hold are repaired once more, twice over, each time routing the changed nets
+again. Antenna faults that this leaves are mended with diodes alone, since
+a new repeater would drive a wire that no repair sees. The gaps in the rows
+are filled with ``fill`` cells, and every port that switches has a buffer
+of its own from the clock tree stage on.
+
+The SRAMs' LEF has no antenna values, so the rule set-up gives each input
+pin the gate area of a small cell input (``ANTENNAGATEAREA 0.06``) in the
+run-time copy of the LEF, and the router protects the nets into the macros
+too.
+
+Macro pins beside the reserved tracks
+-------------------------------------
+
+At the macro x phase of 1.84 um, 11 signal pins of each macro lie under a
+reserved track and 15 more within met4 spacing of one. None of them can be
+left on met4 outside the outline. The run-time LEF gives each of these 26
+pins a met3 shape inside the outline, 0.5 um deep, under its own met4
+shape. The macro's layout has no met3 within 1.3 um of its north and south
+edges, so the abstract's met3 slivers there (0.14 um wide, 0.62 um inside)
+are dropped from the copy, where they would have kept the met3 shapes out
+of reach. The router reaches such a pin on met3, and the flow then puts a
+via up to the pin's met4 shape at the end of the router's wire, inside the
+outline. The GDS takes the macro from its own layout, never from the
+run-time LEF, so the met3 shapes exist in the layout only as the router's
+wire and the via.
+
+A reserved-track blockage that meets a macro edge within met4 spacing of a
+pin's corner, without covering the pin, stops 0.3 um short of the outline.
+Flush with it, the router reports the spacing between the two corners as
+soon as the pin is wired. A wire cannot enter the gap that is left. After
+routing, the flow counts every met4 wire and via that touches a reserved
+track outside the macro outlines and stops if it finds one.

@@ -21,52 +21,67 @@ n0         RTL of 22:45, synthesized for layout only: 75,554 cells,
 n1         synthesis of 23:16: 73,394 cells, 862,009 um2
 n2         synthesis after the next RTL change: 862,315 um2
 n3         synthesis of 23:39: 74,233 cells, 862,691 um2
+n4         synthesis of 00:27: 74,333 cells
 ========== ==============================================
 
 Cell areas count every flop at its scan twin.
 
-=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== === =============== =======
-Run Netlist Change                                   Stage  P slack P TNS  G slack G TNS  Hold Overflow   DRC Area (um2)      Density
-=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== === =============== =======
-r01 stub    first floorplan, no channel blockages    groute 3.81    0      3.07    0      0.58 32% 46,045 ..  450,211 +2.2%   ..
-r02 stub    soft blockages over gaps, east margin    groute 3.54    0      2.78    0      0.58 33% 49,090 ..  451,015 +2.4%   ..
-r03 n0      same floorplan on the real netlist       groute -1.32   -6.04  -2.41   -51.4  0.26 13% 16,373 ..  1,023,701 +8.4% 55.8%
-r04 n0      gaps 46/60, strips 80/80, north 40       groute -0.32   -0.56  -2.97   -18.1  0.25 8% 0       ..  1,025,336 +8.6% 57.9%
-r05 n0      datapath units fenced out of strips      groute -7.95   -294   -25.2   -1261  0.25 30% 50,611 ..  ..              ..
-r06 n0      strips 100/100, north 50, east 30        groute 0.16    0      -1.94   -9.50  0.26 11% 6,039  ..  1,021,082 +8.1% ..
-r07 n0      routing bands 20/40/40 um                groute -0.20   -0.34  -0.72   -8.07  0.26 8% 4       ..  1,023,432 +8.4% 63.1%
-r08 n0      bands 10/25/25, gaps 46/50, east 19      groute -0.61   -3.64  -0.77   -9.40  0.25 10% 953    ..  1,021,589 +8.2% 59.4%
-r09 n0      bands 35, gaps 46/56, east 30            groute -0.12   -0.19  -1.74   -9.93  0.26 5% 0       ..  1,019,304 +7.9% 61.2%
-r10 n0      strips 90, bands 30, gaps 42/56, east 40 groute -0.19   -0.67  -0.52   -2.82  0.26 8% 838     ..  1,020,100 +8.0% 59.6%
-r11 n0      routability-driven placement             groute -0.18   -0.51  -0.34   -1.72  0.26 9% 2,060   ..  1,020,100 +8.0% 58.7%
-r12 n0      all macro rows R0                        groute -0.21   -0.70  -0.87   -4.28  0.26 7% 2       ..  1,020,800 +8.1% 60.0%
-r13 n0      gaps 53/62, bands 22                     groute 0.12    0      -0.30   -0.44  0.26 8% 12      ..  1,021,542 +8.2% 59.6%
-r14 n0      gaps 70/62, bands 16                     groute 0.13    0      -1.22   -11.2  0.25 9% 8       ..  1,024,565 +8.5% 59.8%
-r15 n0      gaps 75/73, east 25, bands 15            groute 0.22    0      -1.82   -47.6  0.26 12% 128    ..  1,023,163 +8.3% 60.0%
-r16 n1      r12's settings on the synthesis netlist  groute 1.03    0      0.52    0      0.26 8% 92      ..  983,120 +7.8%   60.2%
-r17 n2      gaps 50/56, east 28, bands 25            groute 1.07    0      -1.04   -11.4  0.26 8% 8       ..  986,431 +8.3%   60.1%
-r18 n2      east 34, bands 22                        groute 1.21    0      -0.66   -1.91  0.26 8% 48      ..  984,796 +8.2%   60.3%
-r19 n2      placement overflow target 0.05           groute 1.25    0      -0.37   -1.37  0.25 8% 53      ..  984,796 +8.2%   60.3%
-r20 n2      bands 18                                 groute 0.99    0      0.08    0      0.26 9% 1,113   ..  982,007 +7.8%   59.6%
-r21 n2      north strip 40, bands 22                 groute 0.49    0      -1.65   -8.28  0.26 6% 0       ..  981,466 +7.8%   60.8%
-r22 n2      no routing bands                         groute -0.41   -0.86  -3.03   -65.2  0.26 11% 4,403  ..  985,429 +8.2%   57.7%
-r23 n2      placement keeps the synthesized netlist  groute -32.0   -18560 -42.0   -24810 0.25 13% 580    ..  918,096 +0.0%   59.4%
-r24 n2      bands 20                                 groute 0.49    0      -1.54   -6.02  0.26 6% 0       ..  981,466 +7.8%   60.8%
-r25 n2      east margin 28                           groute 0.73    0      -1.34   -11.0  0.26 7% 2       ..  983,697 +8.0%   60.2%
-r26 n3      bands 16                                 groute 0.45    0      -2.23   -2.23  0.26 8% 27      ..  984,712 +7.9%   58.6%
-r27 n3      core clock pin at the north middle       groute 0.72    0      -1.70   -4.59  0.26 6% 0       ..  988,700 +8.4%   61.0%
-r28 n3      bands 10, east 34                        groute 1.33    0      -1.10   -2.36  0.26 11% 386    ..  983,586 +7.8%   58.3%
-r29 n3      row 1 channels open east, bands 16       groute 1.03    0      0.38    0      0.26 9% 62      ..  983,327 +7.8%   57.7%
-r30 n3      detailed route of r29                    droute 1.03    0      ..      ..     0.26 9% 62      539 983,327 +7.8%   57.7%
-r31 n3      r30 without reserved-track blockages     droute 1.03    0      ..      ..     0.26 8% 12      0   983,327 +7.8%   57.7%
-r32 n3      r30, blockages 1 um short of macros      droute 1.03    0      ..      ..     0.26 9% 48      0   983,327 +7.8%   57.7%
-=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== === =============== =======
+=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
+Run Netlist Change                                   Stage  P slack P TNS  G slack G TNS  Hold Overflow   DRC   Area (um2)      Density
+=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
+r01 stub    first floorplan, no channel blockages    groute 3.81    0      3.07    0      0.58 32% 46,045 ..    450,211 +2.2%   ..
+r02 stub    soft blockages over gaps, east margin    groute 3.54    0      2.78    0      0.58 33% 49,090 ..    451,015 +2.4%   ..
+r03 n0      same floorplan on the real netlist       groute -1.32   -6.04  -2.41   -51.4  0.26 13% 16,373 ..    1,023,701 +8.4% 55.8%
+r04 n0      gaps 46/60, strips 80/80, north 40       groute -0.32   -0.56  -2.97   -18.1  0.25 8% 0       ..    1,025,336 +8.6% 57.9%
+r05 n0      datapath units fenced out of strips      groute -7.95   -294   -25.2   -1261  0.25 30% 50,611 ..    ..              ..
+r06 n0      strips 100/100, north 50, east 30        groute 0.16    0      -1.94   -9.50  0.26 11% 6,039  ..    1,021,082 +8.1% ..
+r07 n0      routing bands 20/40/40 um                groute -0.20   -0.34  -0.72   -8.07  0.26 8% 4       ..    1,023,432 +8.4% 63.1%
+r08 n0      bands 10/25/25, gaps 46/50, east 19      groute -0.61   -3.64  -0.77   -9.40  0.25 10% 953    ..    1,021,589 +8.2% 59.4%
+r09 n0      bands 35, gaps 46/56, east 30            groute -0.12   -0.19  -1.74   -9.93  0.26 5% 0       ..    1,019,304 +7.9% 61.2%
+r10 n0      strips 90, bands 30, gaps 42/56, east 40 groute -0.19   -0.67  -0.52   -2.82  0.26 8% 838     ..    1,020,100 +8.0% 59.6%
+r11 n0      routability-driven placement             groute -0.18   -0.51  -0.34   -1.72  0.26 9% 2,060   ..    1,020,100 +8.0% 58.7%
+r12 n0      all macro rows R0                        groute -0.21   -0.70  -0.87   -4.28  0.26 7% 2       ..    1,020,800 +8.1% 60.0%
+r13 n0      gaps 53/62, bands 22                     groute 0.12    0      -0.30   -0.44  0.26 8% 12      ..    1,021,542 +8.2% 59.6%
+r14 n0      gaps 70/62, bands 16                     groute 0.13    0      -1.22   -11.2  0.25 9% 8       ..    1,024,565 +8.5% 59.8%
+r15 n0      gaps 75/73, east 25, bands 15            groute 0.22    0      -1.82   -47.6  0.26 12% 128    ..    1,023,163 +8.3% 60.0%
+r16 n1      r12's settings on the synthesis netlist  groute 1.03    0      0.52    0      0.26 8% 92      ..    983,120 +7.8%   60.2%
+r17 n2      gaps 50/56, east 28, bands 25            groute 1.07    0      -1.04   -11.4  0.26 8% 8       ..    986,431 +8.3%   60.1%
+r18 n2      east 34, bands 22                        groute 1.21    0      -0.66   -1.91  0.26 8% 48      ..    984,796 +8.2%   60.3%
+r19 n2      placement overflow target 0.05           groute 1.25    0      -0.37   -1.37  0.25 8% 53      ..    984,796 +8.2%   60.3%
+r20 n2      bands 18                                 groute 0.99    0      0.08    0      0.26 9% 1,113   ..    982,007 +7.8%   59.6%
+r21 n2      north strip 40, bands 22                 groute 0.49    0      -1.65   -8.28  0.26 6% 0       ..    981,466 +7.8%   60.8%
+r22 n2      no routing bands                         groute -0.41   -0.86  -3.03   -65.2  0.26 11% 4,403  ..    985,429 +8.2%   57.7%
+r23 n2      placement keeps the synthesized netlist  groute -32.0   -18560 -42.0   -24810 0.25 13% 580    ..    918,096 +0.0%   59.4%
+r24 n2      bands 20                                 groute 0.49    0      -1.54   -6.02  0.26 6% 0       ..    981,466 +7.8%   60.8%
+r25 n2      east margin 28                           groute 0.73    0      -1.34   -11.0  0.26 7% 2       ..    983,697 +8.0%   60.2%
+r26 n3      bands 16                                 groute 0.45    0      -2.23   -2.23  0.26 8% 27      ..    984,712 +7.9%   58.6%
+r27 n3      core clock pin at the north middle       groute 0.72    0      -1.70   -4.59  0.26 6% 0       ..    988,700 +8.4%   61.0%
+r28 n3      bands 10, east 34                        groute 1.33    0      -1.10   -2.36  0.26 11% 386    ..    983,586 +7.8%   58.3%
+r29 n3      row 1 channels open east, bands 16       groute 1.03    0      0.38    0      0.26 9% 62      ..    983,327 +7.8%   57.7%
+r30 n3      detailed route of r29                    droute 1.03    0      ..      ..     0.26 9% 62      539   983,327 +7.8%   57.7%
+r31 n3      r30 without reserved-track blockages     droute 1.03    0      ..      ..     0.26 8% 12      0     983,327 +7.8%   57.7%
+r32 n3      r30, blockages 1 um short of macros      droute 1.03    0      ..      ..     0.26 9% 48      0     983,327 +7.8%   57.7%
+r33 n4      scan, clock trees, met3 on all edge pins droute 0.87    0      ..      ..     0.25 12% 2,578  1,471 ..              59.2%
+r34 n4      met3 only on pins beside reserved tracks droute 0.87    0      ..      ..     0.25 9% 8       5     ..              59.2%
+r35 n4      estimates by extraction rules, repair    droute 0.87    0      ..      ..     0.25 11% 2,404  3     ..              59.2%
+r36 n4      blockages 0.3 um off pins at macro edges droute 0.87    0      ..      ..     0.25 11% 2,404  0     ..              59.2%
+r37 n4      port buffers, chain ends, antenna order  droute 0.87    0      ..      ..     0.25 ..         0     ..              59.2%
+r38 n4      clock tree slew aim, scan_out[7] on core droute 0.87    0      ..      ..     0.25 11% 1,832  0     ..              59.2%
+=== ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
 rounds the gaps to the reserved-track step and the rows to the 6.9 um grid.
 From r13 on, the gap budgets count met2 and met4 tracks, where before they
 counted li1 in place of met4. A ``..`` marks a figure that was not taken. r29
 is the present floorplan, and ``make groute`` repeats it.
+
+From r33 on, each run goes through the scan stitch, the clock trees and the
+route stage (``make route``), on the r29 floorplan. Overflow is then that of
+the global route after the clock trees, and DRC counts the router's spacing
+and short faults at the end, without the overlap markers that the macro pin
+vias leave in its own wiring check. Sign-off figures of these runs, from
+``--only slack,electrical``, are in their records. ``make gds`` and ``make
+signoff`` go on from the route stage.
 
 The runs that decided something have a record of their own in this folder:
 
@@ -79,3 +94,7 @@ The runs that decided something have a record of their own in this folder:
 * Bands and density (r28)
 * Open channels (r29)
 * Detailed route trial (r30 to r32)
+* Scan chains and clock trees (r33)
+* Macro pin access on met3 (r34)
+* Wire estimates and repair on extracted wires (r35)
+* Route to sign-off (r36 to r38)
