@@ -58,3 +58,34 @@ r38 has 104,420 standard cells besides taps, fill and 64 diodes, a cell
 area of 3,392,586 um2 with the macros (79% of the core), and global routing
 after the clock trees left 11% of the die over capacity with 1,832 short
 gcell edges, which the detailed router closed.
+
+Whole sign-off of r38
+---------------------
+
+``make signoff`` on r38 took about 75 minutes and ended in SIGNOFF FAIL,
+with 23 groups passed (among them routing, slack, clocks, equiv, rtl,
+structure, placement, macros, grid, power and ir). These failed:
+
+================ ==========================================================
+Group            Finding
+================ ==========================================================
+lvs              the 26 met3 access shapes of the run-time LEF have no met3
+                 under them in the macro's layout, so the LEF and the GDS
+                 disagree at each macro's edge
+drc              69 m3.2 spacing and 18 m3.6 area faults at the macro edges
+                 (the met3 stubs and pin vias), 29 npc.2 faults in the logic
+antenna          6 nets on met4 into SRAM address pins over the side-area
+                 ratio, which the router's own check passed
+electrical       the 19 clock-tree slews described above
+crossings        the shift-mode reset entry matches nothing, since sign-off
+                 does not search the shift mode once the chains exist
+constrained      ``scan_in`` and ``scan_out`` have no port delays in the
+                 functional mode of the constraints
+record           no row for the design in ``runs/signoff.csv``
+================ ==========================================================
+
+The met3 access at the macro edges therefore passes the router's checker
+but not the layout decks: the stubs need the met3 spacing to the macro's
+edge metal and the minimum area, and the LEF copy that names met3 shapes
+the macro lacks cannot pass the macro comparison in LVS. That is the first
+open point of the routing stage.
