@@ -75,7 +75,7 @@ $(call STAGE_DB,scan): $(STAMPS)/scan.sum $(call STAGE_DB,place)
 scan: $(call STAGE_DB,scan)
 
 # Clock trees and timing repair
-CTS_SCRIPTS = flow/clock_tree.tcl flow/corners.tcl flow/scan_ports.sdc
+CTS_SCRIPTS = flow/clock_tree.tcl flow/corners.tcl
 $(STAMPS)/cts.sum: $(STAMPS)/scan.sum $(FLOW_SDC) FORCE
 	$(call content_stamp,$(CTS_SCRIPTS),$(CTS_SCRIPTS) $(FLOW_SDC) $(STAMPS)/scan.sum)
 $(call STAGE_DB,cts): $(STAMPS)/cts.sum $(call STAGE_DB,scan)
@@ -84,7 +84,7 @@ $(call STAGE_DB,cts): $(STAMPS)/cts.sum $(call STAGE_DB,scan)
 cts: $(call STAGE_DB,cts)
 
 # Routing, antennas and fill
-ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/macro_pin_vias.tcl flow/check_reserved_tracks.tcl flow/scan_ports.sdc
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/macro_pin_vias.tcl flow/check_reserved_tracks.tcl
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call content_stamp,$(ROUTE_SCRIPTS),$(ROUTE_SCRIPTS) $(STAMPS)/cts.sum)
 $(call STAGE_DB,route): $(STAMPS)/route.sum $(call STAGE_DB,cts)

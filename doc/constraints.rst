@@ -94,8 +94,8 @@ Ports                             Clock     Outside   Inside     Driver        L
 ``axi_*`` inputs                  cfg_clk   13.0      12.0       buf_4         ..
 ``axi_*`` outputs                 cfg_clk   13.0      12.0       ..            20
 ``*_rst_n``                       none      ..        ..         buf_2         ..
-``scan_en``, ``test_mode``,       none      ..        ..         buf_2         10
-``scan_in``, ``scan_out``
+``scan_en``, ``test_mode``        none      ..        ..         buf_2         ..
+``scan_in``, ``scan_out``         chain's   5.0       ..         buf_2         10
 clock ports                       ..        ..        ..         clkbuf_4      ..
 ================================= ========= ========= ========== ============= =======
 
@@ -103,7 +103,8 @@ In shift mode every data input and output, scan ports included, has
 20 ns outside, the AXI ports against ``cfg_clk``, the point ports against
 ``pt_clk`` and the rest against ``core_clk``. Every input is then driven by
 ``buf_2`` and every output has 10 fF. The reset ports keep their
-functional exceptions.
+functional exceptions. In the functional mode each scan port counts from
+its chain's clock (``pt_clk`` for chain 6, ``core_clk`` for the others).
 
 The map stream has the tightest budget. Its 7 ns inside cover the output
 buffer's registers and the ``map_ready`` logic of evaluate's output

@@ -311,11 +311,11 @@ and compares every ``scan_out`` bit of a second fill with the bit shifted
 in one chain length earlier. The same bench must then fail on a copy of the
 netlist in which two flops of chain 0 swapped their scan data.
 
-The flow's constraints time the scan ports in the shift mode only. So that
-their long nets and their hold are repaired, the layout flow adds its own
-port delays for them (``flow/scan_ports.sdc``): 0 ns minimum and 5 ns
-maximum, against ``core_clk`` as in shift mode, except for the
-``pt_clk`` chain, whose ports go against ``pt_clk``.
+In the functional mode, which the layout flow reads too, the constraints
+give the scan ports 0 ns minimum and 5 ns maximum outside, against
+``core_clk`` as in shift mode, except for the ``pt_clk`` chain, whose
+ports go against ``pt_clk``. So their long nets and their hold are
+repaired, and sign-off finds every port constrained.
 
 Clock trees
 -----------

@@ -1,7 +1,6 @@
 source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/scan/$::env(DESIGN_NAME).odb
 read_sdc $::env(FLOW_SDC)
-source flow/scan_ports.sdc
 source $::env(RULE_DIR)/routing_layers.tcl
 
 # Wire estimates follow the slow extraction rules. Estimates from the layer
@@ -33,7 +32,6 @@ report_clock_skew > $reports/skew_tree.rpt
 # stands. Reading them drops the propagated clocks, which we set back.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-source flow/scan_ports.sdc
 set_propagated_clock [all_clocks]
 
 # Timing repair

@@ -2,7 +2,6 @@ source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/cts/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-source flow/scan_ports.sdc
 set_propagated_clock [all_clocks]
 source $::env(RULE_DIR)/routing_layers.tcl
 set_extraction_rules_file $::env(REPAIR_EXTRACTION_RULES)

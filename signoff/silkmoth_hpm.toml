@@ -26,12 +26,6 @@ from = ["core_rst_n", "cfg_rst_n", "pt_rst_n"]
 reason = "each reset port is sampled by a two-flop synchronizer in its own domain, and every register resets synchronously from its output"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "cfg_rst_n", "pt_rst_n"]
-reason = "in shift the tester holds the reset ports inactive and the synchronizer flops are part of the scan chains"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["point_fifo.write_gray", "point_fifo.read_gray"]
 reason = "Gray-coded FIFO pointers, one bit changes per write or pop"
@@ -70,3 +64,13 @@ reason = "scan flops and chains are added in layout, and the RTL only declares t
 [[timing.macro_pin]]
 name = ["*_memory.memory/addr0*", "*_memory.memory/addr1*", "*_memory.memory/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns, a slew that no cell of the library reaches at the slow corner, so they are held to the 0.5 ns of the SDC, which the same view gives its data and control pins"
+
+# The chains stand idle in functional use, but their end flops still reach
+# the scan ports, so the ports get a budget well inside each chain's period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
