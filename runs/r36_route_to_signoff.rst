@@ -89,3 +89,25 @@ but not the layout decks: the stubs need the met3 spacing to the macro's
 edge metal and the minimum area, and the LEF copy that names met3 shapes
 the macro lacks cannot pass the macro comparison in LVS. That is the first
 open point of the routing stage.
+
+Constraints after r38
+---------------------
+
+The crossings and constrained misses were in the configuration and the
+constraints, not in the layout. We gave the scan ports a functional budget
+of 5 ns against their chain's clock, named that budget in the sign-off
+configuration, and dropped the shift-mode reset entry (commit f7bb475).
+On the same r38 layout these groups were then run alone:
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          22 of 22 items passed
+
+The layout was not rebuilt with the new constraints, and the whole run was
+not repeated, so antenna, drc, electrical, lvs and record stay open in
+signoff/pending.
