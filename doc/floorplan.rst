@@ -12,9 +12,9 @@ cross a macro row.
 
 .. figure:: floorplan_layout.png
 
-   Placement density at the first placement (dark red are the macros, blue
-   the gaps and the routing bands, hatched the keep-out). The picture is
-   written by ``make picture`` from the global route of the layout flow.
+   Cell density of the routed layout of run r38, fill cells counted (dark
+   red are the macros, blue the gaps and the routing bands, hatched the
+   keep-out). ``make picture`` writes the same view from the global route.
 
 Everything below is derived by the floorplan script from the synthesized
 netlist and the flow's settings, so the outline follows the netlist when it
