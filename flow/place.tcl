@@ -3,10 +3,7 @@ source flow/libraries.tcl
 read_sdc $::env(FLOW_SDC)
 source $::env(RULE_DIR)/routing_layers.tcl
 source $::env(RULE_DIR)/padding.tcl
-
-# A tie cell beside some cells breaks the n-well rule npc.2, so it keeps a
-# free site on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/kit_padding.tcl
 
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
