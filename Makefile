@@ -48,7 +48,7 @@ $(call STAGE_DB,scan_swap): $(STAMPS)/scan_swap.sum $(call STAGE_DB,floorplan)
 scan_swap: $(call STAGE_DB,scan_swap)
 
 # Placement
-PLACE_SCRIPTS = flow/place.tcl flow/libraries.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/libraries.tcl flow/kit_padding.tcl
 $(STAMPS)/place.sum: $(STAMPS)/scan_swap.sum $(FLOW_SDC) FORCE
 	$(call content_stamp,$(PLACE_SCRIPTS),$(PLACE_SCRIPTS) $(FLOW_SDC) $(STAMPS)/scan_swap.sum)
 $(call STAGE_DB,place): $(STAMPS)/place.sum $(call STAGE_DB,scan_swap)
@@ -75,7 +75,7 @@ $(call STAGE_DB,scan): $(STAMPS)/scan.sum $(call STAGE_DB,place)
 scan: $(call STAGE_DB,scan)
 
 # Clock trees and timing repair
-CTS_SCRIPTS = flow/clock_tree.tcl flow/corners.tcl
+CTS_SCRIPTS = flow/clock_tree.tcl flow/corners.tcl flow/kit_padding.tcl
 $(STAMPS)/cts.sum: $(STAMPS)/scan.sum $(FLOW_SDC) FORCE
 	$(call content_stamp,$(CTS_SCRIPTS),$(CTS_SCRIPTS) $(FLOW_SDC) $(STAMPS)/scan.sum)
 $(call STAGE_DB,cts): $(STAMPS)/cts.sum $(call STAGE_DB,scan)
@@ -84,7 +84,7 @@ $(call STAGE_DB,cts): $(STAMPS)/cts.sum $(call STAGE_DB,scan)
 cts: $(call STAGE_DB,cts)
 
 # Routing, antennas and fill
-ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/macro_pin_vias.tcl flow/check_reserved_tracks.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/kit_padding.tcl flow/macro_pin_access.tcl flow/check_reserved_tracks.tcl
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call content_stamp,$(ROUTE_SCRIPTS),$(ROUTE_SCRIPTS) $(STAMPS)/cts.sum)
 $(call STAGE_DB,route): $(STAMPS)/route.sum $(call STAGE_DB,cts)

@@ -27,7 +27,7 @@ export RESERVED_LAYER ?= met4
 export RESERVED_EVERY ?= 5
 export PADDED_CELLS ?= sdf* sedf* mux4_* a22o* a31o* a211o* a2bb2o* o22a* o31a* o211a* o2bb2a*
 export PADDING_SITES ?= 1
-export MACRO_PIN_REACH ?= 0.5
+export MACRO_PIN_REACH ?= 0.7
 
 # Floorplan
 export CORE_UTILIZATION ?= 45
@@ -63,8 +63,14 @@ export PLACE_SEED ?= 1
 # Scan chains
 export SCAN_END_EXCLUDE ?= *first_stage* *entry*word*
 
+# SRAM input drivers
+export MACRO_DRIVER_REACH ?= 25
+export MACRO_DRIVER_OFFSET ?= 3
+export MACRO_DRIVER_CELL ?= sky130_fd_sc_hd__buf_2
+
 # Clock tree and timing repair
-export CTS_MAX_SKEW ?= 0.3
+export CTS_MAX_SKEW ?= 0.2
+export CTS_BUFFER_DISTANCE ?= 200
 export CTS_SINK_SLEW ?= 0.16
 export SETUP_MARGIN ?= 0.1
 export HOLD_MARGIN ?= 0.1

@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 source $::env(RULE_DIR)/routing_layers.tcl
 set_extraction_rules_file $::env(REPAIR_EXTRACTION_RULES)
 source $::env(RULE_DIR)/padding.tcl
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/kit_padding.tcl
 set reports $::env(FLOW_BUILD)/route
 
 # Global route
@@ -103,9 +103,9 @@ if {$antenna_nets > 0} {
   set violations [route_in_detail $reports/route_drc_antenna_2.rpt]
 }
 
-# Macro pin vias
-source flow/macro_pin_vias.tcl
-macro_pin_vias
+# Macro pin access
+source flow/macro_pin_access.tcl
+macro_pin_access
 
 # Checks after routing
 check_antennas -report_file $reports/antenna.rpt

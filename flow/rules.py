@@ -113,12 +113,19 @@ lef, count = re.subn(r"(DIRECTION INPUT ;\n)", r"\1      ANTENNAGATEAREA 0.06 ;\
 if count == 0:
     sys.exit("rules: the macro's LEF has no input pins")
 
+# Sign-off compares the macro's pins with its layout, so it reads a copy with
+# the kit's own shapes. The met3 shapes below are routing targets of the flow,
+# which the route stage turns into wires of the nets.
+(rule_dir / f"{macro}_signoff.lef").write_text(lef)
+
 # Pin access on met3
 # A macro pin under a reserved met4 track, or within met4 spacing of one,
 # cannot be left on met4 outside the outline. Such a pin also gets a met3
 # shape inside the outline, under its own met4 shape, which the router may
-# reach on met3, and the flow puts a via between the two wherever the router
-# took that way. The pins are found at the macro's x phase against the
+# reach on met3. Wherever the router took that way, the route stage draws the
+# shape as metal of the net, with a via up to the pin. The shape is made at
+# least as large as met3's minimum area, since it may be all the met3 that a
+# via from above lands on. The pins are found at the macro's x phase against the
 # reserved tracks that the floorplan chooses: the site step that leaves the
 # fewest pins under a track. The abstract's met3 slivers along the north and
 # south edges (0.14 um, 0.62 um inside) go, since the macro's layout has no

@@ -8,7 +8,7 @@ gds = "build/flow/final/silkmoth_hpm.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/rules/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/flow/rules/sky130_sram_2kbyte_1rw1r_32x512_8_signoff.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[mode]]
