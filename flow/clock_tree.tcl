@@ -8,7 +8,7 @@ source $::env(RULE_DIR)/routing_layers.tcl
 # left thousands of nets over the slew limit once routed.
 set_extraction_rules_file $::env(REPAIR_EXTRACTION_RULES)
 source $::env(RULE_DIR)/padding.tcl
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/kit_padding.tcl
 set reports $::env(FLOW_BUILD)/cts
 
 # Port buffers and scan nets
@@ -16,6 +16,60 @@ set reports $::env(FLOW_BUILD)/cts
 # enable tree came in after placement, so their cells are legalized and their
 # nets repaired before the tree goes in.
 buffer_ports -inputs -outputs
+
+# SRAM input drivers
+# Each SRAM input whose driver stands further off than MACRO_DRIVER_REACH gets
+# a buffer of its own just outside the pin, and the short net between them is
+# kept as it is. Otherwise the router can leave a long met4 run on the pin,
+# whose gate area is a small cell input's, and the antenna rule then failed at
+# sign-off with a diode beside the pin (r38, six address pins).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(MACRO_DRIVER_REACH) * $dbu}]
+set offset [expr {$::env(MACRO_DRIVER_OFFSET) * $dbu}]
+set pin_drivers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach} {
+      continue
+    }
+    if {$pin_x - [$outline xMin] < $offset} {
+      set pin_x [expr {[$outline xMin] - $offset}]
+    } elseif {[$outline xMax] - $pin_x < $offset} {
+      set pin_x [expr {[$outline xMax] + $offset}]
+    } elseif {$pin_y - [$outline yMin] < $offset} {
+      set pin_y [expr {[$outline yMin] - $offset}]
+    } else {
+      set pin_y [expr {[$outline yMax] + $offset}]
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set buffer [insert_buffer -buffer_cell $::env(MACRO_DRIVER_CELL) -load_pins $pin \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name sram_driver -net_name sram_input]
+    set_dont_touch [get_nets -of_objects $pin]
+    incr pin_drivers
+  }
+}
+puts "SRAM input drivers: $pin_drivers buffers"
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -24,8 +78,12 @@ detailed_placement
 # The trees aim at 0.4 ns on their own nets: at 0.5 ns, ten nets of the
 # gated evaluate tree ended a few tens of ps over the limit once extracted.
 # That would also relax the registers' clock pins, which keep their own aim.
+# In r38 one inverter of that tree still drove two others 40 and 460 um
+# away, at 0.74 ns once extracted, so no tree wire may run further than
+# CTS_BUFFER_DISTANCE between two cells.
 set_max_transition 0.4 -clock_path [all_clocks]
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_SINK_SLEW) -apply_ndr none
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_SINK_SLEW) -apply_ndr none \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 report_clock_skew > $reports/skew_tree.rpt
 
 # Port budgets follow the tree, so the constraints are read again once it
