@@ -22,7 +22,8 @@ buffer_ports -inputs -outputs
 # a buffer of its own just outside the pin, and the short net between them is
 # kept as it is. Otherwise the router can leave a long met4 run on the pin,
 # whose gate area is a small cell input's, and the antenna rule then failed at
-# sign-off with a diode beside the pin (r38, six address pins).
+# sign-off with a diode beside the pin (r38, six address pins). Tied inputs
+# are left to the repair, which copies tie cells to their loads.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(MACRO_DRIVER_REACH) * $dbu}]
@@ -44,7 +45,7 @@ foreach inst [$block getInsts] {
         set driver $other
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || [string match *conb* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -80,7 +81,9 @@ detailed_placement
 # That would also relax the registers' clock pins, which keep their own aim.
 # In r38 one inverter of that tree still drove two others 40 and 460 um
 # away, at 0.74 ns once extracted, so no tree wire may run further than
-# CTS_BUFFER_DISTANCE between two cells.
+# CTS_BUFFER_DISTANCE between two cells. At 200 um the tree grew from 19 to
+# 32 levels and 1.2 ns later, which the hold repair could not make up
+# between cfg_clk and core_clk; 400 um kept 20 levels.
 set_max_transition 0.4 -clock_path [all_clocks]
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_SINK_SLEW) -apply_ndr none \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)

@@ -70,7 +70,7 @@ export MACRO_DRIVER_CELL ?= sky130_fd_sc_hd__buf_2
 
 # Clock tree and timing repair
 export CTS_MAX_SKEW ?= 0.2
-export CTS_BUFFER_DISTANCE ?= 200
+export CTS_BUFFER_DISTANCE ?= 400
 export CTS_SINK_SLEW ?= 0.16
 export SETUP_MARGIN ?= 0.1
 export HOLD_MARGIN ?= 0.1
