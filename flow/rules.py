@@ -113,11 +113,6 @@ lef, count = re.subn(r"(DIRECTION INPUT ;\n)", r"\1      ANTENNAGATEAREA 0.06 ;\
 if count == 0:
     sys.exit("rules: the macro's LEF has no input pins")
 
-# Sign-off compares the macro's pins with its layout, so it reads a copy with
-# the kit's own shapes. The met3 shapes below are routing targets of the flow,
-# which the route stage turns into wires of the nets.
-(rule_dir / f"{macro}_signoff.lef").write_text(lef)
-
 # Pin access on met3
 # A macro pin under a reserved met4 track, or within met4 spacing of one,
 # cannot be left on met4 outside the outline. Such a pin also gets a met3
@@ -183,13 +178,6 @@ def add_met3_access(match):
     return body[:rect.end()] + shape + body[rect.end():]
 
 
-access_count = 0
-if reach > 0:
-    lef = re.sub(r"^   PIN (\S+)\n.*?^   END \1\n", add_met3_access, lef, flags=re.M | re.S)
-    access_count = lef.count("LAYER met3 ;\n") - Path(env("MACRO_LEF")).read_text().count("LAYER met3 ;\n")
-    if access_count == 0:
-        sys.exit("rules: no macro pin got a met3 shape")
-
 obstructions = re.search(r"^   OBS\n(.*?)^   END\n", lef, re.M | re.S)
 kept = []
 layer = None
@@ -206,6 +194,20 @@ for line in obstructions.group(1).splitlines(keepends=True):
             continue
     kept.append(line)
 lef = lef[:obstructions.start(1)] + "".join(kept) + lef[obstructions.end(1):]
+
+# Sign-off compares the macro's pins with its layout, so it reads a copy with
+# the kit's own pin shapes, less the slivers that its layout lacks too. The
+# met3 shapes that follow are routing targets of the flow, which the route
+# stage turns into wires of the nets.
+(rule_dir / f"{macro}_signoff.lef").write_text(lef)
+
+access_count = 0
+if reach > 0:
+    lef = re.sub(r"^   PIN (\S+)\n.*?^   END \1\n", add_met3_access, lef, flags=re.M | re.S)
+    access_count = lef.count("LAYER met3 ;\n") - Path(env("MACRO_LEF")).read_text().count("LAYER met3 ;\n")
+    if access_count == 0:
+        sys.exit("rules: no macro pin got a met3 shape")
+
 (rule_dir / f"{macro}.lef").write_text(lef)
 print(f"rules: macro x phase {macro_phase:.2f} um, {min(counts)} pins under reserved tracks, "
       f"{access_count} reachable on met3, {dropped} met3 slivers dropped")
