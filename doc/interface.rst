@@ -179,10 +179,11 @@ Resets
 ================ ================================================================
 Reset port       Effect
 ================ ================================================================
-``core_rst_n``   ``map_valid`` falls within 3 ``core_clk`` cycles of the port
-                 falling and ``pt_ready`` within 3 ``pt_clk`` cycles after the
-                 core side has entered reset. The block clears the grid before
-                 it accepts another frame. The settings are not touched.
+``core_rst_n``   ``map_valid`` and ``map_last`` fall within 3 ``core_clk``
+                 cycles of the port falling and ``pt_ready`` within 3
+                 ``pt_clk`` cycles after the core side has entered reset. The
+                 block clears the grid before it accepts another frame. The
+                 settings are not touched.
 ``pt_rst_n``     ``pt_ready`` falls within 3 ``pt_clk`` cycles and stays low
                  until the grid has been cleared. A frame whose ``pt_last`` had
                  not reached the control unit is abandoned; otherwise its map is

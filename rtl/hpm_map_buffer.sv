@@ -109,6 +109,13 @@ module hpm_map_buffer #(
   always_ff @(posedge clk) begin
     if (move) begin
       map_data <= {7'd0, out_nodata, 4'(out_slope), 4'(out_rock), 3'd0, out_y, 2'd0, out_x};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_last <= 1'b0;
+    end else if (move) begin
       map_last <= out_x == 6'(LAST_X) && out_y == 5'(LAST_Y);
     end
   end
