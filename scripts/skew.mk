@@ -1,0 +1,40 @@
+# Skew of core_clk and SRAM read hold on the routed block
+
+SKEW_DB ?= $(FLOW_BUILD)/route/$(DESIGN_NAME).odb
+SKEW_DIR ?= $(FLOW_BUILD)/skew
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+SKEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SKEW_THREADS ?= 2
+
+export SKEW_LIMIT ?= 0.7
+export READ_HOLD_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+export SRAM_DATA_HOLD ?= 1.0
+export READ_HOLD_GUARD ?= 0.05
+
+.PHONY: check_skew
+
+# One session for each corner, given corner, SPEF and the stem of its report and log
+skew_run = SKEW_CORNER=$(1) SKEW_SPEF=$(2) SKEW_REPORT=$(3).rpt SKEW_DB=$(SKEW_DB) \
+  $(PNR) scripts/check_skew.tcl > $(3).log 2>&1
+
+# The sessions run one after the other on a few threads, beside the layout.
+check_skew: private TOOL_THREADS = $(SKEW_THREADS)
+
+# A corner passes only on its own PASS line. A session that stops without
+# one gets an ERROR line with the first errors of its log.
+check_skew: $(SKEW_DB)
+	rm -rf $(SKEW_DIR)
+	mkdir -p $(SKEW_DIR)
+	@status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  $(call skew_run,$$corner,$(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef,$(SKEW_DIR)/$$corner) || status=1; \
+	  if ! grep -q "^Result $$corner: " $(SKEW_DIR)/$$corner.rpt 2> /dev/null; then \
+	    { echo "Result $$corner: ERROR, see $(SKEW_DIR)/$$corner.log"; grep -m 3 "Error" $(SKEW_DIR)/$$corner.log; } > $(SKEW_DIR)/$$corner.rpt; \
+	  fi; \
+	  grep -q "^Result $$corner: PASS$$" $(SKEW_DIR)/$$corner.rpt || status=1; \
+	  echo "$$corner: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	for corner in $(SKEW_CORNERS); do cat $(SKEW_DIR)/$$corner.rpt; echo; done > $(SKEW_DIR)/skew.rpt; \
+	grep -E "^(Skew|Worst|FAIL|Result|Error)" $(SKEW_DIR)/skew.rpt; \
+	exit $$status
