@@ -11,14 +11,14 @@ export READ_HOLD_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 export SRAM_DATA_HOLD ?= 1.0
 export READ_HOLD_GUARD ?= 0.05
 
-.PHONY: check_skew
+.PHONY: check_skew check_skew_fails
 
 # One session for each corner, given corner, SPEF and the stem of its report and log
 skew_run = SKEW_CORNER=$(1) SKEW_SPEF=$(2) SKEW_REPORT=$(3).rpt SKEW_DB=$(SKEW_DB) \
   $(PNR) scripts/check_skew.tcl > $(3).log 2>&1
 
 # The sessions run one after the other on a few threads, beside the layout.
-check_skew: private TOOL_THREADS = $(SKEW_THREADS)
+check_skew check_skew_fails: private TOOL_THREADS = $(SKEW_THREADS)
 
 # A corner passes only on its own PASS line. A session that stops without
 # one gets an ERROR line with the first errors of its log.
@@ -38,3 +38,26 @@ check_skew: $(SKEW_DB)
 	for corner in $(SKEW_CORNERS); do cat $(SKEW_DIR)/$$corner.rpt; echo; done > $(SKEW_DIR)/skew.rpt; \
 	grep -E "^(Skew|Worst|FAIL|Result|Error)" $(SKEW_DIR)/skew.rpt; \
 	exit $$status
+
+# The check must refuse two bad copies of a corner's SPEF. In the first, one
+# SRAM clock net carries SKEW_BAD_PF more, so that pin arrives last and the
+# skew fails. In the second, the clock net of a register that captures the
+# same macro's port 0 carries it, so that port's read hold fails.
+SKEW_BAD_DIR ?= $(SKEW_DIR)/bad
+SKEW_BAD_CORNER ?= ff_n40C_1v95
+SKEW_BAD_MACRO ?= bank[1].memory.weight_memory.memory
+SKEW_BAD_PF ?= 2
+skew_good_spef = $(HANDOFF_DIR)/$(DESIGN_NAME)_$(SKEW_BAD_CORNER).spef
+
+check_skew_fails: $(SKEW_DB)
+	rm -rf $(SKEW_BAD_DIR)
+	mkdir -p $(SKEW_BAD_DIR)
+	python3 scripts/load_clock_net.py --spef $(skew_good_spef) --add-pf $(SKEW_BAD_PF) \
+	  --pin '$(SKEW_BAD_MACRO)/clk1' --out $(SKEW_BAD_DIR)/late_sram.spef
+	! $(call skew_run,$(SKEW_BAD_CORNER),$(SKEW_BAD_DIR)/late_sram.spef,$(SKEW_BAD_DIR)/late_sram)
+	grep -F "FAIL skew $(SKEW_BAD_CORNER) " $(SKEW_BAD_DIR)/late_sram.rpt | grep -F "latest $(SKEW_BAD_MACRO)/clk1 (SRAM pin)"
+	python3 scripts/load_clock_net.py --spef $(skew_good_spef) --add-pf $(SKEW_BAD_PF) \
+	  --capture-of '$(SKEW_BAD_MACRO)/dout0[0]' --out $(SKEW_BAD_DIR)/late_capture.spef
+	! $(call skew_run,$(SKEW_BAD_CORNER),$(SKEW_BAD_DIR)/late_capture.spef,$(SKEW_BAD_DIR)/late_capture)
+	grep -F "FAIL read hold $(SKEW_BAD_CORNER) $(SKEW_BAD_MACRO) port 0 " $(SKEW_BAD_DIR)/late_capture.rpt
+	@echo "the skew check refused both bad SPEFs"
