@@ -1,0 +1,294 @@
+Silkmoth-HPM integration notes
+==============================
+
+Silkmoth-HPM reaches the chip as one hard block, ``silkmoth_hpm``, routed on
+met1 to met4 with its supply pins on met5. It holds about 104,000 cells and
+eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and it runs three clocks:
+``core_clk`` at 80 MHz, ``cfg_clk`` at 40 MHz and ``pt_clk`` at 50 MHz. The
+ports are specified in :doc:`interface`.
+
+Every measured figure below comes from the routed layout of run r38 (Layout
+runs, r38) and the views that the targets of `Views`_ built from it. The
+figures will be refreshed from the next run.
+
+Views
+-----
+
+All views are written from the routed database into ``build/flow/handoff``.
+
+================================ ===============================================
+File                             Contents
+================================ ===============================================
+``silkmoth_hpm.gds``             the layout, a copy of the flow's final GDS
+``silkmoth_hpm.v``               netlist for timing, without fill and tap cells
+``silkmoth_hpm.pg.v``            netlist with supply connections, every cell
+``silkmoth_hpm.lef``             abstract: outline, pins and obstructions
+``silkmoth_hpm_<corner>.spef``   parasitics of the routed wires, one per corner
+``silkmoth_hpm_<corner>.lib``    timing view of the functional mode, one per
+                                 corner
+``silkmoth_hpm_func.sdc``        constraints of the functional mode, resolved
+``silkmoth_hpm_shift.sdc``       constraints of the shift mode, resolved
+``rules.py``                     the rule set-up that wrote the layout rules
+``rule_check.rpt``               the check of the three layout rules on the
+                                 routed block
+================================ ===============================================
+
+Each view has a make target of its own, and ``make handoff`` builds them all,
+checks that none is missing or empty and lists them. ``handoff`` also needs
+the rule check's report, so it fails while the routed block breaks a layout
+rule.
+
+======================= =======================================================
+Target                  Writes
+======================= =======================================================
+``handoff_gds``         the GDS
+``handoff_netlist``     both netlists
+``handoff_lef``         the abstract
+``handoff_spef``        the three SPEF files
+``handoff_sdc``         both mode SDC files
+``handoff_liberty``     the three timing views
+``handoff_rules``       the rule set-up and the rule check report
+``handoff``             all of the above, then a listing
+======================= =======================================================
+
+The views of another layout come from the same targets with ``FLOW_BUILD``
+set to its folder, and ``HANDOFF_DIR`` moves the output. On r38 the whole
+``handoff`` took 82 s with two threads, not counting the rule check.
+
+The netlist for timing has 104,492 instances, the eight SRAMs and 64 antenna
+diodes among them. The power-aware netlist adds 158,488 fill and 25,366 tap
+cells. Every SPEF file holds 111,898 nets. They come from the router's
+extraction with the kit's rules, and on r38 they read more capacitance than
+the sign-off extraction of the same layout:
+
+============== ======================== ============ ===========================
+Corner         Extraction rules         Total (pF)   Against sign-off
+============== ======================== ============ ===========================
+ss_100C_1v60   max                      1,120.1      +6.6%
+tt_025C_1v80   nom                      1,005.1      +4.4%
+ff_n40C_1v95   min                      882.7        +3.9%
+============== ======================== ============ ===========================
+
+The nine nets that sign-off leaves out are the unread inputs
+``axi_wdata[31:24]`` and ``axi_wstrb[3]``.
+
+Corners and modes
+-----------------
+
+================ ================================== =====================
+Corner           Standard cells                     Wires
+================ ================================== =====================
+ss_100C_1v60     ``sky130_fd_sc_hd__ss_100C_1v60``  slow rules (max)
+tt_025C_1v80     ``sky130_fd_sc_hd__tt_025C_1v80``  typical rules (nom)
+ff_n40C_1v95     ``sky130_fd_sc_hd__ff_n40C_1v95``  fast rules (min)
+================ ================================== =====================
+
+The SRAM has a typical view only, which every corner reads (see `SRAM
+timing`_).
+
+In the functional mode ``func`` the chip holds ``scan_en`` and ``test_mode``
+low. In the shift mode ``shift`` it holds both high and runs all three clocks
+at 50 ns from the tester. The timing views describe the functional mode. The
+shift mode is handed over as its SDC file only, which names the same
+reference registers as the functional one.
+
+Outline and pins
+----------------
+
+The die is 2,645.00 by 1,661.92 um with its origin at the lower left corner,
+and the core spans (9.20, 10.88) to (2,635.80, 1,651.04). The abstract is a
+rectangle of the die's size (``CLASS BLOCK``). The SRAMs fill the north-east
+of the block, and the south-east corner is a keep-out (see `Keep-out`_).
+
+Signal pins lie on met2 on the north and south edges (0.14 by 0.49 um) and on
+met3 on the west and east edges (0.80 by 0.30 um). No pin lies on met4.
+
+=========================================== ====== ====== ===== =====================
+Ports                                       Edge   Layer  Pins  Span (um)
+=========================================== ====== ====== ===== =====================
+``pt_*``, with ``pt_clk`` and ``pt_rst_n``  west   met3   134   y = 790.35 to 1,433.93
+``map_*``                                   east   met3   35    y = 593.15 to 676.41
+``axi_*``, ``cfg_clk``, ``cfg_rst_n``,      north  met2   101   x = 20.40 to 437.30
+``core_rst_n``
+``core_clk``                                north  met2   1     x = 1,317.60 to 1,317.74
+``scan_*``, ``test_mode``                   south  met2   18    x = 20.40 to 937.78
+=========================================== ====== ====== ===== =====================
+
+``core_clk`` enters 4.8 um west of the middle of the north edge, where the
+block roots its largest clock tree.
+
+The abstract shows the reserved met4 tracks as gaps in its met4 obstruction.
+The abstract as the layout tool writes it blocks every layer in use across
+the whole die, which would hide them. So the flow cuts a channel 0.90 um wide
+out of the obstruction along every reserved track that no SRAM and no shape
+of the block comes near over the whole height. That is 131 tracks on r38, the same 131 that
+the rule check lists as free. A channel is wide enough for one minimum met4
+wire at minimum spacing from both sides. Tracks that cross an SRAM stay
+blocked in full, because a wire on them could only end at the SRAM.
+
+Supply
+------
+
+The supply pins are the block's met5 straps, 1.6 um wide, running east to
+west from x = 9.20 to 2,635.80 um. There are 60 ``VDD`` and 60 ``VSS`` straps,
+alternating every 13.6 um, so each net has a strap every 27.2 um. The lowest
+``VSS`` strap lies at y = 23.68 to 25.28 um and the lowest ``VDD`` strap at
+y = 37.28 to 38.88 um. The SRAM supplies (``vccd1``, ``vssd1``) are joined
+to these nets inside the block.
+
+Met5 is the top metal, so the chip can join the straps only at their ends.
+The abstract leaves a lane open from each end of every strap to the west and
+east edges of the die, where the chip's met5 can meet it. Elsewhere met5
+is blocked over the whole block.
+
+The specification allows a static drop of 3% on each rail within the block,
+counted from its met5 pins. Drops add from the chip's supply down to a cell,
+so that share belongs to the block alone, and the chip's grid up to the
+block's pins must fit within what the chip's total budget leaves beside it. For
+example, a chip that allows 5% in all leaves 2% to its own grid at this block.
+Note that the block's sign-off analysis feeds every met5 strap along its
+whole length. On the chip the current enters at the ends of the straps, so
+the drop along the straps themselves falls to the chip's share and has to be
+checked at the top.
+
+Clocks
+------
+
+Each clock has a port and a separate tree. The timing views give the
+latency of each tree from its port to the block's registers, which the chip's
+tree must allow for, so that the block's registers and the chip's are
+balanced. The port budgets of `Port budgets`_ assume that balance. The
+latencies below are those of the views for a rising edge with no input
+transition at the port.
+
+=========== ================= ================= =================
+Clock       ss_100C_1v60 (ns) tt_025C_1v80 (ns) ff_n40C_1v95 (ns)
+=========== ================= ================= =================
+core_clk    2.853 to 3.516    1.560 to 1.942    1.018 to 1.274
+cfg_clk     0.828 to 0.857    0.469 to 0.488    0.323 to 0.338
+pt_clk      1.121 to 1.180    0.601 to 0.644    0.405 to 0.432
+=========== ================= ================= =================
+
+``cfg_clk`` must be ``core_clk`` divided by two, with each of its rising edges
+aligned at the block's pins to a rising edge of ``core_clk``. The block times
+every path between the two clocks as synchronous, with one ``core_clk``
+period, and its two trees are not balanced against each other. The chip's
+clock controller and tree must deliver the two edges so. The worst slacks of
+the paths between the two domains bound how far apart the edges may arrive
+at the pins:
+
+================ ====================== ======================
+Corner           ``cfg_clk`` early (ns) ``cfg_clk`` late (ns)
+================ ====================== ======================
+ss_100C_1v60     1.171                  3.052
+tt_025C_1v80     0.550                  1.544
+ff_n40C_1v95     0.351                  0.939
+================ ====================== ======================
+
+An early ``cfg_clk`` edge is bounded by hold from ``cfg_clk`` to ``core_clk``
+registers, and a late one by hold in the other direction. So across corners
+the ``cfg_clk`` edge must reach its pin no more than 0.35 ns before and
+0.94 ns after the ``core_clk`` edge. The timing views cannot check this,
+because these paths lie inside the block.
+
+``pt_clk`` is asynchronous to both and is crossed inside the block only.
+
+Timing views
+------------
+
+Each timing view was written in a separate session with only that corner's
+libraries and wires loaded, from the functional constraints without
+their driving cells. The setup and hold arcs of the inputs already include
+the block's derates (5% on cells and wires, 10% on the SRAM). The
+clock-to-output arcs and the clock tree latencies are nominal, and the
+chip's timer applies its cell derate to them. We checked this on
+``map_ready`` and ``map_valid`` at ss_100C_1v60 against the timing of the
+routed block:
+
+================================= ============ =============================
+Arc                               View (ns)    Routed block (ns)
+================================= ============ =============================
+``map_ready`` setup, falling      2.369        2.369
+``map_ready`` hold, rising        1.416        1.416
+``map_valid`` late, falling       5.918        6.209 (5.913 without derate)
+``map_valid`` early, rising       5.732        5.448 (5.735 without derate)
+================================= ============ =============================
+
+The ``minimum_period`` of ``core_clk`` in the slow view is 11.74 ns, so the
+block meets 12.5 ns with 0.76 ns to spare on these wires, and the worst hold
+slack inside the block is +0.106 ns at ff_n40C_1v95. Both are below the
+sign-off figures of the same layout, since this extraction reads more
+capacitance. Pins with no arc in the views are the test inputs, which the
+functional mode holds constant, and the unread and constant ports named in
+the sign-off configuration.
+
+Port budgets
+------------
+
+The constraints give each clocked port a budget outside the block, as a
+maximum input or output delay, and a minimum delay of 0, so every port keeps
+its hold check. Each budget counts from the mean arrival of the port's clock
+at the block's registers. The resolved SDC files name the register whose
+arrival is nearest that mean at all three corners:
+``evaluate.margins.variance_1[0][3][6]`` for ``core_clk``,
+``regs.committed_origin_y[1]`` for ``cfg_clk`` and
+``point_fifo.entry[7].word[13]`` for ``pt_clk``.
+
+=============================== ========= ============ =========== =========
+Ports                           Clock     Outside (ns) Driver      Load (fF)
+=============================== ========= ============ =========== =========
+``pt_*`` inputs                 pt_clk    8.0          buf_2
+``pt_ready``                    pt_clk    8.0                      10
+``map_ready``                   core_clk  5.5          buf_2
+``map_valid``, ``map_data``,    core_clk  5.5                      10
+``map_last``
+``axi_*`` inputs                cfg_clk   13.0         buf_4
+``axi_*`` outputs               cfg_clk   13.0                     20
+``scan_in``, ``scan_out``       chain's   5.0          buf_2       10
+``*_rst_n``                     none      ..           buf_2
+``scan_en``, ``test_mode``      none      ..           buf_2
+=============================== ========= ============ =========== =========
+
+The scan ports count from ``pt_clk`` for chain 6 and from ``core_clk`` for
+the others. In the shift mode every data port has 20 ns outside. The reset
+ports carry no budget but a bound of 12.5 ns from the pin to the first stage
+of their synchronizers. The reasons are given in Timing constraints, Ports.
+The driving cells in the resolved SDC files name the slow library.
+
+Keep-out
+--------
+
+The block leaves its south-east corner to the chip. It places no cells and
+no rows there, from (2,307.36, 10.88) to (2,635.80, 340.00) um, and its
+routing blockages keep met1 to met4 free from (2,308.36, 0.00) to
+(2,645.00, 339.00) um, out to the die's south and east edges. Only the
+block's met5 straps cross it (12 of each net). The abstract has no
+obstruction on met1 to met4 inside that routing area, so the chip may route
+through it on those layers. The chip must not touch the met5 straps there
+with its met5 wires, since they are the block's supply pins. The outline
+stays a rectangle, so a placer treats the keep-out as part of the block and puts
+no chip cells there.
+
+SRAM timing
+-----------
+
+The SRAM has a typical view only (``TT_1p8V_25C``), and every corner reads it
+with a 10% derate, early and late (Silkmoth-HPM implementation plan,
+Memories). What rests on that view is an estimate at the slow and fast
+corners:
+
+* The SRAM paths inside the block. Their closest margins on r38 are a setup
+  slack of +1.324 ns into an SRAM data input and +1.691 ns on a read at
+  ss_100C_1v60, and a hold slack of +0.266 ns into an SRAM data input at
+  ff_n40C_1v95. The ``minimum_period`` of ``core_clk`` in the slow view comes
+  from a register path, not from an SRAM.
+* The load of the SRAM clock pins on the ``core_clk`` tree. At ss_100C_1v60
+  the earliest ``core_clk`` arrival is at an SRAM clock pin, so the lower
+  ``core_clk`` latency in the slow view is an estimate.
+* The SRAM's read-data hold against its capture registers, which the views do
+  not carry and which the skew check of the routed block covers
+  (Silkmoth-HPM implementation plan, Clock structure).
+
+No port arc of the views passes through an SRAM, so the budgets at the pins
+do not rest on that view. Each timing view carries a comment at its top that
+names the figures resting on the SRAM view.
