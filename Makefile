@@ -18,7 +18,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE rules floorplan scan_swap place groute scan cts route gds scan_check signoff picture check_floorplan check_floorplan_fails ci_place ci
+.PHONY: FORCE rules floorplan scan_swap place groute scan cts route gds scan_check picture check_floorplan check_floorplan_fails ci_place ci
 
 # Rules
 RULES_SCRIPTS = flow/rules.py
@@ -113,10 +113,37 @@ scan_check: $(call STAGE_DB,route)
 	grep -m 3 "chain 0" $(SCAN_CHECK_DIR)/swapped.log
 	@echo "scan check refused the swapped chain"
 
+# Own checks and hand-off views
+include scripts/rule_check.mk
+include scripts/skew.mk
+include tools/xcheck.mk
+include flow/handoff.mk
+
+# Floorplan targets on the final layout
+check_floorplan_final: $(call STAGE_DB,route)
+	CHECK_DEF=$(FLOW_BUILD)/final/$(DESIGN_NAME).def CHECK_GUIDES= openroad -no_splash -exit scripts/check_floorplan.tcl
+
 # Sign-off
-# A whole run takes about an hour and up to 30 GB: run nothing heavy beside it.
+# The sign-off command judges the routed block, and our own scripts cover the
+# targets that it does not measure, each with its refusal of a bad input.
+# Every step runs, and the target fails if any of them failed. A whole run of
+# the command takes about an hour and up to 30 GB: run nothing heavy beside
+# it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = signoff_run scan_check reset_x_check reset_x_check_fails check_skew check_skew_fails \
+  check_rules check_rules_fails check_floorplan_final handoff
+.PHONY: signoff signoff_run check_floorplan_final
+signoff_run: $(FINAL_GDS)
+	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full $(SIGNOFF_FLAGS)
+
 signoff: $(FINAL_GDS)
-	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
 # Floorplan check
 CHECK_DEF ?= $(FLOW_BUILD)/place/$(DESIGN_NAME).def

@@ -35,7 +35,7 @@ export ASPECT_RATIO ?= 1.6
 export CORE_MARGIN ?= 9.2 10.88
 export KEEPOUT_WIDTH_SHARE ?= 0.125
 export KEEPOUT_HEIGHT_SHARE ?= 0.2
-export MACRO_GAPS ?= 72 56
+export MACRO_GAPS ?= 50 56
 export EAST_MARGIN ?= 34
 export NORTH_STRIP ?= 40
 export ROW_STRIPS ?= 90 90
@@ -72,6 +72,8 @@ export MACRO_DRIVER_CELL ?= sky130_fd_sc_hd__buf_2
 export CTS_MAX_SKEW ?= 0.2
 export CTS_BUFFER_DISTANCE ?= 400
 export CTS_SINK_SLEW ?= 0.16
+export CLOCK_LOWER_WIDTH ?= met1 *6 met2 *6
+export CLOCK_LOWER_SPACING ?= met1 *4 met2 *4
 export SETUP_MARGIN ?= 0.1
 export HOLD_MARGIN ?= 0.1
 

@@ -131,7 +131,6 @@ module silkmoth_hpm_reset_x_tb #(
   int failures = 0;
   string first_failure = "";
   int unknown_samples [string];
-  int last_unknown = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -157,17 +156,13 @@ module silkmoth_hpm_reset_x_tb #(
   endfunction
 
   // Outputs are sampled at the falling edges of core_clk and pt_clk, clear
-  // of the edges that move them. map_last belongs to the map word and has no
-  // reset, like map_data, so it is judged only while map_valid is high, and
-  // the samples in which it is unknown are only counted for the log.
+  // of the edges that move them.
   always @(negedge core_clk) begin
     if (checking) begin
       check_known("map_valid", map_valid);
+      check_known("map_last", map_last);
       if (map_valid === 1'b1) begin
-        check_known("map_last", map_last);
         check_known("map_data", map_data, 32);
-      end else if ($isunknown(map_last)) begin
-        last_unknown++;
       end
       check_known("axi_awready", axi_awready);
       check_known("axi_wready", axi_wready);
@@ -300,9 +295,6 @@ module silkmoth_hpm_reset_x_tb #(
     names = "";
     foreach (unknown_samples[name]) begin
       names = {names, " ", name};
-    end
-    if (last_unknown > 0) begin
-      $display("reset x check: map_last unknown with map_valid low in %0d samples, not a failure", last_unknown);
     end
     if (failures == 0) begin
       $display("reset x check: PASS, %0d samples of 12 outputs known from %s, ORIGIN_X written and read back",
