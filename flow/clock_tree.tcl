@@ -89,34 +89,6 @@ clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_SINK_SL
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 report_clock_skew > $reports/skew_tree.rpt
 
-# Clock nets above the leaf buffers
-# The global router keeps these nets to the clock layers only loosely, and
-# the detailed router joins nearby tree cells on met1 and met2 (246 pieces
-# in r40). A rule of six times the width and four times the spacing on those
-# two layers makes them too dear for anything but the way into a pin. A net
-# above the leaves drives a buffer, an inverter or a clock gate, or starts at
-# a clock port.
-create_ndr -name clock_upper -width $::env(CLOCK_LOWER_WIDTH) -spacing $::env(CLOCK_LOWER_SPACING)
-set tree_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set above [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && ![$master isBlock] \
-        && ([[$iterm getMTerm] getName] eq "A" || [string match *dlclkp* [$master getName]])} {
-      set above 1
-    }
-  }
-  if {$above} {
-    assign_ndr -ndr clock_upper -net [$net getName]
-    incr tree_nets
-  }
-}
-puts "clock layers: $tree_nets nets above the leaf buffers"
-
 # Port budgets follow the tree, so the constraints are read again once it
 # stands. Reading them drops the propagated clocks, which we set back.
 set ::clock_tree_built 1

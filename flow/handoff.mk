@@ -98,9 +98,17 @@ handoff_liberty: $(HANDOFF_LIBS)
 $(HANDOFF_DIR)/rules.py: flow/rules.py
 	mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/rule_check.rpt: $(RULE_CHECK_DIR)/rule_check.rpt
+# The report goes to the chip with its verdict. A block that breaks a rule
+# still hands over its views, with the failed report in their place, while a
+# check that did not finish stops the hand-off.
+$(HANDOFF_DIR)/rule_check.rpt: $(RULE_CHECK_DB) scripts/check_rules.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	rm -f $@
+	$(MAKE) --no-print-directory $(RULE_CHECK_DIR)/rule_check.rpt || true
+	if [ -s $(RULE_CHECK_DIR)/rule_check.rpt ]; then cp $(RULE_CHECK_DIR)/rule_check.rpt $@; \
+	elif [ -s $(RULE_CHECK_DIR)/rule_check_failed.rpt ]; then cp $(RULE_CHECK_DIR)/rule_check_failed.rpt $@; \
+	else echo "handoff: the rule check wrote no report"; exit 1; fi
+	grep '^Result: ' $@
 	$(call handoff_written,$@)
 handoff_rules: $(HANDOFF_RULE_FILES)
 
