@@ -458,6 +458,35 @@ and reciprocal (about 12,000), the plane sums (about 6,400) and the level
 functions (about 8,000), and propagate with its 21 stages of products
 (about 12,000). No function was cut and nothing was added to reach a size.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d0df244, the last change being the reset of
+``map_last`` that the four-state reset check of the routed netlist called
+for. From then on an RTL change needs a reason from a report, a review or a
+failing test, and its run record names it.
+
+The frozen RTL synthesizes to 73,446 cells (72,826 logic cells). The
+outline follows from its standard-cell area at a starting utilization of
+45%, counting every flop at the area of its scan twin, since the flow swaps
+the flops before placement:
+
+==================================================== ====================
+Quantity                                             Value
+==================================================== ====================
+Standard-cell area, flops at their scan twins        862,338 um2
+Open area at 45%, 862,338 / 0.45                     1,916,307 um2
+Macros, 8 x 683.10 x 416.54 um                       2,276,308 um2
+Keep-out share of the core, 1/8 x 1/5                1/40
+Core area, (1,916,307 + 2,276,308) / (1 - 1/40)      4,300,118 um2
+Core width at 1.6:1, rounded up to the 4.6 um step   2,626.60 um
+Core height, 4,300,118 / 2,626.60 rounded up to      1,637.44 um
+602 rows of 2.72 um
+Core ratio                                           1.604:1
+Die, core plus 9.20 um west and east, 10.88 um       2,645.00 x 1,659.20 um
+south and north
+==================================================== ====================
+
 Memories
 --------
 
@@ -541,8 +570,21 @@ hazards          rocks near level boundaries at corners, edges and inside,
                  equal slopes over unequal variances, level ground
 ================ ==============================================================
 
-Three checks wait for the routed block. A script measures skew within
-``core_clk``, SRAM clock pins included, at every corner against 0.7 ns, and
-checks the SRAM read-hold rule of `Clock structure`_ at both corners. A
-script shifts a pattern through every scan chain of the final netlist. The
-rule check counts violations of the three layout rules on the routed block.
+Four checks of our own judge the routed block, each with a make target
+that must also see it refuse a bad input:
+
+====================== ======================================================
+Target                 Checks
+====================== ======================================================
+``check_skew``         skew within ``core_clk``, SRAM clock pins included, at
+                       ss, tt and ff against 0.7 ns, and the SRAM read-hold
+                       rule of `Clock structure`_ at ss and ff
+``scan_check``         a pattern shifted through every scan chain of the
+                       final netlist, each flop read in the stitch's order
+``reset_x_check``      a four-state simulation of the final netlist from an
+                       unknown start, in which no control output (the valid
+                       and ready signals, ``map_last`` and the response codes
+                       while their valid is high) is unknown after the resets
+``check_rules``        the three layout rules on the routed block, with the
+                       report that goes to chip integration
+====================== ======================================================
