@@ -1,3 +1,9 @@
 # Layout stages
 # Each stage is one flow script run by the layout command, with its log.
 pnr_run = $(PNR) -log $(2) $(1)
+
+# Hold repair
+# By default the router's hold repair also pads ends that already meet the
+# margin: it put 842 buffers into the crowded strips for 11 failing ends. It
+# is held to the ends that miss the margin.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
