@@ -18,7 +18,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE rules floorplan scan_swap place groute scan cts route gds scan_check picture check_floorplan check_floorplan_fails ci_place ci
+.PHONY: FORCE rules floorplan scan_swap place groute scan cts droute eco route gds scan_check picture check_floorplan check_floorplan_fails ci_place ci
 
 # Rules
 RULES_SCRIPTS = flow/rules.py
@@ -83,11 +83,33 @@ $(call STAGE_DB,cts): $(STAMPS)/cts.sum $(call STAGE_DB,scan)
 	$(call pnr_run,flow/clock_tree.tcl,$(@D)/clock_tree.log)
 cts: $(call STAGE_DB,cts)
 
-# Routing, antennas and fill
+# Detailed route
+# Global and detailed route, antenna and timing repair, and the clock nets
+# above the leaf buffers routed again under their own rule.
+DROUTE_SCRIPTS = flow/detail_route.tcl flow/corners.tcl flow/kit_padding.tcl
+$(STAMPS)/droute.sum: $(STAMPS)/cts.sum FORCE
+	$(call content_stamp,$(DROUTE_SCRIPTS),$(DROUTE_SCRIPTS) $(STAMPS)/cts.sum)
+$(call STAGE_DB,droute): $(STAMPS)/droute.sum $(call STAGE_DB,cts)
+	mkdir -p $(@D)
+	$(call pnr_run,flow/detail_route.tcl,$(@D)/detail_route.log)
+droute: $(call STAGE_DB,droute)
+
+# Routing ECO
+# Timing repair after the clock nets' second route, and the router's last
+# violations routed again net by net.
+ECO_SCRIPTS = flow/route_eco.tcl flow/corners.tcl flow/kit_padding.tcl
+$(STAMPS)/eco.sum: $(STAMPS)/droute.sum FORCE
+	$(call content_stamp,$(ECO_SCRIPTS),$(ECO_SCRIPTS) $(STAMPS)/droute.sum)
+$(call STAGE_DB,eco): $(STAMPS)/eco.sum $(call STAGE_DB,droute)
+	mkdir -p $(@D)
+	$(call pnr_run,flow/route_eco.tcl,$(@D)/route_eco.log)
+eco: $(call STAGE_DB,eco)
+
+# Pin access, fill and the final views
 ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/kit_padding.tcl flow/macro_pin_access.tcl flow/check_reserved_tracks.tcl
-$(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
-	$(call content_stamp,$(ROUTE_SCRIPTS),$(ROUTE_SCRIPTS) $(STAMPS)/cts.sum)
-$(call STAGE_DB,route): $(STAMPS)/route.sum $(call STAGE_DB,cts)
+$(STAMPS)/route.sum: $(STAMPS)/eco.sum FORCE
+	$(call content_stamp,$(ROUTE_SCRIPTS),$(ROUTE_SCRIPTS) $(STAMPS)/eco.sum)
+$(call STAGE_DB,route): $(STAMPS)/route.sum $(call STAGE_DB,eco)
 	mkdir -p $(@D)
 	$(call pnr_run,flow/route.tcl,$(@D)/route.log)
 route: $(call STAGE_DB,route)
