@@ -87,6 +87,7 @@ export ROUTE_TIME_LIMIT ?= 1800
 export ROUTE_CALLS ?= 3
 export REPAIR_ROUNDS ?= 2
 export ECO_ROUTE_ROUNDS ?= 4
+export ECO_REPAIR_PASSES ?= 2
 export DETOUR_RATIO ?= 3
 export DETOUR_ALLOWANCE ?= 100
 export CLOCK_SLEW_LIMIT ?= 0.5

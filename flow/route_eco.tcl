@@ -17,9 +17,14 @@ proc read_file {path} {
   return $text
 }
 
-proc route_in_detail {report} {
+# Routing calls
+# The calls here have no time limit. With one, the router goes on with new
+# starts until the time is up, and a run on another machine would end
+# elsewhere. A call ends after its own iterations, and the next round takes
+# what it left.
+proc route_in_detail {report args} {
   detailed_route -output_drc $report -bottom_routing_layer $::lowest_layer \
-    -top_routing_layer $::highest_layer -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+    -top_routing_layer $::highest_layer {*}$args
   return [llength [regexp -all -inline {violation type:} [read_file $report]]]
 }
 
@@ -51,26 +56,6 @@ proc violation_nets {report} {
   return [dict values $nets]
 }
 
-# Timing after the clock nets' second route
-# The nets above the leaf buffers were routed again after the last repair,
-# and the router moved their neighbours as well, so the block is timed once
-# more on extracted wires and repaired where a path now fails.
-extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-puts [format "eco: setup %.3f ns, hold %.3f ns after the clock nets' route" $setup $hold]
-if {$setup < 0 || $hold < 0} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
-  detailed_placement
-  global_route -end_incremental
-  route_in_detail $reports/route_drc_timing.rpt
-  extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
-  puts [format "eco: setup %.3f ns, hold %.3f ns after the repair" [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-
 # Nets that went a long way round
 # A net whose wire is many times longer than its pins' box was routed round
 # a full gap (r50: 3,041 um of wire for pins 160 um apart in gap 1), and its
@@ -99,40 +84,42 @@ proc detoured_nets {} {
 # of every detoured net, off, routes those nets first from new global
 # routes, and checks the block. The rounds stop once the count no longer
 # falls.
-proc reroute_round {report_from report_to} {
-  set nets [concat [violation_nets $report_from] [detoured_nets]]
-  set names {}
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend names [$net getName]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $report_to -bottom_routing_layer $::lowest_layer \
-    -top_routing_layer $::highest_layer -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-    -first_nets [lsort -unique $names]
-  return [llength [lsort -unique $names]]
-}
-set violations [check_route $reports/check_drc_0.rpt]
-set detours [llength [detoured_nets]]
-puts "eco: $violations router violations and $detours detoured nets before the rounds"
-for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS) && $violations + $detours > 0} {incr round} {
-  set before [expr {$violations + $detours}]
-  set count [reroute_round $reports/check_drc_[expr {$round - 1}].rpt $reports/route_drc_eco_$round.rpt]
-  set violations [check_route $reports/check_drc_$round.rpt]
+proc clean_route {name} {
+  set reports $::reports
+  set violations [check_route $reports/check_drc_${name}_0.rpt]
   set detours [llength [detoured_nets]]
-  puts "eco: round $round routed $count nets again and left $violations violations and $detours detoured nets"
-  if {$violations + $detours >= $before} {
-    break
+  puts "eco: $violations router violations and $detours detoured nets before the rounds of $name"
+  for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS) && $violations + $detours > 0} {incr round} {
+    set before [expr {$violations + $detours}]
+    set nets [concat [violation_nets $reports/check_drc_${name}_[expr {$round - 1}].rpt] [detoured_nets]]
+    if {[llength $nets] == 0} {
+      puts "eco: the violations of $name name no signal net"
+      break
+    }
+    set names {}
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend names [$net getName]
+    }
+    global_route -end_incremental
+    set names [lsort -unique $names]
+    route_in_detail $reports/route_drc_${name}_$round.rpt -first_nets $names
+    set violations [check_route $reports/check_drc_${name}_$round.rpt]
+    set detours [llength [detoured_nets]]
+    puts "eco: $name round $round routed [llength $names] nets again and left $violations violations and $detours detoured nets"
+    if {$violations + $detours >= $before} {
+      break
+    }
   }
+  return [expr {$violations + $detours}]
 }
 
-# Slew on extracted wires
-# Signal nets are buffered or their drivers sized. A clock net above the
-# limit gets the next size of its driver, since the tree was built for a
-# slew well below it. The changed nets are routed again and checked.
+# Slow clock drivers
+# A clock net above the slew limit gets the next size of its driver, since
+# the tree was built for a slew well below it.
 proc next_size {master} {
   if {![regexp {^(.*_)(\d+)$} [$master getName] match stem size]} {
     return NULL
@@ -167,11 +154,24 @@ proc slow_clock_drivers {limit} {
   }
   return [dict keys $drivers]
 }
-extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
-set slews [sta::max_slew_violation_count]
-set drivers [slow_clock_drivers [expr {$::env(CLOCK_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]]
-puts "eco: $slews slew violations, [llength $drivers] clock drivers to size up"
-if {$slews > 0 || [llength $drivers] > 0} {
+# Repair on extracted wires
+# The nets above the leaf buffers were routed again after the last repair
+# of the droute stage, and the router moved their neighbours as well (r50:
+# setup from +0.1 to -0.95 ns). So the block is routed clean first, then
+# timed on extracted wires, repaired where a path fails or a slew is over
+# the limit less the margin, and routed clean again.
+clean_route droute
+for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+  extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  set drivers [slow_clock_drivers [expr {$::env(CLOCK_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]]
+  puts [format "eco: pass %d: setup %.3f ns, hold %.3f ns, %d slew violations, %d slow clock drivers" \
+    $pass $setup $hold $slews [llength $drivers]]
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && [llength $drivers] == 0} {
+    break
+  }
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN)
   foreach name $drivers {
@@ -182,17 +182,20 @@ if {$slews > 0 || [llength $drivers] > 0} {
       replace_cell $name [$bigger getName]
     }
   }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+  }
   detailed_placement
   global_route -end_incremental
-  route_in_detail $reports/route_drc_slew.rpt
-  set violations [check_route $reports/check_drc_slew.rpt]
-  if {$violations > 0} {
-    reroute_round $reports/check_drc_slew.rpt $reports/route_drc_slew_2.rpt
-    set violations [check_route $reports/check_drc_slew_2.rpt]
-  }
-  extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
-  puts "eco: [sta::max_slew_violation_count] slew violations and $violations router violations after the repair"
+  route_in_detail $reports/route_drc_repair_$pass.rpt
+  clean_route repair_$pass
 }
+extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew violations at the end of the repair" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 
 # Antennas left by the rounds
 set antenna_nets [check_antennas]
@@ -202,6 +205,7 @@ if {$antenna_nets > 0} {
   detailed_placement
   global_route -end_incremental
   route_in_detail $reports/route_drc_antenna.rpt
+  clean_route antenna
 }
 
 write_db $::env(FLOW_BUILD)/eco/$::env(DESIGN_NAME).odb
