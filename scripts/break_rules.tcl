@@ -210,7 +210,11 @@ switch $::env(RULE_FAULT) {
   }
 
   empty {
-    # The block without cells and nets, which the check must not pass
+    # The block without cells and nets, which the check must not pass.
+    # The SRAM input nets are dont_touch and refuse to lose their pins.
+    foreach net [$block getNets] {
+      $net setDoNotTouch 0
+    }
     foreach inst [$block getInsts] {
       odb::dbInst_destroy $inst
     }
