@@ -143,7 +143,7 @@ include flow/handoff.mk
 
 # Floorplan targets on the final layout
 check_floorplan_final: $(call STAGE_DB,route)
-	CHECK_DEF=$(FLOW_BUILD)/final/$(DESIGN_NAME).def CHECK_GUIDES= openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_BUILD)/final/$(DESIGN_NAME).def CHECK_GUIDES= CHECK_STAGE=final openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # Sign-off
 # The sign-off command judges the routed block, and our own scripts cover the

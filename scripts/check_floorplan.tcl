@@ -8,6 +8,14 @@ proc fail {message} {
 proc pass {message} {
   puts "ok   $message"
 }
+proc note {message} {
+  puts "note $message"
+}
+
+# The density and utilization limits hold at the first placement. On the
+# routed block (CHECK_STAGE final) these figures are reported, and fill
+# cells are left out of every count.
+set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 foreach name {CHECK_DEF FLOW_SDC RULE_DIR TECH_LEF CELL_LEF MACRO_NAME SLOW_LIB RESERVED_MACRO_CLEARANCE} {
@@ -235,7 +243,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]
@@ -256,7 +264,9 @@ set density_limit $::env(REGION_DENSITY_LIMIT)
 foreach name $region_names {
   set density [expr {100.0 * [dict get $used $name] / max([dict get $free $name], 1)}]
   set line [format "%-16s density %5.1f%% of %8.0f um2" $name $density [expr {[dict get $free $name] / $dbu / $dbu}]]
-  if {$density > $density_limit} {
+  if {$final} {
+    note $line
+  } elseif {$density > $density_limit} {
     fail "$line, over $density_limit%"
   } else {
     pass $line
@@ -271,7 +281,9 @@ set utilization [expr {100.0 * $cell_area / $open_area}]
 # cells on top, so the placed figure may lie somewhat above it.
 lassign $::env(UTILIZATION_RANGE) lowest highest
 set line [format "utilization %.1f%% of the core less macros and keep-out, start %s%%" $utilization $::env(CORE_UTILIZATION)]
-if {$utilization < $lowest || $utilization > $highest} {
+if {$final} {
+  note $line
+} elseif {$utilization < $lowest || $utilization > $highest} {
   fail "$line, outside $lowest to $highest%"
 } else {
   pass $line
@@ -552,7 +564,7 @@ set padding_faults 0
 set padded_count 0
 set row_cells [dict create]
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]
