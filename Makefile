@@ -97,7 +97,7 @@ droute: $(call STAGE_DB,droute)
 # Routing ECO
 # Timing repair after the clock nets' second route, and the router's last
 # violations routed again net by net.
-ECO_SCRIPTS = flow/route_eco.tcl flow/corners.tcl flow/kit_padding.tcl
+ECO_SCRIPTS = flow/route_eco.tcl flow/eco_corners.tcl flow/kit_padding.tcl
 $(STAMPS)/eco.sum: $(STAMPS)/droute.sum FORCE
 	$(call content_stamp,$(ECO_SCRIPTS),$(ECO_SCRIPTS) $(STAMPS)/droute.sum)
 $(call STAGE_DB,eco): $(STAMPS)/eco.sum $(call STAGE_DB,droute)
@@ -226,6 +226,13 @@ ci:
 
 # Pictures
 # The layout picture in the documents is made here from the global route.
+# Routed layout picture for the README, from the final GDS
+LAYOUT_PNG ?= doc/layout.png
+PYTHON_EXE ?= python3
+.PHONY: layout_picture
+layout_picture: $(FINAL_GDS)
+	PICTURE_GDS=$(FINAL_GDS) PICTURE_PNG=$(LAYOUT_PNG) PICTURE_WIDTH=800 $(PYTHON_EXE) flow/layout_picture.py
+
 PICTURE_PNG ?= doc/floorplan_layout.png
 picture: $(call STAGE_DB,groute)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/groute/$(DESIGN_NAME).def PICTURE_WIDTH=800 \

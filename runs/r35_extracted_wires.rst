@@ -22,23 +22,23 @@ We changed three things:
   the shift mode only, and the buffer that drives ``scan_out[i]`` moved to
   its pin.
 
-=================================== ============== ==============
-Figure                              r34            r35
-=================================== ============== ==============
-Buffers from repair after the stitch 1,803          7,744
-Global route after clock trees      9%, 8 short    11%, 2,404 short
-                                    gcell edges    gcell edges
-Router violations at the end        5              3
-Nets with antenna faults, after     986            790
+====================================== ============== ================
+Figure                                 r34            r35
+====================================== ============== ================
+Buffers from repair after the stitch   1,803          7,744
+Global route after clock trees         9%, 8 short    11%, 2,404 short
+                                       gcell edges    gcell edges
+Router violations at the end           5              3
+Nets with antenna faults, after        986            790
 the first detailed route
-Nets with antenna faults at the end 1              0
-Cell area (um2)                     3,274,344      3,389,130
-Utilization of the core             76%            79%
-Setup slack, func, ss (sign-off)    -2.29 ns       +0.58 ns
-Hold slack, func, ff (sign-off)     -0.045 ns      +0.13 ns
-Pins over the slew limit, ss        8,334          52
-Pins over the load limit, ss        61             1
-=================================== ============== ==============
+Nets with antenna faults at the end    1              0
+Cell area (um2)                        3,274,344      3,389,130
+Utilization of the core                76%            79%
+Setup slack, func, ss (sign-off)       -2.29 ns       +0.58 ns
+Hold slack, func, ff (sign-off)        -0.045 ns      +0.13 ns
+Pins over the slew limit, ss           8,334          52
+Pins over the load limit, ss           61             1
+====================================== ============== ================
 
 Sign-off figures are from ``--only slack,electrical``. Utilization counts
 macros and taps, as the placement report does.
