@@ -1,4 +1,4 @@
-source flow/corners.tcl
+source flow/eco_corners.tcl
 read_db $::env(FLOW_BUILD)/droute/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -158,8 +158,11 @@ proc slow_clock_drivers {limit} {
 # The nets above the leaf buffers were routed again after the last repair
 # of the droute stage, and the router moved their neighbours as well (r50:
 # setup from +0.1 to -0.95 ns). So the block is routed clean first, then
-# timed on extracted wires, repaired where a path fails or a slew is over
-# the limit less the margin, and routed clean again.
+# timed on extracted wires at all three corners, repaired where a path fails
+# setup, misses the hold margin or a slew is over the limit less the margin,
+# and routed clean again. The hold margin here is 0.1 ns: on r52 sign-off
+# read hold between the cfg_clk and core_clk trees 0.053 ns below the
+# flow's estimate at tt_025C_1v80.
 clean_route droute
 for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
@@ -169,7 +172,7 @@ for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   set drivers [slow_clock_drivers [expr {$::env(CLOCK_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]]
   puts [format "eco: pass %d: setup %.3f ns, hold %.3f ns, %d slew violations, %d slow clock drivers" \
     $pass $setup $hold $slews [llength $drivers]]
-  if {$setup >= 0 && $hold >= 0 && $slews == 0 && [llength $drivers] == 0} {
+  if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $slews == 0 && [llength $drivers] == 0} {
     break
   }
   global_route -start_incremental
@@ -185,8 +188,8 @@ for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
   }
-  if {$hold < 0} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+  if {$hold < $::env(ECO_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
   }
   detailed_placement
   global_route -end_incremental
