@@ -153,17 +153,17 @@ Pins
 Pins are placed on met3 (east and west) and met2 (north and south), so no
 pin of the block lies on a reserved met4 track. The ports are found by name.
 
-====================================== ====== ==============================
-Ports                                  Edge   Stretch
-====================================== ====== ==============================
-``pt_*``, with ``pt_clk``, ``pt_rst_n`` west   whole edge
-``map_*``                              east   10 um above the keep-out to the
-                                              bottom of row 2
-``axi_*``, ``cfg_clk``, ``cfg_rst_n``, north  above the west column
+======================================= ====== ==============================
+Ports                                   Edge   Stretch
+======================================= ====== ==============================
+``pt_*``, with ``pt_clk``, ``pt_rst_n`` west    whole edge
+``map_*``                               east   10 um above the keep-out to the
+                                               bottom of row 2
+``axi_*``, ``cfg_clk``, ``cfg_rst_n``,  north  above the west column
 ``core_rst_n``
-``core_clk``                           north  within 5 um of the middle
-``scan_*``, ``test_mode``              south  west half
-====================================== ====== ==============================
+``core_clk``                            north  within 5 um of the middle
+``scan_*``, ``test_mode``               south  west half
+======================================= ====== ==============================
 
 The core clock enters at the middle of the north edge, where the plan roots
 its tree.
@@ -234,8 +234,9 @@ The rule set-up script writes three rules from the kit into
   forms) keep one free site on each side, 75 masters of the kit in all;
 * the reserved met4 tracks described above.
 
-The tie cell ``conb_1`` also keeps a free site on each side, since beside some
-cells it breaks the n-well rule npc.2.
+The tie cell ``conb_1`` also keeps a free site on each side, and ``and2_0``
+one on its left, since beside some cells they break the n-well rule npc.2
+of the kit's deck.
 
 Results
 -------
@@ -321,18 +322,20 @@ Clock trees
 -----------
 
 ``core_clk``, ``pt_clk`` and ``cfg_clk`` each get their own tree, on
-clock buffers of one family, with a skew target of 0.3 ns. The trees aim at
+clock buffers of one family, with a skew target of 0.2 ns. The trees aim at
 a slew of 0.4 ns on their own nets and 0.16 ns at the registers' clock
 pins, since at the 0.5 ns of the constraints some long nets of the gated
-trees ended just over the limit once extracted. The inputs of 19 leaf
-buffers of the gated ``evaluate`` tree still end over 0.5 ns at the slow
-corner (Layout runs, r38). Nets above the
-leaf buffers route on met3 and met4. The SRAM clock pins hang on the
-``core_clk`` tree with the registers and are balanced with them. Once the
-trees stand, the constraints are read again, so that the port budgets count
-from the mean clock arrival, and setup and hold are repaired at the slow
-(ss, 100 C, 1.60 V) and fast (ff, -40 C, 1.95 V) corners with 0.1 ns of
-margin each. The flow reads a run-time copy of the SRAM's Liberty view
+trees ended just over the limit once extracted. No tree wire runs further
+than 400 um between two cells: in r38 one inverter of the gated
+``evaluate`` tree drove two others 40 and 460 um away and left 19 buffer
+inputs over 0.5 ns at the slow corner, and at 200 um the tree grew from 19
+to 32 levels (Layout runs, r39). Nets above the leaf buffers route on met3
+and met4. The SRAM clock pins hang on the ``core_clk`` tree with the
+registers and are balanced with them. Once the trees stand, the constraints
+are read again, so that the port budgets count from the mean clock arrival,
+and setup and hold are repaired at the slow (ss, 100 C, 1.60 V) and fast
+(ff, -40 C, 1.95 V) corners, with 0.1 ns of setup margin and 0.05 ns of
+hold margin. The flow reads a run-time copy of the SRAM's Liberty view
 without its 0.04 ns limit on the address and mask pins.
 
 Wire estimates follow the kit's slow extraction rules
@@ -344,20 +347,49 @@ layout has, and repair left over 8,000 pins above the 0.5 ns slew limit
 Routing
 -------
 
-Global and detailed routing use met1 to met4. The detailed router stops
-once its violation count falls too slowly, so the flow calls it again while
-the count keeps falling. Antennas are then checked and repaired. After
-that, wires are extracted with the slow rules, and slew, load, setup and
-hold are repaired once more, twice over, each time routing the changed nets
-again. Antenna faults that this leaves are mended with diodes alone, since
-a new repeater would drive a wire that no repair sees. The gaps in the rows
-are filled with ``fill`` cells, and every port that switches has a buffer
-of its own from the clock tree stage on.
+Global and detailed routing use met1 to met4, in three stages with a
+database each.
+
+The ``droute`` stage routes the block. The detailed router stops once its
+violation count falls too slowly, so the flow calls it again while the
+count keeps falling. Antennas are then checked and repaired. After that,
+wires are extracted with the slow rules, and slew, load, setup and hold are
+repaired once more, twice over, each time routing the changed nets again.
+Hold repair pads only the ends that miss its 0.05 ns margin. Last, the
+clock nets above the leaf buffers are routed again under a rule of six
+times the width and four times the spacing on met1 and met2, which keeps
+them on met3 and met4 except for the way into a pin, and antenna faults
+that this leaves are mended with diodes alone.
+
+The ``eco`` stage mends what the second route of the clock nets changed.
+It moves the neighbouring signal wires too, and on r50 setup fell from
++0.1 to -0.95 ns. First, every net that the router's check names, and every
+net whose wire is over three times its pins' half-perimeter plus 100 um,
+loses its wires and is routed again, first, from a new global route. In r50
+two nets in gap 1 had gone round the whole gap, with 3,041 um of wire for
+pins 160 um apart. Then the block is timed on extracted wires at the slow,
+typical and fast corners, and repaired where setup fails, where hold is
+under 0.1 ns or where a slew is over the 0.5 ns limit less 10%. Signal nets
+are buffered or their drivers sized, and a clock net gets the next size of
+its driver. The hold margin is larger here because sign-off read the paths
+between the ``cfg_clk`` and ``core_clk`` trees 0.053 ns below the flow at
+the typical corner (r52). After each repair the block is routed clean
+again. The router is called without a time limit in this stage, so that a
+run on a faster or slower machine ends with the same wires.
+
+The ``route`` stage checks the route, draws the SRAM pin access (see below),
+fills the rows with ``fill`` cells and writes the final DEF and netlist.
+Every port that switches has a buffer of its own from the clock tree stage
+on.
 
 The SRAMs' LEF has no antenna values, so the rule set-up gives each input
 pin the gate area of a small cell input (``ANTENNAGATEAREA 0.06``) in the
 run-time copy of the LEF, and the router protects the nets into the macros
-too.
+too. The router's own antenna check counts a diode's area with the gate
+area and passed nets that sign-off failed, with a ratio of 476 where
+sign-off read 3,924. So every SRAM input whose driver stands over 25 um
+away gets a ``buf_2`` 3 um outside the pin, and the short net between them
+is left as it is.
 
 Macro pins beside the reserved tracks
 -------------------------------------

@@ -2,14 +2,15 @@ Silkmoth-HPM integration notes
 ==============================
 
 Silkmoth-HPM reaches the chip as one hard block, ``silkmoth_hpm``, routed on
-met1 to met4 with its supply pins on met5. It holds about 104,000 cells and
+met1 to met4 with its supply pins on met5. It holds about 105,000 cells and
 eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and it runs three clocks:
 ``core_clk`` at 80 MHz, ``cfg_clk`` at 40 MHz and ``pt_clk`` at 50 MHz. The
-ports are specified in :doc:`interface`.
+ports are specified in Silkmoth-HPM interface.
 
-Every measured figure below comes from the routed layout of run r38 (Layout
-runs, r38) and the views that the targets of `Views`_ built from it. The
-figures will be refreshed from the next run.
+Every measured figure below comes from the routed layout of run r53 and the
+views that the targets of `Views`_ built from it, unless it is marked as a
+sign-off figure of the same layout. The figures will be refreshed from the
+next run.
 
 Views
 -----
@@ -34,9 +35,12 @@ File                             Contents
 ================================ ===============================================
 
 Each view has a make target of its own, and ``make handoff`` builds them all,
-checks that none is missing or empty and lists them. ``handoff`` also needs
-the rule check's report, so it fails while the routed block breaks a layout
-rule.
+checks that none is missing or empty and lists them. A block that breaks a
+layout rule still hands over all its views, with the failed rule check report
+as ``rule_check.rpt``, so the chip team gets the verdict with them. Only a
+rule check that did not finish and wrote no report stops ``handoff``. The r53
+report fails rule 1 with 54 clock net pieces off met3 and met4, and passes
+rules 2 and 3.
 
 ======================= =======================================================
 Target                  Writes
@@ -52,21 +56,21 @@ Target                  Writes
 ======================= =======================================================
 
 The views of another layout come from the same targets with ``FLOW_BUILD``
-set to its folder, and ``HANDOFF_DIR`` moves the output. On r38 the whole
-``handoff`` took 82 s with two threads, not counting the rule check.
+set to its folder, and ``HANDOFF_DIR`` moves the output. The time of the
+whole ``handoff`` was not measured on r53.
 
-The netlist for timing has 104,492 instances, the eight SRAMs and 64 antenna
-diodes among them. The power-aware netlist adds 158,488 fill and 25,366 tap
-cells. Every SPEF file holds 111,898 nets. They come from the router's
-extraction with the kit's rules, and on r38 they read more capacitance than
+The netlist for timing has 104,618 instances, the eight SRAMs and 601 antenna
+diodes among them. The power-aware netlist adds 157,929 fill and 25,225 tap
+cells. Every SPEF file holds 111,757 nets. They come from the router's
+extraction with the kit's rules, and on r53 they read more capacitance than
 the sign-off extraction of the same layout:
 
 ============== ======================== ============ ===========================
 Corner         Extraction rules         Total (pF)   Against sign-off
 ============== ======================== ============ ===========================
-ss_100C_1v60   max                      1,120.1      +6.6%
-tt_025C_1v80   nom                      1,005.1      +4.4%
-ff_n40C_1v95   min                      882.7        +3.9%
+ss_100C_1v60   max                      1,168.3      +6.1%
+tt_025C_1v80   nom                      1,048.4      +4.1%
+ff_n40C_1v95   min                      919.8        +3.6%
 ============== ======================== ============ ===========================
 
 The nine nets that sign-off leaves out are the unread inputs
@@ -95,23 +99,23 @@ reference registers as the functional one.
 Outline and pins
 ----------------
 
-The die is 2,645.00 by 1,661.92 um with its origin at the lower left corner,
-and the core spans (9.20, 10.88) to (2,635.80, 1,651.04). The abstract is a
+The die is 2,645.00 by 1,659.20 um with its origin at the lower left corner,
+and the core spans (9.20, 10.88) to (2,635.80, 1,648.32). The abstract is a
 rectangle of the die's size (``CLASS BLOCK``). The SRAMs fill the north-east
 of the block, and the south-east corner is a keep-out (see `Keep-out`_).
 
-Signal pins lie on met2 on the north and south edges (0.14 by 0.49 um) and on
+Signal pins lie on met2 on the north and south edges (0.14 by 0.485 um) and on
 met3 on the west and east edges (0.80 by 0.30 um). No pin lies on met4.
 
 =========================================== ====== ====== ===== =====================
 Ports                                       Edge   Layer  Pins  Span (um)
 =========================================== ====== ====== ===== =====================
-``pt_*``, with ``pt_clk`` and ``pt_rst_n``  west   met3   134   y = 790.35 to 1,433.93
-``map_*``                                   east   met3   35    y = 593.15 to 676.41
-``axi_*``, ``cfg_clk``, ``cfg_rst_n``,      north  met2   101   x = 20.40 to 437.30
+``pt_*``, with ``pt_clk`` and ``pt_rst_n``  west   met3   134   y = 718.27 to 1,297.93
+``map_*``                                   east   met3   35    y = 605.39 to 679.13
+``axi_*``, ``cfg_clk``, ``cfg_rst_n``,      north  met2   101   x = 20.40 to 441.90
 ``core_rst_n``
 ``core_clk``                                north  met2   1     x = 1,317.60 to 1,317.74
-``scan_*``, ``test_mode``                   south  met2   18    x = 20.40 to 937.78
+``scan_*``, ``test_mode``                   south  met2   18    x = 20.40 to 1,048.18
 =========================================== ====== ====== ===== =====================
 
 ``core_clk`` enters 4.8 um west of the middle of the north edge, where the
@@ -121,9 +125,10 @@ The abstract shows the reserved met4 tracks as gaps in its met4 obstruction.
 The abstract as the layout tool writes it blocks every layer in use across
 the whole die, which would hide them. So the flow cuts a channel 0.90 um wide
 out of the obstruction along every reserved track that no SRAM and no shape
-of the block comes near over the whole height. That is 131 tracks on r38, the same 131 that
-the rule check lists as free. A channel is wide enough for one minimum met4
-wire at minimum spacing from both sides. Tracks that cross an SRAM stay
+of the block comes near over the whole height. That is 131 tracks on r53,
+the same 131 that the rule check lists as free (see `Reserved tracks`_). A
+channel is wide enough for one minimum met4 wire at minimum spacing from both
+sides. Tracks that cross an SRAM stay
 blocked in full, because a wire on them could only end at the SRAM.
 
 Supply
@@ -164,9 +169,9 @@ transition at the port.
 =========== ================= ================= =================
 Clock       ss_100C_1v60 (ns) tt_025C_1v80 (ns) ff_n40C_1v95 (ns)
 =========== ================= ================= =================
-core_clk    2.853 to 3.516    1.560 to 1.942    1.018 to 1.274
-cfg_clk     0.828 to 0.857    0.469 to 0.488    0.323 to 0.338
-pt_clk      1.121 to 1.180    0.601 to 0.644    0.405 to 0.432
+core_clk    4.579 to 5.256    2.501 to 2.852    1.616 to 1.820
+cfg_clk     1.189 to 1.227    0.658 to 0.682    0.443 to 0.459
+pt_clk      1.361 to 1.435    0.741 to 0.783    0.490 to 0.525
 =========== ================= ================= =================
 
 ``cfg_clk`` must be ``core_clk`` divided by two, with each of its rising edges
@@ -180,16 +185,29 @@ at the pins:
 ================ ====================== ======================
 Corner           ``cfg_clk`` early (ns) ``cfg_clk`` late (ns)
 ================ ====================== ======================
-ss_100C_1v60     1.171                  3.052
-tt_025C_1v80     0.550                  1.544
-ff_n40C_1v95     0.351                  0.939
+ss_100C_1v60     0.804                  4.284
+tt_025C_1v80     0.246                  2.226
+ff_n40C_1v95     0.200                  1.386
 ================ ====================== ======================
 
 An early ``cfg_clk`` edge is bounded by hold from ``cfg_clk`` to ``core_clk``
 registers, and a late one by hold in the other direction. So across corners
-the ``cfg_clk`` edge must reach its pin no more than 0.35 ns before and
-0.94 ns after the ``core_clk`` edge. The timing views cannot check this,
+the ``cfg_clk`` edge must reach its pin no more than 0.20 ns before and
+1.39 ns after the ``core_clk`` edge. The timing views cannot check this,
 because these paths lie inside the block.
+
+The window was measured on r53 in one timing session per corner, from the
+timing netlist, that corner's SPEF and the functional SDC, on paths from
+register to register. At tt_025C_1v80 and ff_n40C_1v95 the driving cells of
+the SDC were taken from that corner's library, because the file names the
+slow one. Setup between the two domains leaves more room than hold at every
+corner. Note that the sign-off timing of the same layout reads less margin on
+the early side. Its worst hold slack from ``cfg_clk`` to ``core_clk``
+registers is +0.028 ns at tt_025C_1v80, on the path that also bounds the
+window here (``regs.committed_slope_limit[14]`` to
+``control.slope_limit[14]``), mainly because it finds the ``core_clk`` tree
+to that register 0.25 ns slower. On those wires the early side of the window
+is only 0.03 ns wide.
 
 ``pt_clk`` is asynchronous to both and is crossed inside the block only.
 
@@ -201,26 +219,32 @@ libraries and wires loaded, from the functional constraints without
 their driving cells. The setup and hold arcs of the inputs already include
 the block's derates (5% on cells and wires, 10% on the SRAM). The
 clock-to-output arcs and the clock tree latencies are nominal, and the
-chip's timer applies its cell derate to them. We checked this on
-``map_ready`` and ``map_valid`` at ss_100C_1v60 against the timing of the
-routed block:
+chip's timer applies its cell derate to them. The table compares the slow
+view with the timing of the routed block on ``map_ready`` and ``map_valid``,
+with no transition at ``core_clk`` and 10 fF on ``map_valid``. The routed
+block was timed on r53 from the timing netlist, the slow SPEF and the
+constraints the views were written from, with ``map_ready`` counted from the
+``core_clk`` edge at its pin:
 
 ================================= ============ =============================
 Arc                               View (ns)    Routed block (ns)
 ================================= ============ =============================
-``map_ready`` setup, falling      2.369        2.369
-``map_ready`` hold, rising        1.416        1.416
-``map_valid`` late, falling       5.918        6.209 (5.913 without derate)
-``map_valid`` early, rising       5.732        5.448 (5.735 without derate)
+``map_ready`` setup, falling      0.523        0.525
+``map_ready`` hold, rising        3.723        3.720
+``map_valid`` late, falling       6.845        7.184 (6.842 without derate)
+``map_valid`` early, rising       6.858        6.515 (6.858 without derate)
 ================================= ============ =============================
 
-The ``minimum_period`` of ``core_clk`` in the slow view is 11.74 ns, so the
-block meets 12.5 ns with 0.76 ns to spare on these wires, and the worst hold
-slack inside the block is +0.106 ns at ff_n40C_1v95. Both are below the
-sign-off figures of the same layout, since this extraction reads more
-capacitance. Pins with no arc in the views are the test inputs, which the
-functional mode holds constant, and the unread and constant ports named in
-the sign-off configuration.
+The ``minimum_period`` of ``core_clk`` in the slow view is 12.37 ns, so the
+block meets 12.5 ns with 0.13 ns to spare on these wires. The worst hold
+slack in the r53 timing reports is +0.039 ns at ff_n40C_1v95, on output
+paths to ``map_data``. The setup margin is below the sign-off figure of the
+same layout (+0.233 ns at ss_100C_1v60), since this extraction reads more
+capacitance. The hold slack is above the worst of sign-off, +0.028 ns at
+tt_025C_1v80 on a path from ``cfg_clk`` to ``core_clk`` (see `Clocks`_).
+Pins with no arc in the views are the test inputs, which the functional mode
+holds constant, and the unread and constant ports named in the sign-off
+configuration.
 
 Port budgets
 ------------
@@ -230,9 +254,9 @@ maximum input or output delay, and a minimum delay of 0, so every port keeps
 its hold check. Each budget counts from the mean arrival of the port's clock
 at the block's registers. The resolved SDC files name the register whose
 arrival is nearest that mean at all three corners:
-``evaluate.margins.variance_1[0][3][6]`` for ``core_clk``,
-``regs.committed_origin_y[1]`` for ``cfg_clk`` and
-``point_fifo.entry[7].word[13]`` for ``pt_clk``.
+``propagate.side[14][3]`` for ``core_clk``,
+``regs.var_floor[17]`` for ``cfg_clk`` and
+``point_fifo.entry[3].word[90]`` for ``pt_clk``.
 
 =============================== ========= ============ =========== =========
 Ports                           Clock     Outside (ns) Driver      Load (fF)
@@ -269,6 +293,28 @@ with its met5 wires, since they are the block's supply pins. The outline
 stays a rectangle, so a placer treats the keep-out as part of the block and puts
 no chip cells there.
 
+Reserved tracks
+---------------
+
+The chip may route across the block on the reserved met4 tracks
+(x = 0.46 + 4.60 k um) that the rule check finds free over the whole block
+height. On r53 they lie in four groups, wherever no SRAM stands:
+
+======================= ======
+x (um)                  Tracks
+======================= ======
+0.46 to 442.06          97
+1,127.46 to 1,178.06    12
+1,863.46 to 1,918.66    13
+2,604.06 to 2,640.86    9
+======================= ======
+
+The abstract leaves a channel open along each of them (see `Outline and
+pins`_). Seven of these tracks, x = 2,604.06 to 2,631.66 um, cross the
+keep-out, which the block keeps clear with routing blockages rather than
+metal. A chip that keeps its own wires out of the keep-out must leave those
+seven out.
+
 SRAM timing
 -----------
 
@@ -277,14 +323,15 @@ with a 10% derate, early and late (Silkmoth-HPM implementation plan,
 Memories). What rests on that view is an estimate at the slow and fast
 corners:
 
-* The SRAM paths inside the block. Their closest margins on r38 are a setup
-  slack of +1.324 ns into an SRAM data input and +1.691 ns on a read at
-  ss_100C_1v60, and a hold slack of +0.266 ns into an SRAM data input at
-  ff_n40C_1v95. The ``minimum_period`` of ``core_clk`` in the slow view comes
-  from a register path, not from an SRAM.
-* The load of the SRAM clock pins on the ``core_clk`` tree. At ss_100C_1v60
-  the earliest ``core_clk`` arrival is at an SRAM clock pin, so the lower
-  ``core_clk`` latency in the slow view is an estimate.
+* The SRAM paths inside the block. Their closest margins in the sign-off
+  timing of r53 are a setup slack of +1.138 ns into an SRAM address input
+  and +1.328 ns on a read at ss_100C_1v60, and a hold slack of +0.288 ns
+  into an SRAM data input at ff_n40C_1v95. The ``minimum_period`` of
+  ``core_clk`` in the slow view comes from a register path, not from an SRAM.
+* The load of the SRAM clock pins on the ``core_clk`` tree. On r53 the
+  earliest ``core_clk`` arrival at ss_100C_1v60 is at a register, so the
+  lower ``core_clk`` latency in the slow view does not end at an SRAM, but
+  the delays of the tree still carry the SRAM pins' load.
 * The SRAM's read-data hold against its capture registers, which the views do
   not carry and which the skew check of the routed block covers
   (Silkmoth-HPM implementation plan, Clock structure).
