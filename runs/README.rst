@@ -22,6 +22,8 @@ n1         synthesis of 23:16: 73,394 cells, 862,009 um2
 n2         synthesis after the next RTL change: 862,315 um2
 n3         synthesis of 23:39: 74,233 cells, 862,691 um2
 n4         synthesis of 00:27: 74,333 cells
+n5         synthesis of the frozen RTL (commit d0df244): 73,446 cells,
+           862,338 um2
 ========== ==============================================
 
 Cell areas count every flop at its scan twin.
@@ -67,13 +69,33 @@ r35 n4      estimates by extraction rules, repair    droute 0.87    0      ..   
 r36 n4      blockages 0.3 um off pins at macro edges droute 0.87    0      ..      ..     0.25 11% 2,404  0     ..              59.2%
 r37 n4      port buffers, chain ends, antenna order  droute 0.87    0      ..      ..     0.25 ..         0     ..              59.2%
 r38 n4      clock tree slew aim, scan_out[7] on core droute 0.87    0      ..      ..     0.25 11% 1,832  0     ..              59.2%
+r39 n4      tree wires of at most 200 um             droute ..      ..     ..      ..     ..   ..         ..    ..              ..
+r40 n4      400 um, SRAM pin drivers, drawn access   droute ..      ..     ..      ..     ..   9 to 10%   0     ..              ..
+r41 n5      gap 1 at 72 um                           droute ..      ..     ..      ..     ..   13%        ..    ..              ..
+r42 n4      wide met1/met2 rule from the tree on     droute ..      ..     ..      ..     ..   14% 5,493  ..    ..              ..
+r43 n5      the rule after the main route            droute ..      ..     ..      ..     ..   14%        ..    ..              ..
+r44 n5      north strip 39.5                         droute ..      ..     ..      ..     ..   13 to 14%  22    ..              ..
+r45 n5      r44 in the droute, eco, route stages     droute ..      ..     ..      ..     ..   13%        ..    ..              ..
+r46 n5      hold margin 0.05 ns                      droute ..      ..     ..      ..     ..   13%        ..    ..              ..
+r47 n5      hold repair at missing ends only         groute ..      ..     -2.16   -8.41  0.26 6% 0       ..    ..              60.1%
+r48 n5      strips 96.9 um                           groute ..      ..     -0.92   -4.71  0.26 11% 14     ..    ..              ..
+r48 n5      density cap 0.59                         groute 1.34    0      0.11    0      0.25 9% 4,544   ..    ..              56.8%
+r48 n5      cap 0.59, bands 30 um                    groute 0.83    0      0.27    0      0.26 8% 189     ..    ..              58.2%
+r49 n5      the same through the route stage         droute ..      ..     ..      ..     ..   11% 2,304  ..    ..              58.2%
+r50 n5      east margin 29.4 um                      droute 0.61    0      ..      ..     ..   15% 3,083  0     ..              59.6%
+r51 n5      eco: detours, slew, clock drivers        droute 0.61    0      ..      ..     ..   15% 3,083  ..    ..              59.6%
+r52 n5      eco routing calls without time limit     droute 0.61    0      ..      ..     ..   15% 3,083  0     ..              59.6%
+r53 n5      eco at three corners, hold margin 0.1    droute 0.61    0      -2.32   ..     0.27 15% 3,083  0     ..              59.6%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
 rounds the gaps to the reserved-track step and the rows to the 6.9 um grid.
 From r13 on, the gap budgets count met2 and met4 tracks, where before they
-counted li1 in place of met4. A ``..`` marks a figure that was not taken. r29
-is the present floorplan, and ``make groute`` repeats it.
+counted li1 in place of met4. A ``..`` marks a figure that was not taken,
+or, for r39 to r46, one that their records do not keep. The r48 rows are
+three placements judged at global route. r50
+is the present floorplan, and ``make groute`` repeats it. r53 is the layout
+that went to the last whole sign-off.
 
 From r33 on, each run goes through the scan stitch, the clock trees and the
 route stage (``make route``), on the r29 floorplan. Overflow is then that of
@@ -98,3 +120,5 @@ The runs that decided something have a record of their own in this folder:
 * Macro pin access on met3 (r34)
 * Wire estimates and repair on extracted wires (r35)
 * Route to sign-off (r36 to r38)
+* SRAM pins, clock trees and clock layers (r39 to r44)
+* Hold padding, region density and the routing ECO (r45 to r53)
