@@ -167,6 +167,8 @@ set_false_path -hold -to $first_stages
 # FIFO words are written on pt_clk and read on core_clk only once the
 # synchronized write pointer shows them, two core_clk cycles later at the
 # earliest. An entry is never rewritten while it is read, so hold is cut.
+# Both exceptions end at core_clk, so that the scan links between the words
+# inside pt_clk keep their normal setup and hold checks.
 set fifo_words [get_cells -hierarchical *entry*word*]
-set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words
-set_false_path -hold -from $fifo_words
+set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
