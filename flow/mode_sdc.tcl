@@ -15,4 +15,21 @@ foreach corner $::env(HANDOFF_CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-write_sdc $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$::env(SIGNOFF_MODE).sdc
+set mode_sdc $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$::env(SIGNOFF_MODE).sdc
+write_sdc $mode_sdc
+
+# Driving cells without a library
+# write_sdc names the first corner's library in each set_driving_cell, which
+# stops a timer that has loaded only the typical or fast cells. Without the
+# name, the cell is found in whichever library is loaded.
+set channel [open $mode_sdc]
+set constraints [read $channel]
+close $channel
+set dropped [regsub -all -line {^(set_driving_cell .*)-library \S+ } $constraints {\1} constraints]
+if {$dropped == 0 || [regexp -line {^set_driving_cell .*-library } $constraints]} {
+  error "mode sdc: library names in set_driving_cell not removed ($dropped removed)"
+}
+set channel [open $mode_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+puts "mode sdc: $dropped driving cells without a library"
