@@ -84,6 +84,8 @@ export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
 # Antennas, detailed route and fill
 export DIODE_CELL ?= sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN ?= 30
+export ANTENNA_SPLIT_MARGIN ?= 10
+export ANTENNA_SPLIT_CELL ?= sky130_fd_sc_hd__buf_4
 export ROUTE_TIME_LIMIT ?= 1800
 export ROUTE_CALLS ?= 3
 export REPAIR_ROUNDS ?= 2

@@ -154,6 +154,133 @@ proc slow_clock_drivers {limit} {
   }
   return [dict keys $drivers]
 }
+# Antenna ratios without the diode's credit
+# The router's antenna check adds a repair diode's diffusion to the gate
+# area that it divides a wire's area by, while sign-off's check counts the
+# diode only in the ratio that it allows (r53: an SRAM address net read 596
+# of 3308 here and 4913 at sign-off). So each net with a diode is checked
+# twice, once as it stands for the allowed ratios and once with its diodes
+# taken off for the wire's ratios. On r53 this found exactly the two pins
+# that sign-off failed. A gate pin over its allowed ratio less the margin is
+# returned with its net.
+proc antenna_pin_ratios {name report} {
+  file delete $report
+  check_antennas -net $name -verbose -report_file $report
+  set text [read_file $report]
+  set pins [dict create]
+  foreach block [lrange [split [string map [list "  Pin:" \x01] $text] \x01] 1 end] {
+    if {![regexp {^\s*(\S+)\s+\((\S+)\)} $block match pin master]} {
+      error "eco: unreadable pin in the antenna report of $name"
+    }
+    if {$master ne $::env(DIODE_CELL)} {
+      dict set pins $pin [regexp -all -inline {ratio:\s+([0-9.]+)\s+Required ratio:\s+([0-9.]+)} $block]
+    }
+  }
+  return $pins
+}
+
+proc diode_credit_pins {report_dir margin} {
+  set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+  set diodes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] ne $diode_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict lappend diodes [$net getName] $iterm
+      }
+    }
+  }
+  set found {}
+  set report $report_dir/antenna_net.rpt
+  dict for {name diode_pins} $diodes {
+    set net [[ord::get_db_block] findNet $name]
+    set allowed [antenna_pin_ratios $name $report]
+    foreach iterm $diode_pins {
+      $iterm disconnect
+    }
+    set bare [antenna_pin_ratios $name $report]
+    foreach iterm $diode_pins {
+      $iterm connect $net
+    }
+    dict for {pin pairs} $allowed {
+      set worst 0.0
+      if {![dict exists $bare $pin] || [llength [dict get $bare $pin]] != [llength $pairs]} {
+        error "eco: the antenna reports of $name with and without its diodes differ at $pin"
+      }
+      foreach {match ratio_unused required} $pairs {match ratio required_unused} [dict get $bare $pin] {
+        if {$required > 0} {
+          set worst [expr {max($worst, $ratio / $required)}]
+        }
+      }
+      if {$worst > 1 - $margin / 100.0} {
+        set iterm ""
+        foreach candidate [$net getITerms] {
+          set candidate_name "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"
+          if {$candidate_name eq $pin || [string map {\\ {}} $candidate_name] eq [string map {\\ {}} $pin]} {
+            set iterm $candidate
+          }
+        }
+        if {$iterm eq ""} {
+          error "eco: pin $pin of the antenna report is not on $name"
+        }
+        puts [format "eco: %s at %s reads %.2f of its antenna limit without the diode's credit" $name $pin $worst]
+        lappend found [list $net $iterm]
+      }
+    }
+  }
+  puts "eco: [dict size $diodes] nets with diodes, [llength $found] gate pins over the antenna limit less $margin%"
+  return $found
+}
+
+# Splitting those nets
+# A diode cannot lift the allowed ratio far enough on a long wire, so each
+# gate pin found gets a buffer halfway between the net's driver and the
+# pin, which halves the wire on both sides. The old wire is taken off and
+# both nets are routed again.
+proc box_centre {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc split_antenna_nets {} {
+  set pins [diode_credit_pins $::reports $::env(ANTENNA_SPLIT_MARGIN)]
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  foreach pair $pins {
+    lassign $pair net iterm
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set from [box_centre [$driver getBBox]]
+    } elseif {[llength [$net getBTerms]] > 0} {
+      set from [box_centre [[lindex [$net getBTerms] 0] getBBox]]
+    } else {
+      error "eco: [$net getName] has no driver"
+    }
+    set to [box_centre [$iterm getBBox]]
+    set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    unset_dont_touch [get_nets -of_objects $pin]
+    set buffer [insert_buffer -buffer_cell $::env(ANTENNA_SPLIT_CELL) -load_pins $pin -location $location \
+      -buffer_name antenna_split -net_name antenna_split]
+    puts "eco: [$net getName] split by [get_full_name $buffer] at $location"
+  }
+  detailed_placement
+  global_route -end_incremental
+  route_in_detail $::reports/route_drc_antenna_split.rpt
+  return [llength $pins]
+}
+
+# Long nets with diodes
+split_antenna_nets
+
 # Repair on extracted wires
 # The nets above the leaf buffers were routed again after the last repair
 # of the droute stage, and the router moved their neighbours as well (r50:
@@ -201,14 +328,23 @@ puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew violations at the end of
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 
 # Antennas left by the rounds
-set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
-  global_route -start_incremental
-  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
-  detailed_placement
-  global_route -end_incremental
-  route_in_detail $reports/route_drc_antenna.rpt
-  clean_route antenna
+# A split leaves the gate's side of the net without a diode, so the
+# router's own check runs again after it.
+for {set round 1} {$round <= 2} {incr round} {
+  set antenna_nets [check_antennas]
+  if {$antenna_nets > 0} {
+    global_route -start_incremental
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+    detailed_placement
+    global_route -end_incremental
+    route_in_detail $reports/route_drc_antenna_$round.rpt
+    clean_route antenna_$round
+  }
+  if {[split_antenna_nets] == 0} {
+    break
+  }
+  clean_route antenna_split_$round
 }
+puts "eco: [check_antennas] nets over the antenna limit, [llength [diode_credit_pins $reports 0]] gate pins over it without the diode's credit"
 
 write_db $::env(FLOW_BUILD)/eco/$::env(DESIGN_NAME).odb
