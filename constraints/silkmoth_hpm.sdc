@@ -126,24 +126,26 @@ set_output_delay {*}$cfg_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $axi_outputs
 
 # scan
+# Each chain's ports count from the chain's own clock, with 5 ns outside in
+# functional use, where the chains stand idle but still reach the first and
+# last flop, and 20 ns in shift. The pt_clk chain keeps pt_clk so that no
+# path crosses into it. Timed from core_clk, its scan_out missed hold in
+# shift by 0.054 ns at tt_025C_1v80 (r54), since the pt_clk tree is shorter
+# than core_clk's. The cfg_clk chain counts from core_clk, to which cfg_clk
+# is timed as synchronous.
 if {$mode eq "shift"} {
-  set_input_delay {*}$core_outside -max 20.0 $scan_inputs
-  set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-  set_output_delay {*}$core_outside -max 20.0 $scan_outputs
-  set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+  set scan_budget 20.0
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 } else {
-  # The chains stand idle in functional use, but their ports still reach the
-  # first and last flop of each chain. Each pair counts from its chain's
-  # clock with 5 ns outside, and the pt_clk chain keeps pt_clk so that no
-  # path crosses into it. The cfg_clk chain counts from core_clk, to which
-  # cfg_clk is timed as synchronous.
-  foreach {index clock} {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 pt_clk 7 core_clk} {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 5.0 [get_ports "scan_in\[$index\]"]
-    set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$index\]"]
-    set_output_delay {*}$outside -max 5.0 [get_ports "scan_out\[$index\]"]
-    set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$index\]"]
-  }
+  set scan_budget 5.0
+}
+foreach {index clock} {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 pt_clk 7 core_clk} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$index\]"]
 }
 
 # Crossings

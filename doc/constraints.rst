@@ -103,8 +103,11 @@ In shift mode every data input and output, scan ports included, has
 20 ns outside, the AXI ports against ``cfg_clk``, the point ports against
 ``pt_clk`` and the rest against ``core_clk``. Every input is then driven by
 ``buf_2`` and every output has 10 fF. The reset ports keep their
-functional exceptions. In the functional mode each scan port counts from
-its chain's clock (``pt_clk`` for chain 6, ``core_clk`` for the others).
+functional exceptions. In both modes each scan port counts from its
+chain's clock (``pt_clk`` for chain 6, ``core_clk`` for the others). Timed
+from ``core_clk`` in shift, the last flop of chain 6 missed hold at
+``scan_out[6]`` by 0.054 ns at tt_025C_1v80 (r54), because the ``pt_clk``
+tree is shorter than ``core_clk``'s.
 
 The map stream has the tightest budget. Its 7 ns inside cover the output
 buffer's registers and the ``map_ready`` logic of evaluate's output
@@ -153,7 +156,8 @@ from ``core_rst_n``,            raw reset port to the first flop of    12.5
 to ``*first_stage*/D``          Gray pointers, open and close toggles  12.5
                                 and their answer, FIFO reset
                                 handshake
-from ``*entry*word*``           FIFO words into the read side          12.5
+from ``*entry*word*`` to        FIFO words into the read side          12.5
+``core_clk``
 =============================== ====================================== ===========
 
 Reset ports
@@ -185,7 +189,9 @@ FIFO words
   has two ``core_clk`` periods from its write to its first use, and the
   bound of one period leaves the rest for the difference between the two
   clock trees. Hold cannot fail, since the entry is never rewritten while it
-  is read.
+  is read. Both exceptions end at ``core_clk`` registers. The scan links
+  from one word to the next stay inside ``pt_clk`` and keep their ordinary
+  setup and hold checks in both modes.
 
 The patterns match every first stage of the synchronizers and the 1,040
 word registers, and nothing else. The paths from the read pointer through

@@ -274,10 +274,12 @@ Ports                           Clock     Outside (ns) Driver      Load (fF)
 =============================== ========= ============ =========== =========
 
 The scan ports count from ``pt_clk`` for chain 6 and from ``core_clk`` for
-the others. In the shift mode every data port has 20 ns outside. The reset
+the others, in both modes. In the shift mode every data port has 20 ns
+outside, and ``scan_en`` and ``test_mode`` count from ``core_clk``. The reset
 ports carry no budget but a bound of 12.5 ns from the pin to the first stage
 of their synchronizers. The reasons are given in Timing constraints, Ports.
-The driving cells in the resolved SDC files name the slow library.
+The driving cells in the resolved SDC files name no library, so a timer
+finds them in whichever corner it has loaded.
 
 Keep-out
 --------
