@@ -370,8 +370,10 @@ two nets in gap 1 had gone round the whole gap, with 3,041 um of wire for
 pins 160 um apart. Then the block is timed on extracted wires at the slow,
 typical and fast corners, and repaired where setup fails, where hold is
 under 0.1 ns or where a slew is over the 0.5 ns limit less 10%. Signal nets
-are buffered or their drivers sized, and a clock net gets the next size of
-its driver. The hold margin is larger here because sign-off read the paths
+are buffered or their drivers sized, and a clock net over the limit less
+25% gets the next size of its driver. Clock nets keep the wider margin
+because sign-off extracted 0.167 pF on a 603 um tree net of r54 where the
+flow read 0.125 pF, and read its slew at 0.541 ns against 0.412 ns. The hold margin is larger here because sign-off read the paths
 between the ``cfg_clk`` and ``core_clk`` trees 0.053 ns below the flow at
 the typical corner (r52). After each repair the block is routed clean
 again. The router is called without a time limit in this stage, so that a
@@ -390,6 +392,17 @@ area and passed nets that sign-off failed, with a ratio of 476 where
 sign-off read 3,924. So every SRAM input whose driver stands over 25 um
 away gets a ``buf_2`` 3 um outside the pin, and the short net between them
 is left as it is.
+
+Repair buffers added later can still leave a long net with a diode, so the
+``eco`` stage checks every net with a diode the way sign-off does. Each
+such net is checked once as it stands, which gives the ratio that its
+diodes allow, and once with the diodes taken off, which gives the wire's
+own ratio. On the r53 layout this found exactly the two pins that sign-off
+failed, at 1.49 and 1.03 times the limit. A signal pin over 90% of its
+limit gets a ``buf_4`` halfway between the net's driver and the pin, which
+halves the wire on each side. A clock pin gets another diode beside it
+instead, because a buffer would move that branch's arrival. The check runs
+before the timing repair and again at the end of the stage.
 
 Macro pins beside the reserved tracks
 -------------------------------------

@@ -95,6 +95,7 @@ export ECO_HOLD_MARGIN ?= 0.1
 export DETOUR_RATIO ?= 3
 export DETOUR_ALLOWANCE ?= 100
 export CLOCK_SLEW_LIMIT ?= 0.5
+export CLOCK_SLEW_MARGIN ?= 25
 export SLEW_MARGIN ?= 10
 export FILL_CELLS ?= sky130_fd_sc_hd__fill_*
 export EXTRACTION_RULES ?= $(KIT_ROOT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

@@ -119,7 +119,10 @@ proc clean_route {name} {
 
 # Slow clock drivers
 # A clock net above the slew limit gets the next size of its driver, since
-# the tree was built for a slew well below it.
+# the tree was built for a slew well below it. The limit keeps a wider
+# margin than on data nets: on a 603 um tree net of r54, sign-off extracted
+# 0.167 pF where the flow read 0.125 pF, and its slew was 0.541 ns against
+# the flow's 0.412 ns.
 proc next_size {master} {
   if {![regexp {^(.*_)(\d+)$} [$master getName] match stem size]} {
     return NULL
@@ -188,7 +191,7 @@ proc diode_credit_pins {report_dir margin} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict lappend diodes [$net getName] $iterm
       }
     }
@@ -237,9 +240,11 @@ proc diode_credit_pins {report_dir margin} {
 
 # Splitting those nets
 # A diode cannot lift the allowed ratio far enough on a long wire, so each
-# gate pin found gets a buffer halfway between the net's driver and the
-# pin, which halves the wire on both sides. The old wire is taken off and
-# both nets are routed again.
+# gate pin found on a signal net gets a buffer halfway between the net's
+# driver and the pin, which halves the wire on both sides. The old wire is
+# taken off and both nets are routed again. A buffer in a clock net would
+# shift that branch's arrival, so a clock pin gets a second diode beside it
+# instead (r54: an SRAM clock pin at 3,151 against 3,130 with one diode).
 proc box_centre {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -250,9 +255,25 @@ proc split_antenna_nets {} {
   if {[llength $pins] == 0} {
     return 0
   }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
   global_route -start_incremental
   foreach pair $pins {
     lassign $pair net iterm
+    set to [box_centre [$iterm getBBox]]
+    if {[$net getSigType] eq "CLOCK"} {
+      set index 0
+      while {[$block findInst antenna_extra_$index] ne "NULL"} {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $diode_master antenna_extra_$index]
+      $diode setLocation [expr {round([lindex $to 0] * $dbu)}] [expr {round([lindex $to 1] * $dbu)}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      puts "eco: [$net getName] gets [$diode getName] beside [[$iterm getInst] getName]"
+      continue
+    }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
       set from [box_centre [$driver getBBox]]
@@ -261,7 +282,6 @@ proc split_antenna_nets {} {
     } else {
       error "eco: [$net getName] has no driver"
     }
-    set to [box_centre [$iterm getBBox]]
     set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -296,7 +316,7 @@ for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set slews [sta::max_slew_violation_count]
-  set drivers [slow_clock_drivers [expr {$::env(CLOCK_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]]
+  set drivers [slow_clock_drivers [expr {$::env(CLOCK_SLEW_LIMIT) * (1 - $::env(CLOCK_SLEW_MARGIN) / 100.0)}]]
   puts [format "eco: pass %d: setup %.3f ns, hold %.3f ns, %d slew violations, %d slow clock drivers" \
     $pass $setup $hold $slews [llength $drivers]]
   if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $slews == 0 && [llength $drivers] == 0} {
