@@ -5,6 +5,7 @@ SKEW_DIR ?= $(FLOW_BUILD)/skew
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 SKEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SKEW_THREADS ?= 2
+SKEW_SPEFS = $(foreach corner,$(SKEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
 export SKEW_LIMIT ?= 0.7
 export READ_HOLD_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
@@ -22,7 +23,7 @@ check_skew check_skew_fails: private TOOL_THREADS = $(SKEW_THREADS)
 
 # A corner passes only on its own PASS line. A session that stops without
 # one gets an ERROR line with the first errors of its log.
-check_skew: $(SKEW_DB)
+check_skew: $(SKEW_DB) $(SKEW_SPEFS)
 	rm -rf $(SKEW_DIR)
 	mkdir -p $(SKEW_DIR)
 	@status=0; \
@@ -49,7 +50,7 @@ SKEW_BAD_MACRO ?= bank[1].memory.weight_memory.memory
 SKEW_BAD_PF ?= 2
 skew_good_spef = $(HANDOFF_DIR)/$(DESIGN_NAME)_$(SKEW_BAD_CORNER).spef
 
-check_skew_fails: $(SKEW_DB)
+check_skew_fails: $(SKEW_DB) $(skew_good_spef)
 	rm -rf $(SKEW_BAD_DIR)
 	mkdir -p $(SKEW_BAD_DIR)
 	python3 scripts/load_clock_net.py --spef $(skew_good_spef) --add-pf $(SKEW_BAD_PF) \
