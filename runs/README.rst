@@ -86,6 +86,10 @@ r50 n5      east margin 29.4 um                      droute 0.61    0      ..   
 r51 n5      eco: detours, slew, clock drivers        droute 0.61    0      ..      ..     ..   15% 3,083  ..    ..              59.6%
 r52 n5      eco routing calls without time limit     droute 0.61    0      ..      ..     ..   15% 3,083  0     ..              59.6%
 r53 n5      eco at three corners, hold margin 0.1    droute 0.61    0      -2.32   ..     0.27 15% 3,083  0     ..              59.6%
+r54 n5      FIFO-word cut to core_clk, diode check   droute ..      ..     ..      ..     ..   ..         0     ..              ..
+r55 n5      a free site beside every tree cell       droute ..      ..     ..      ..     ..   ..         22    ..              ..
+r56 n5      clock diodes and drivers, shift budgets  droute 0.61    0      -2.32   -27.7  0.26 ..         0     ..              59.6%
+r57 n5      make signoff from a clean checkout       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -94,8 +98,10 @@ From r13 on, the gap budgets count met2 and met4 tracks, where before they
 counted li1 in place of met4. A ``..`` marks a figure that was not taken,
 or, for r39 to r46, one that their records do not keep. The r48 rows are
 three placements judged at global route. r50
-is the present floorplan, and ``make groute`` repeats it. r53 is the layout
-that went to the last whole sign-off.
+is the present floorplan, and ``make groute`` repeats it. r53 went to a
+whole sign-off from the working tree, and r57 is the first ``make signoff``
+from a clean checkout. r55 ran in a separate work tree and was not taken
+over. Its DRC figure is the router's count in the eco stage.
 
 From r33 on, each run goes through the scan stitch, the clock trees and the
 route stage (``make route``), on the r29 floorplan. Overflow is then that of
@@ -122,3 +128,4 @@ The runs that decided something have a record of their own in this folder:
 * Route to sign-off (r36 to r38)
 * SRAM pins, clock trees and clock layers (r39 to r44)
 * Hold padding, region density and the routing ECO (r45 to r53)
+* Antenna ratios, shift hold and the release sign-off (r54 to r57)
