@@ -90,6 +90,7 @@ r54 n5      FIFO-word cut to core_clk, diode check   droute ..      ..     ..   
 r55 n5      a free site beside every tree cell       droute ..      ..     ..      ..     ..   ..         22    ..              ..
 r56 n5      clock diodes and drivers, shift budgets  droute 0.61    0      -2.32   -27.7  0.26 ..         0     ..              59.6%
 r57 n5      make signoff from a clean checkout       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
+r58 n5      make signoff after the skew fix          droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -99,9 +100,9 @@ counted li1 in place of met4. A ``..`` marks a figure that was not taken,
 or, for r39 to r46, one that their records do not keep. The r48 rows are
 three placements judged at global route. r50
 is the present floorplan, and ``make groute`` repeats it. r53 went to a
-whole sign-off from the working tree, and r57 is the first ``make signoff``
-from a clean checkout. r55 ran in a separate work tree and was not taken
-over. Its DRC figure is the router's count in the eco stage.
+whole sign-off from the working tree, r57 is the first ``make signoff``
+from a clean checkout, and r58 the one of record. r55 ran in a separate
+work tree and was not taken over. Its DRC figure is the router's count in the eco stage.
 
 From r33 on, each run goes through the scan stitch, the clock trees and the
 route stage (``make route``), on the r29 floorplan. Overflow is then that of
@@ -128,4 +129,4 @@ The runs that decided something have a record of their own in this folder:
 * Route to sign-off (r36 to r38)
 * SRAM pins, clock trees and clock layers (r39 to r44)
 * Hold padding, region density and the routing ECO (r45 to r53)
-* Antenna ratios, shift hold and the release sign-off (r54 to r57)
+* Antenna ratios, shift hold and the release sign-off (r54 to r58)

@@ -1,12 +1,12 @@
-Antenna ratios, shift hold and the release sign-off (r54 to r57)
-================================================================
+Antenna ratios, shift hold and the release sign-off (r54 to r58)
+=================================================================
 
 r53 went to sign-off with two nets over the antenna rule, and three open
 items needed a new layout: the FIFO-word hold cut, which also covered the
 scan links between the words, the library names in the hand-off SDC's
 driving cells, and the antenna faults. r54 to r56 were built with ``make gds``
-at 8 threads on the frozen netlist n5, and r57 is ``make signoff`` from a
-clean checkout.
+at 8 threads on the frozen netlist n5, and r57 and r58 are ``make signoff``
+from a clean checkout.
 
 r54: the FIFO-word cut and the diode's credit
   The set_max_delay and hold cut from the FIFO words now end at
@@ -64,7 +64,11 @@ r55: a free site beside every tree cell
   r56, in a separate work tree. The detailed router's first call closed,
   but the reroutes after the timing repairs and the second route of the
   tree nets kept 17 to 47 spacing faults through their restarts. The run
-  was left going, and its outcome is given below.
+  was left going to the GDS. Rule 1 then counted 47 pieces on 43 nets,
+  against 51 on 50 in r56, but the eco stage ended with 3 router
+  violations, 40 slew violations and 10 nets over the router's own
+  antenna check, and setup had fallen to -0.964 ns after the second route
+  of the tree nets (r56: +0.119 ns). The padding was not taken over.
 
 r56: clock pins, clock drivers and shift budgets
   Three changes followed from r54:
@@ -151,6 +155,22 @@ r57: make signoff from a clean checkout
   tt and ff, against 0.7 ns, and a worst read hold margin of 0.741 ns, and
   it refused both bad SPEF files.
 
+r58: make signoff after the skew fix
+  ``make signoff TOOL_THREADS=8`` ran again in a fresh clone of commit
+  4c43fc1, this time beside the locked limits and without ``--record``, so
+  that the lock and record checks ran too. The final DEF was again
+  identical to r56's. The whole sign-off:
+
+  ::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 668 s
+    PASS  drc          3 of 3 items passed, 3467 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS silkmoth_hpm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  Every own check passed and refused its bad input, except rule 1 with
+  51 pieces. Skew read 0.619, 0.330 and 0.210 ns at ss, tt and ff.
+
 Not run
-  The r55 trial was not carried to a rule check in time for this record
-  unless stated below, and no whole sign-off ran on r54 or r56.
+  No whole sign-off ran on r54, r55 or r56.
