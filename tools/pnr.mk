@@ -7,3 +7,8 @@ pnr_run = $(PNR) -log $(2) $(1)
 # margin: it put 842 buffers into the crowded strips for 11 failing ends. It
 # is held to the ends that miss the margin.
 export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
+# Layer range of single nets
+# The router's own command for a net's layer range is sourced by the flow
+# from this hook, which defines keep_net_layers.
+export NET_LAYERS_HOOK = tools/net_layers.tcl
