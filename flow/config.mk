@@ -73,8 +73,6 @@ export MACRO_DRIVER_CELL ?= sky130_fd_sc_hd__buf_2
 export CTS_MAX_SKEW ?= 0.2
 export CTS_BUFFER_DISTANCE ?= 400
 export CTS_SINK_SLEW ?= 0.16
-export CLOCK_LOWER_WIDTH ?= met1 *6 met2 *6
-export CLOCK_LOWER_SPACING ?= met1 *4 met2 *4
 export SETUP_MARGIN ?= 0.1
 export HOLD_MARGIN ?= 0.05
 
@@ -96,6 +94,7 @@ export DETOUR_RATIO ?= 3
 export DETOUR_ALLOWANCE ?= 100
 export CLOCK_SLEW_LIMIT ?= 0.5
 export CLOCK_SLEW_MARGIN ?= 25
+export CLOCK_ABUT_SITES ?= 2
 export SLEW_MARGIN ?= 10
 export FILL_CELLS ?= sky130_fd_sc_hd__fill_*
 export EXTRACTION_RULES ?= $(KIT_ROOT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

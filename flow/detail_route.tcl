@@ -92,35 +92,21 @@ for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
 }
 
 # Clock nets above the leaf buffers
-# The router keeps these nets to the clock layers only loosely and joins
-# nearby tree cells on met1 and met2 (246 pieces in r40). Once the rest is
-# routed, such nets get a rule of six times the width and four times the
-# spacing on those two layers, which leaves them there little more than the
-# way into a pin, and are routed again. With the rule in force from the clock
-# tree stage on, global routing overflowed 14% of the die (r42). A net above
-# the leaves drives a buffer, an inverter or a clock gate, or starts at a
-# clock port.
-create_ndr -name clock_upper -width $::env(CLOCK_LOWER_WIDTH) -spacing $::env(CLOCK_LOWER_SPACING)
+# The global router keeps these nets to the clock layers, but the detailed
+# router still joined nearby tree cells on met1 and met2 (246 pieces in
+# r40). A rule of six times the width and four times the spacing on those
+# layers cut that to 51 (r58). Once the rest is routed, the nets are now
+# routed again with their own layer range of met3 and met4, which leaves
+# only the way into a pin below met3 (none left in the r59 trial).
+source flow/upper_clock_nets.tcl
+source $::env(NET_LAYERS_HOOK)
 set tree_nets {}
 global_route -start_incremental
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set above [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && ![$master isBlock] \
-        && ([[$iterm getMTerm] getName] eq "A" || [string match *dlclkp* [$master getName]])} {
-      set above 1
-    }
-  }
-  if {$above} {
-    assign_ndr -ndr clock_upper -net [$net getName]
-    odb::dbWire_destroy [$net getWire]
-    lappend tree_nets [$net getName]
-  }
+foreach net [upper_clock_nets] {
+  odb::dbWire_destroy [$net getWire]
+  lappend tree_nets [$net getName]
 }
+keep_net_layers $tree_nets {*}$::env(CLOCK_LAYERS)
 global_route -end_incremental
 puts "clock layers: [llength $tree_nets] nets above the leaf buffers routed again"
 detailed_route -output_drc $reports/route_drc_clock.rpt -bottom_routing_layer $lowest_layer \

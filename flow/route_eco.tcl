@@ -10,6 +10,14 @@ source flow/kit_padding.tcl
 set reports $::env(FLOW_BUILD)/eco
 lassign $::env(SIGNAL_LAYERS) lowest_layer highest_layer
 
+# Clock layers
+# Nets above the leaf buffers that a round here routes again keep to met3
+# and met4, as in the droute stage.
+source flow/upper_clock_nets.tcl
+source $::env(NET_LAYERS_HOOK)
+set upper_nets [upper_clock_nets]
+keep_net_layers [lmap net $upper_nets {$net getName}] {*}$::env(CLOCK_LAYERS)
+
 proc read_file {path} {
   set channel [open $path]
   set text [read $channel]
@@ -296,6 +304,35 @@ proc split_antenna_nets {} {
   global_route -end_incremental
   route_in_detail $::reports/route_drc_antenna_split.rpt
   return [llength $pins]
+}
+
+# Abutting tree cells
+# Where two cells on one net above the leaf buffers abut, the router joins
+# the driver's output to the neighbour's input by a short met1 wire, which
+# the layer range lets through as a way into a pin (r60: 1.5 um between a
+# buf_4 and the buf_12 beside it). The right-hand cell of each such pair is
+# given free sites on its left, and the nets whose pins moved lose their
+# wires in the incremental session and are routed again.
+set abutting {}
+foreach net $upper_nets {
+  set insts [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+  foreach left $insts {
+    foreach right $insts {
+      set left_box [$left getBBox]
+      set right_box [$right getBBox]
+      if {$left ne $right && [$left_box yMin] == [$right_box yMin] && [$left_box xMax] == [$right_box xMin]} {
+        lappend abutting [$right getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $abutting] tree cells abut another cell of their clock net"
+if {[llength $abutting] > 0} {
+  set_placement_padding -instances $abutting -left $::env(CLOCK_ABUT_SITES)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  route_in_detail $reports/route_drc_abutting.rpt
 }
 
 # Long nets with diodes
