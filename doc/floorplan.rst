@@ -356,14 +356,22 @@ count keeps falling. Antennas are then checked and repaired. After that,
 wires are extracted with the slow rules, and slew, load, setup and hold are
 repaired once more, twice over, each time routing the changed nets again.
 Hold repair pads only the ends that miss its 0.05 ns margin. Last, the
-clock nets above the leaf buffers are routed again under a rule of six
-times the width and four times the spacing on met1 and met2, which keeps
-them on met3 and met4 except for the way into a pin, and antenna faults
-that this leaves are mended with diodes alone.
+clock nets above the leaf buffers lose their wires and are routed again,
+first, with a layer range of their own (met3 and met4). The global router
+already keeps clock nets to those layers, but the detailed router joined
+nearby tree cells on met1 and met2 until each net got its own range. Only
+the way into a pin then stays below met3. Antenna faults that this leaves
+are mended with diodes alone.
 
 The ``eco`` stage mends what the second route of the clock nets changed.
 It moves the neighbouring signal wires too, and on r50 setup fell from
-+0.1 to -0.95 ns. First, every net that the router's check names, and every
++0.1 to -0.95 ns. The clock nets above the leaf buffers keep their layer
+range through this stage. Where two cells on one of those nets abut, the
+router still joined the output of one to the input of the other by a
+short met1 wire (1.5 um between a ``buf_4`` and a ``buf_12`` in r60), so the
+right-hand cell of each such pair is moved to leave two free sites, and
+the nets whose pins moved are routed again. r61 had seven such pairs.
+Next, every net that the router's check names, and every
 net whose wire is over three times its pins' half-perimeter plus 100 um,
 loses its wires and is routed again, first, from a new global route. In r50
 two nets in gap 1 had gone round the whole gap, with 3,041 um of wire for

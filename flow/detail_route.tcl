@@ -97,7 +97,8 @@ for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
 # r40). A rule of six times the width and four times the spacing on those
 # layers cut that to 51 (r58). Once the rest is routed, the nets are now
 # routed again with their own layer range of met3 and met4, which leaves
-# only the way into a pin below met3 (none left in the r59 trial).
+# only the way into a pin below met3, and one wire between two abutting
+# cells, which the eco stage moves apart (r59 to r61).
 source flow/upper_clock_nets.tcl
 source $::env(NET_LAYERS_HOOK)
 set tree_nets {}
