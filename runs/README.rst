@@ -91,6 +91,10 @@ r55 n5      a free site beside every tree cell       droute ..      ..     ..   
 r56 n5      clock diodes and drivers, shift budgets  droute 0.61    0      -2.32   -27.7  0.26 ..         0     ..              59.6%
 r57 n5      make signoff from a clean checkout       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 r58 n5      make signoff after the skew fix          droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
+r59 n5      tree nets on their own layer range       droute ..      ..     ..      ..     ..   ..         0     ..              ..
+r60 n5      the range in the droute and eco stages   droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
+r61 n5      abutting tree cells moved apart          droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
+r62 n5      make signoff from a clean checkout       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -99,10 +103,12 @@ From r13 on, the gap budgets count met2 and met4 tracks, where before they
 counted li1 in place of met4. A ``..`` marks a figure that was not taken,
 or, for r39 to r46, one that their records do not keep. The r48 rows are
 three placements judged at global route. r50
-is the present floorplan, and ``make groute`` repeats it. r53 went to a
-whole sign-off from the working tree, r57 is the first ``make signoff``
-from a clean checkout, and r58 the one of record. r55 ran in a separate
-work tree and was not taken over. Its DRC figure is the router's count in the eco stage.
+is the present floorplan, and ``make groute`` repeats it. r53 and r61 went
+to a whole sign-off from the working tree, r57 is the first ``make
+signoff`` from a clean checkout, and r62 the one of record. r55 ran in a
+separate work tree and was not taken over. Its DRC figure is the router's
+count in the eco stage. r59 was a trial on a copy of r58's ``droute``
+database and was not built further.
 
 From r33 on, each run goes through the scan stitch, the clock trees and the
 route stage (``make route``), on the r29 floorplan. Overflow is then that of
@@ -130,3 +136,4 @@ The runs that decided something have a record of their own in this folder:
 * SRAM pins, clock trees and clock layers (r39 to r44)
 * Hold padding, region density and the routing ECO (r45 to r53)
 * Antenna ratios, shift hold and the release sign-off (r54 to r58)
+* Clock net layers (r59 to r62)
