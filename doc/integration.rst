@@ -7,7 +7,7 @@ eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and it runs three clocks:
 ``core_clk`` at 80 MHz, ``cfg_clk`` at 40 MHz and ``pt_clk`` at 50 MHz. The
 ports are specified in Silkmoth-HPM interface.
 
-Every measured figure below comes from the routed layout of run r57 and the
+Every measured figure below comes from the routed layout of run r61 and the
 views that the targets of `Views`_ built from it, unless it is marked as a
 sign-off figure of the same layout.
 
@@ -37,9 +37,8 @@ Each view has a make target of its own, and ``make handoff`` builds them all,
 checks that none is missing or empty and lists them. A block that breaks a
 layout rule still hands over all its views, with the failed rule check report
 as ``rule_check.rpt``, so the chip team gets the verdict with them. Only a
-rule check that did not finish and wrote no report stops ``handoff``. The r57
-report fails rule 1 with 51 clock net pieces off met3 and met4, and passes
-rules 2 and 3.
+rule check that did not finish and wrote no report stops ``handoff``. The r61
+report passes all three rules.
 
 ======================= =======================================================
 Target                  Writes
@@ -56,20 +55,20 @@ Target                  Writes
 
 The views of another layout come from the same targets with ``FLOW_BUILD``
 set to its folder, and ``HANDOFF_DIR`` moves the output. The time of the
-whole ``handoff`` was not measured on r57.
+whole ``handoff`` was not measured on r61.
 
-The netlist for timing has 102,736 instances, the eight SRAMs and 68 antenna
-diodes among them. The power-aware netlist adds 158,762 fill and 25,225 tap
-cells. Every SPEF file holds 110,408 nets. They come from the router's
-extraction with the kit's rules, and on r57 they read more capacitance than
+The netlist for timing has 102,666 instances, the eight SRAMs and 65 antenna
+diodes among them. The power-aware netlist adds 158,795 fill and 25,225 tap
+cells. Every SPEF file holds 110,308 nets. They come from the router's
+extraction with the kit's rules, and on r61 they read more capacitance than
 the sign-off extraction of the same layout:
 
 ============== ======================== ============ ===========================
 Corner         Extraction rules         Total (pF)   Against sign-off
 ============== ======================== ============ ===========================
-ss_100C_1v60   max                      1,156.6      +6.0%
-tt_025C_1v80   nom                      1,038.4      +4.0%
-ff_n40C_1v95   min                      911.2        +3.5%
+ss_100C_1v60   max                      1,153.4      +6.2%
+tt_025C_1v80   nom                      1,035.5      +4.1%
+ff_n40C_1v95   min                      908.7        +3.6%
 ============== ======================== ============ ===========================
 
 The nine nets that sign-off leaves out are the unread inputs
@@ -124,7 +123,7 @@ The abstract shows the reserved met4 tracks as gaps in its met4 obstruction.
 The abstract as the layout tool writes it blocks every layer in use across
 the whole die, which would hide them. So the flow cuts a channel 0.90 um wide
 out of the obstruction along every reserved track that no SRAM and no shape
-of the block comes near over the whole height. That is 131 tracks on r57,
+of the block comes near over the whole height. That is 131 tracks on r61,
 the same 131 that the rule check lists as free (see `Reserved tracks`_). A
 channel is wide enough for one minimum met4 wire at minimum spacing from both
 sides. Tracks that cross an SRAM stay
@@ -168,9 +167,9 @@ transition at the port.
 =========== ================= ================= =================
 Clock       ss_100C_1v60 (ns) tt_025C_1v80 (ns) ff_n40C_1v95 (ns)
 =========== ================= ================= =================
-core_clk    4.665 to 5.285    2.532 to 2.862    1.620 to 1.830
-cfg_clk     1.199 to 1.249    0.664 to 0.697    0.447 to 0.466
-pt_clk      1.377 to 1.433    0.740 to 0.783    0.491 to 0.525
+core_clk    4.647 to 5.252    2.509 to 2.843    1.608 to 1.818
+cfg_clk     1.183 to 1.233    0.656 to 0.687    0.441 to 0.460
+pt_clk      1.375 to 1.431    0.738 to 0.786    0.489 to 0.525
 =========== ================= ================= =================
 
 ``cfg_clk`` must be ``core_clk`` divided by two, with each of its rising edges
@@ -184,28 +183,28 @@ at the pins:
 ================ ====================== ======================
 Corner           ``cfg_clk`` early (ns) ``cfg_clk`` late (ns)
 ================ ====================== ======================
-ss_100C_1v60     0.736                  4.324
-tt_025C_1v80     0.247                  2.249
-ff_n40C_1v95     0.208                  1.399
+ss_100C_1v60     0.702                  4.267
+tt_025C_1v80     0.246                  2.220
+ff_n40C_1v95     0.205                  1.382
 ================ ====================== ======================
 
 An early ``cfg_clk`` edge is bounded by hold from ``cfg_clk`` to ``core_clk``
 registers, and a late one by hold in the other direction. So across corners
 the ``cfg_clk`` edge must reach its pin no more than 0.20 ns before and
-1.39 ns after the ``core_clk`` edge. The timing views cannot check this,
+1.38 ns after the ``core_clk`` edge. The timing views cannot check this,
 because these paths lie inside the block.
 
-The window was measured on r57 in one timing session per corner, from the
+The window was measured on r61 in one timing session per corner, from the
 timing netlist, that corner's SPEF and the functional SDC, on paths from
 register to register. The SDC names no library in its driving cells, so each
 session found them in the library of its corner. Setup between the two
 domains leaves more room than hold at every corner. Note that the sign-off
 timing of the same layout reads less margin on the early side. Its worst
-hold slack from ``cfg_clk`` to ``core_clk`` registers is +0.031 ns at
+hold slack from ``cfg_clk`` to ``core_clk`` registers is +0.051 ns at
 tt_025C_1v80, on the path that also bounds the window here
-(``regs.committed_slope_limit[15]`` to ``control.slope_limit[15]``), mainly
-because it finds the ``core_clk`` tree to that register 0.25 ns slower. On
-those wires the early side of the window is only 0.03 ns wide.
+(``regs.committed_slope_limit[12]`` to ``control.slope_limit[12]``), mainly
+because it finds the ``core_clk`` tree to that register 0.20 ns slower. On
+those wires the early side of the window is only 0.05 ns wide.
 
 ``pt_clk`` is asynchronous to both and is crossed inside the block only.
 
@@ -220,31 +219,33 @@ clock-to-output arcs and the clock tree latencies are nominal, and the
 chip's timer applies its cell derate to them. The table compares the slow
 view with the timing of the routed block on ``map_ready`` and ``map_valid``,
 with no transition at ``core_clk`` and 10 fF on ``map_valid``. The routed
-block was timed on r57 from the timing netlist, the slow SPEF and the
+block was timed on r61 from the timing netlist, the slow SPEF and the
 constraints the views were written from, with ``map_ready`` counted from the
 ``core_clk`` edge at its pin:
 
 ================================= ============ =================================
 Arc                               View (ns)    Routed block (ns)
 ================================= ============ =================================
-``map_ready`` setup, falling      0.991        1.391 (0.991 without uncertainty)
-``map_ready`` hold, rising        3.496        3.546 (3.496 without uncertainty)
-``map_valid`` late, falling       7.039        7.391 (7.039 without derate)
-``map_valid`` early, rising       7.035        6.686 (7.037 without derate)
+``map_ready`` setup, falling      0.996        1.397 (0.997 without uncertainty)
+``map_ready`` hold, rising        3.475        3.524 (3.474 without uncertainty)
+``map_valid`` late, falling       7.018        7.367 (7.016 without derate)
+``map_valid`` early, rising       7.014        6.664 (7.015 without derate)
 ================================= ============ =================================
 
 The setup and hold arcs of the views leave out the clock uncertainty of the
 constraints (0.40 ns for setup and 0.05 ns for hold), which the routed block
-counts. Timed without it, the routed block gives the figures of the view.
+counts. Timed without it, the routed block gives the figures of the view to
+within 0.001 ns.
 
 The ``minimum_period`` of ``core_clk`` in the slow view is 12.38 ns, so the
 block meets 12.5 ns with 0.12 ns to spare on these wires. The worst hold
-slack in the r57 timing reports is +0.086 ns at ff_n40C_1v95, on a register
-path within ``core_clk`` (``bank[2].memory.port0_weight[13]`` to
-``evaluate.window.cells[2][3][22]``). The setup margin is below the sign-off
-figure of the same layout (+0.250 ns at ss_100C_1v60), since this extraction
+slack in the r61 timing reports is +0.079 ns at ff_n40C_1v95, both on the
+input path from ``pt_data[114]`` to ``point_fifo.entry[4].word[114]`` and on
+a register path within ``core_clk`` (``control.gate[3].history[0]`` to
+``evaluate.walk.pending_emit[2]``). The setup margin is below the sign-off
+figure of the same layout (+0.208 ns at ss_100C_1v60), since this extraction
 reads more capacitance. The hold slack is above the worst of sign-off, which
-is +0.031 ns at tt_025C_1v80 on a path from ``cfg_clk`` to ``core_clk`` (see
+is +0.051 ns at tt_025C_1v80 on a path from ``cfg_clk`` to ``core_clk`` (see
 `Clocks`_). Pins with no arc in the views are the test inputs, which the
 functional mode holds constant, and the unread and constant ports named in
 the sign-off configuration.
@@ -257,9 +258,9 @@ maximum input or output delay, and a minimum delay of 0, so every port keeps
 its hold check. Each budget counts from the mean arrival of the port's clock
 at the block's registers. The resolved SDC files name the register whose
 arrival is nearest that mean at all three corners:
-``evaluate.buffer.slope_store[12][0]`` for ``core_clk``,
+``control.var_floor[9]`` for ``core_clk``,
 ``regs.committed_var_floor[19]`` for ``cfg_clk`` and
-``point_fifo.entry[0].word[116]`` for ``pt_clk``.
+``point_fifo.entry[0].word[66]`` for ``pt_clk``.
 
 =============================== ========= ============ =========== =========
 Ports                           Clock     Outside (ns) Driver      Load (fF)
@@ -303,7 +304,7 @@ Reserved tracks
 
 The chip may route across the block on the reserved met4 tracks
 (x = 0.46 + 4.60 k um) that the rule check finds free over the whole block
-height. On r57 they lie in four groups, wherever no SRAM stands:
+height. On r61 they lie in four groups, wherever no SRAM stands:
 
 ======================= ======
 x (um)                  Tracks
@@ -329,11 +330,11 @@ Memories). What rests on that view is an estimate at the slow and fast
 corners:
 
 * The SRAM paths inside the block. Their closest margins in the sign-off
-  timing of r57 are a setup slack of +1.232 ns into an SRAM data input
-  and +1.534 ns on a read at ss_100C_1v60, and a hold slack of +0.280 ns
+  timing of r61 are a setup slack of +1.225 ns into an SRAM data input
+  and +1.473 ns on a read at ss_100C_1v60, and a hold slack of +0.283 ns
   into an SRAM data input at ff_n40C_1v95. The ``minimum_period`` of
   ``core_clk`` in the slow view comes from a register path, not from an SRAM.
-* The load of the SRAM clock pins on the ``core_clk`` tree. On r57 the
+* The load of the SRAM clock pins on the ``core_clk`` tree. On r61 the
   earliest ``core_clk`` arrival at ss_100C_1v60 is at a register, so the
   lower ``core_clk`` latency in the slow view does not end at an SRAM, but
   the delays of the tree still carry the SRAM pins' load.
