@@ -33,14 +33,14 @@ R7  Asynchronous reset assertion breaks paths    high     Synchronous resets thr
                                                           synchronized requests, FIFO reset handshake
 R8  An out-of-grid pt_last never ends its frame  high     Frame markers travel with every point          Bench ``out_of_grid``
 R9  The gaps cannot carry the buses that cross   high     Gaps sized from a 70% track budget; only the   Global route of the first placement and its
-    a macro row                                           bits that evaluate and normalize need leave    congestion map (runs/)
-                                                          the capture registers
-R10 The limits double the planned cell count     high     No change: the limit is a ceiling; the         First synthesis's count in runs/; own skew
-    and leave out the skew target                         count is reported, and skew with the SRAM      script (not built yet)
+    a macro row                                           bits that evaluate and normalize need leave    congestion map (runs/); ``make groute``
+                                                          the capture registers                          reads 94% and 95% (r56), still open
+R10 The limits double the planned cell count     high     No change: the limit is a ceiling; the         First synthesis's count in runs/;
+    and leave out the skew target                         count is reported, and skew with the SRAM      ``make check_skew`` (0.605 ns at ss, r62)
                                                           pins is measured by an own script
-R11 The reserved met4 tracks cannot be kept      medium   The rule applies outside the SRAM outlines;    Own rule check on the routed block (not
-    free inside the macros                                pins under reserved tracks leave on met3;      built yet)
-                                                          the column offset minimizes them
+R11 The reserved met4 tracks cannot be kept      medium   The rule applies outside the SRAM outlines;    ``make check_rules`` on the routed block
+    free inside the macros                                pins under reserved tracks leave on met3;      (r62: no fault, 131 free tracks) and
+                                                          the column offset minimizes them               ``make check_rules_fails``
 S1  The residual variance leaves out the         high     The residual variance includes the             tests/test_model.py (integer variance equals
     covariance between a cell and its plane               covariance: (1 - h) s for equal variances      the full hat-matrix derivation); bench
                                                                                                          ``hazards`` (corner rocks near 2 sigma)
@@ -55,7 +55,7 @@ S4  A pt_rst_n during evaluate cuts off a map    high     The point-path reset a
     already being sent                                    before its pt_last reached the control unit
 S5  Settings written between frames miss the     medium   COMMIT copies all settings together; a commit  Bench ``axi``
     next frame, or are split                              before the frame's first point re-copies them
-S6  Timing sign-off does not check that SRAM     high     Check at both corners that capture-clock       Not built yet: own skew and hold script
-    read data lasts until it is captured                  arrival minus SRAM-clock arrival plus hold     after the clock tree
+S6  Timing sign-off does not check that SRAM     high     Check at both corners that capture-clock       ``make check_skew``: read hold margin of
+    read data lasts until it is captured                  arrival minus SRAM-clock arrival plus hold     0.864 ns at ss and 0.884 ns at ff (r62)
                                                           and 50 ps stays below the macro's data hold
 === ============================================ ======== ============================================== ==========================================

@@ -75,8 +75,50 @@ r61: make gds with both changes
   passed on r61, with +0.208 ns of setup and +0.051 ns of hold (r58:
   +0.250 and +0.031 ns).
 
+r61 also went through a whole sign-off from the working tree with
+``--record``, which wrote the figures of runs/signoff.csv:
+
+::
+
+  PASS  slack        36 of 36 items passed, 609 s
+  PASS  drc          3 of 3 items passed, 3165 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS silkmoth_hpm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 r62: make signoff from a clean checkout
-  (filled in from the release run)
+  ``make signoff TOOL_THREADS=8`` ran in a fresh clone of commit 129ffaa,
+  beside the locked limits and without ``--record``. It took 87 minutes in
+  all, and its final DEF is identical to r61's. The whole sign-off:
+
+  ::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3045 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=146.13 period_ns=12.5 setup_slack_ns=0.20804 hold_slack_ns=0.050871
+    SIGNOFF PASS silkmoth_hpm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 10 steps passed
+
+  The worst setup path is still ``evaluate.sums.h0[10]`` to
+  ``evaluate.margins.column_margin_3[3][23]`` at ss_100C_1v60. The worst
+  hold path is ``regs.committed_slope_limit[12]`` to
+  ``control.slope_limit[12]`` at tt_025C_1v80, between the ``cfg_clk`` and
+  ``core_clk`` trees, as in r58 on bit 15.
+
+  ====================================== ===================== =====================
+  Check                                  r58                   r62
+  ====================================== ===================== =====================
+  sign-off                               SIGNOFF PASS, 30      SIGNOFF PASS, 30
+  worst setup slack (ns)                 +0.250                +0.208
+  worst hold slack (ns)                  +0.031                +0.051
+  clock slew at register pins, tt (ps)   141.5                 135.5
+  power, typical corner (mW)             146.3                 146.1
+  skew at ss, tt, ff (ns)                0.619, 0.330, 0.210   0.605, 0.334, 0.210
+  worst SRAM read hold margin (ns)       0.741                 0.864
+  rules 1, 2 and 3                       51, 0, 0              0, 0, 0
+  scan flush, reset run, floorplan       pass                  pass
+  bad inputs of the own checks           all refused           all refused
+  ====================================== ===================== =====================
 
 Not run
   No whole sign-off ran on r59 or r60. r59 was a trial on a copy and was
