@@ -95,6 +95,8 @@ r59 n5      tree nets on their own layer range       droute ..      ..     ..   
 r60 n5      the range in the droute and eco stages   droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 r61 n5      abutting tree cells moved apart          droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 r62 n5      make signoff from a clean checkout       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
+r63 n5      channel trials at global route (e1-e9)   groute ..      ..     ..      ..     ..   6 to 26%   ..    ..              58.8-67.6%
+r64 n5      make signoff of 1505248, a new machine   droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -103,7 +105,11 @@ From r13 on, the gap budgets count met2 and met4 tracks, where before they
 counted li1 in place of met4. A ``..`` marks a figure that was not taken,
 or, for r39 to r46, one that their records do not keep. The r48 rows are
 three placements judged at global route. r50
-is the present floorplan, and ``make groute`` repeats it. r53 and r61 went
+is the present floorplan, and ``make groute`` repeats it. The r63 row
+spans ten trials on scratch copies of the placement, judged at global
+route and not built further (its record gives each one). r64 rebuilt
+the block from an empty build folder on another machine and gave the
+same final figures as r62. r53 and r61 went
 to a whole sign-off from the working tree, r57 is the first ``make
 signoff`` from a clean checkout, and r62 the one of record. r55 ran in a
 separate work tree and was not taken over. Its DRC figure is the router's
@@ -137,3 +143,4 @@ The runs that decided something have a record of their own in this folder:
 * Hold padding, region density and the routing ECO (r45 to r53)
 * Antenna ratios, shift hold and the release sign-off (r54 to r58)
 * Clock net layers (r59 to r62)
+* Channel demand (r63)
