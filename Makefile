@@ -175,7 +175,8 @@ check_floorplan: $(call STAGE_DB,place)
 
 # The check must refuse a layout with a turned macro, a cell in the keep-out,
 # a cell in a padding, a pin on the wrong side, an unclocked flop, an
-# unpowered cell, a net guided on met5 and a constraint that matches nothing.
+# unpowered cell, a capture register far from its SRAM pin, a net guided on
+# met5 and a constraint that matches nothing.
 BAD_DIR = $(FLOW_BUILD)/check_fails
 check_floorplan_fails: $(call STAGE_DB,place)
 	mkdir -p $(BAD_DIR)

@@ -23,8 +23,10 @@ R4  The slope magnitude's variance depends on    medium   Compare m^2 (b^2 + c^2
     the slope's direction                                 k (b^2 Vb + c^2 Vc + 2bc Cbc)                  (equal slopes in both directions over
                                                                                                          unequal variances)
 R5  SRAM pins are not all on the edges the plan  medium   Capture registers at each port's own edge,     Placed timing at ss on the SRAM address and
-    gave them                                             pin drivers in the gaps, read address timed    read-data paths (runs/)
-                                                          across the macro in cycle 0
+    gave them                                             pin drivers in the gaps, read address timed    read-data paths (runs/); the floorplan
+                                                          across the macro in cycle 0                    check holds each capture register within
+                                                                                                         100 um of its pin (r65: 28.4 um at most,
+                                                                                                         worst read path +4.57 ns at ss)
 R6  A point-path reset or a broken frame merges  high     The write side closes at pt_last and opens     Bench ``reset_alone``, ``markers``
     two frames; pt_ready rose during the clear            only in accumulate on a cleared grid; an
                                                           abandoned frame returns to clear
@@ -34,7 +36,8 @@ R7  Asynchronous reset assertion breaks paths    high     Synchronous resets thr
 R8  An out-of-grid pt_last never ends its frame  high     Frame markers travel with every point          Bench ``out_of_grid``
 R9  The gaps cannot carry the buses that cross   high     Gaps sized from a 70% track budget; only the   Global route of the first placement and its
     a macro row                                           bits that evaluate and normalize need leave    congestion map (runs/); ``make groute``
-                                                          the capture registers                          reads 94% and 95% (r56), still open
+                                                          the capture registers                          reads 92% and 93% (r65), still open after
+                                                                                                         the trials of r63
 R10 The limits double the planned cell count     high     No change: the limit is a ceiling; the         First synthesis's count in runs/;
     and leave out the skew target                         count is reported, and skew with the SRAM      ``make check_skew`` (0.605 ns at ss, r62)
                                                           pins is measured by an own script

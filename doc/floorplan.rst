@@ -234,9 +234,31 @@ The rule set-up script writes three rules from the kit into
   forms) keep one free site on each side, 75 masters of the kit in all;
 * the reserved met4 tracks described above.
 
-The tie cell ``conb_1`` also keeps a free site on each side, and ``and2_0``
-one on its left, since beside some cells they break the n-well rule npc.2
-of the kit's deck.
+The tie cell ``conb_1`` and ``and2_0`` also keep a free site on each side,
+since beside some cells their nitride poly cut breaks rule npc.2 of the
+kit's deck. The cut of ``and2_0`` lies at its left edge, and the legalizer
+mirrors some cells, which puts it on the right (r65).
+
+Capture registers
+-----------------
+
+Read data of an SRAM port is valid only from the falling-edge access to the
+next rising edge, so each port's capture register stands next to its pin.
+Of the 512 read pins, 404 feed a register. The other 108 carry bits that
+neither evaluate nor normalize uses.
+
+Left to itself, the placer puts these registers beside their loads. In r64
+314 of them stood over 100 um from their pins, the farthest 2.25 mm away
+behind 13 buffers, and the worst read path kept 1.48 ns of setup slack at
+the slow corner on the SRAM's typical view. So after global placement the
+flow removes the buffers between each pin and its register and moves the
+register into the second or third row from the pin, alternating between the
+two. The row at the macro edge stays free for the pins' wires and drivers:
+with the registers in it, the router left shorts at the mouth of gap 2 that
+the eco stage could not clear (r65). The long wire is then on the
+register's output, which has a whole cycle. The floorplan check holds each
+capture register within 100 um of its pin (``CAPTURE_REACH``), on the
+placed and on the routed block.
 
 Results
 -------
@@ -371,6 +393,9 @@ router still joined the output of one to the input of the other by a
 short met1 wire (1.5 um between a ``buf_4`` and a ``buf_12`` in r60), so the
 right-hand cell of each such pair is moved to leave two free sites, and
 the nets whose pins moved are routed again. r61 had seven such pairs.
+The repair below sizes tree cells too, and in r65 a larger inverter came to
+abut the next cell of its net, so the search runs again after each repair
+pass.
 Next, every net that the router's check names, and every
 net whose wire is over three times its pins' half-perimeter plus 100 um,
 loses its wires and is routed again, first, from a new global route. In r50
@@ -384,7 +409,9 @@ because sign-off extracted 0.167 pF on a 603 um tree net of r54 where the
 flow read 0.125 pF, and read its slew at 0.541 ns against 0.412 ns. The hold margin is larger here because sign-off read the paths
 between the ``cfg_clk`` and ``core_clk`` trees 0.053 ns below the flow at
 the typical corner (r52). After each repair the block is routed clean
-again. The router is called without a time limit in this stage, so that a
+again and timed once more, for at most three passes. In r65 the reroute
+after the second pass sent a net 3.4 times round its pins' box and left
+three pins at 0.541 ns, which a third pass repairs. The router is called without a time limit in this stage, so that a
 run on a faster or slower machine ends with the same wires.
 
 The ``route`` stage checks the route, draws the SRAM pin access (see below),

@@ -306,34 +306,81 @@ proc split_antenna_nets {} {
   return [llength $pins]
 }
 
-# Abutting tree cells
-# Where two cells on one net above the leaf buffers abut, the router joins
-# the driver's output to the neighbour's input by a short met1 wire, which
-# the layer range lets through as a way into a pin (r60: 1.5 um between a
-# buf_4 and the buf_12 beside it). The right-hand cell of each such pair is
-# given free sites on its left, and the nets whose pins moved lose their
-# wires in the incremental session and are routed again.
-set abutting {}
-foreach net $upper_nets {
-  set insts [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
-  foreach left $insts {
-    foreach right $insts {
-      set left_box [$left getBBox]
-      set right_box [$right getBBox]
-      if {$left ne $right && [$left_box yMin] == [$right_box yMin] && [$left_box xMax] == [$right_box xMin]} {
-        lappend abutting [$right getName]
+# Neighbouring tree cells
+# Where two cells on one net above the leaf buffers stand side by side, the
+# router joins the driver's output to the neighbour's input by a short met1
+# wire, which the layer range lets through as a way into a pin (r60: 1.5 um
+# between a buf_4 and the buf_12 abutting it; r65: 2.4 um across a gap of
+# two sites). The right-hand cell of each pair closer than CLOCK_ABUT_SITES
+# is given that many free sites on its left, and the nets whose pins moved
+# lose their wires in the incremental session and are routed again. The
+# repair below sizes tree cells too, so the search runs again after it.
+proc part_abutting_tree_cells {name} {
+  set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set apart [expr {$::env(CLOCK_ABUT_SITES) * $site_width}]
+  set abutting {}
+  foreach net $::upper_nets {
+    set insts [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+    foreach left $insts {
+      foreach right $insts {
+        set left_box [$left getBBox]
+        set right_box [$right getBBox]
+        set gap [expr {[$right_box xMin] - [$left_box xMax]}]
+        if {$left ne $right && [$left_box yMin] == [$right_box yMin] && $gap >= 0 && $gap < $apart} {
+          lappend abutting [$right getName]
+        }
       }
     }
   }
+  set abutting [lsort -unique $abutting]
+  puts "eco: [llength $abutting] tree cells stand within $::env(CLOCK_ABUT_SITES) sites of another cell of their clock net"
+  if {[llength $abutting] > 0} {
+    set_placement_padding -instances $abutting -left $::env(CLOCK_ABUT_SITES)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    route_in_detail $::reports/route_drc_$name.rpt
+  }
+  return [llength $abutting]
 }
-puts "eco: [llength $abutting] tree cells abut another cell of their clock net"
-if {[llength $abutting] > 0} {
-  set_placement_padding -instances $abutting -left $::env(CLOCK_ABUT_SITES)
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  route_in_detail $reports/route_drc_abutting.rpt
+part_abutting_tree_cells abutting
+
+# Mirrored and2_0 cells
+# The kit padding keeps a free site on the left of and2_0, where its nitride
+# poly cut lies. The legalizer also mirrors cells, which puts the cut on the
+# right, and sign-off's deck then found nine such cells against a neighbour
+# (r65, rule npc.2). Each mirrored and2_0 with a cell against its right edge
+# gets a free site there too, and the nets whose pins moved are routed again.
+proc pad_mirrored_cut_cells {name} {
+  set block [ord::get_db_block]
+  set left_edges [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set left_edges "[$box yMin],[$box xMin]" 1
+    }
+  }
+  set mirrored {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0" && [$inst getOrient] in {MY R180}} {
+      set box [$inst getBBox]
+      if {[dict exists $left_edges "[$box yMin],[$box xMax]"]} {
+        lappend mirrored [$inst getName]
+      }
+    }
+  }
+  puts "eco: [llength $mirrored] mirrored and2_0 cells have a neighbour against their cut"
+  if {[llength $mirrored] > 0} {
+    set_placement_padding -instances $mirrored -left 1 -right 1
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    route_in_detail $::reports/route_drc_$name.rpt
+    clean_route $name
+  }
+  return [llength $mirrored]
 }
+pad_mirrored_cut_cells mirrored
 
 # Long nets with diodes
 split_antenna_nets
@@ -379,6 +426,10 @@ for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
   global_route -end_incremental
   route_in_detail $reports/route_drc_repair_$pass.rpt
   clean_route repair_$pass
+  if {[part_abutting_tree_cells abutting_$pass] > 0} {
+    clean_route abutting_$pass
+  }
+  pad_mirrored_cut_cells mirrored_$pass
 }
 extract_parasitics -ext_model_file $::env(REPAIR_EXTRACTION_RULES) -for_timing
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew violations at the end of the repair" \

@@ -18,8 +18,8 @@ set text [read $channel]
 close $channel
 set channel [open $view w]
 puts $channel "/* SRAM timing comes from its typical view with a 10% derate at every corner, so a\n\
-   figure of this view that ends at an SRAM (core_clk minimum_period or\n\
-   min_clock_tree_path) is an estimate. */"
+   figure of this view that ends at an SRAM (core_clk minimum_period,\n\
+   min_clock_tree_path or max_clock_tree_path) is an estimate. */"
 puts -nonewline $channel $text
 close $channel
 

@@ -97,6 +97,7 @@ r61 n5      abutting tree cells moved apart          droute 0.61    0      ..   
 r62 n5      make signoff from a clean checkout       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 r63 n5      channel trials at global route (e1-e9)   groute ..      ..     ..      ..     ..   6 to 26%   ..    ..              58.8-67.6%
 r64 n5      make signoff of 1505248, a new machine   droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
+r65 n5      capture registers at their SRAM pins     droute 0.61    0      -3.68   -30.8  0.26 12%        0     ..              59.4%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -144,3 +145,4 @@ The runs that decided something have a record of their own in this folder:
 * Antenna ratios, shift hold and the release sign-off (r54 to r58)
 * Clock net layers (r59 to r62)
 * Channel demand (r63)
+* Capture registers at their pins (r65)

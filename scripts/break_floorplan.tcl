@@ -58,6 +58,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Capture register far from its SRAM read pin, at a macro that is not turned
+set far_away ""
+foreach inst [lreverse [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[string match dout* [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+      foreach load [[$pin getNet] getITerms] {
+        if {[$load getInst] ne $inst && [[[$load getInst] getMaster] isSequential]} {
+          set far_away [$load getInst]
+          set far_pin "[$inst getName]/[[$pin getMTerm] getName]"
+          break
+        }
+      }
+    }
+    if {$far_away ne ""} {
+      break
+    }
+  }
+  if {$far_away ne ""} {
+    break
+  }
+}
+lassign [$far_away getLocation] x y
+set y [expr {$y > 400000 ? $y - 300000 : $y + 300000}]
+$far_away setLocation $x $y
+puts $expected "capture register [$far_away getName] is far from $far_pin"
+
 # Point stream pin on the north edge
 foreach bterm [$block getBTerms] {
   if {[string match pt_* [$bterm getName]]} {

@@ -18,7 +18,7 @@ proc note {message} {
 set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
-foreach name {CHECK_DEF FLOW_SDC RULE_DIR TECH_LEF CELL_LEF MACRO_NAME SLOW_LIB RESERVED_MACRO_CLEARANCE} {
+foreach name {CHECK_DEF FLOW_SDC RULE_DIR TECH_LEF CELL_LEF MACRO_NAME SLOW_LIB RESERVED_MACRO_CLEARANCE CAPTURE_REACH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
     exit 1
@@ -192,6 +192,76 @@ if {[llength $columns] != 3 || [llength $rows] != 3} {
 }
 if {$macro_faults == 0} {
   pass "[llength $macros] macros fixed, unrotated, in a 3 by 3 grid with the south-east slot free, rows $::env(ROW_ORIENTATIONS)"
+}
+
+# Read-data capture registers
+# Each read port's data goes straight into its register, through nothing but
+# buffers, and the register stands within reach of the pin.
+set reach [expr {$::env(CAPTURE_REACH) * $dbu}]
+set captured 0
+set unread 0
+set farthest 0
+set capture_faults 0
+foreach macro $macros {
+  foreach pin [$macro getITerms] {
+    if {![string match dout* [[$pin getMTerm] getName]]} {
+      continue
+    }
+    set name "[$macro getName]/[[$pin getMTerm] getName]"
+    if {[$pin getNet] eq "NULL" || [llength [[$pin getNet] getITerms]] == 1} {
+      incr unread
+      continue
+    }
+    set nets [list [$pin getNet]]
+    set registers {}
+    set logic {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || $iterm eq $pin} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(buf|inv|clkbuf|clkinv|dlygate)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        } elseif {[string match *diode* $master]} {
+          continue
+        } elseif {[[$inst getMaster] isSequential]} {
+          lappend registers $iterm
+        } else {
+          lappend logic $iterm
+        }
+      }
+    }
+    if {[llength $logic] || [llength $registers] != 1} {
+      fail "$name reaches [llength $registers] registers and [llength $logic] other cells, not one capture register"
+      incr capture_faults
+      continue
+    }
+    set register [lindex $registers 0]
+    set pin_box [$pin getBBox]
+    set register_box [$register getBBox]
+    set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax] - [$register_box xMin] - [$register_box xMax]) / 2)
+      + abs(([$pin_box yMin] + [$pin_box yMax] - [$register_box yMin] - [$register_box yMax]) / 2)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $reach} {
+      fail [format "capture register %s is far from %s (%.1f um)" [[$register getInst] getName] $name [um $distance]]
+      incr capture_faults
+    }
+    incr captured
+  }
+}
+if {$captured == 0} {
+  fail "no SRAM read pin reaches a capture register"
+} elseif {$capture_faults == 0} {
+  pass [format "%d capture registers within %s um of their SRAM read pins, the farthest %.1f um (%d read pins unused)" \
+    $captured $::env(CAPTURE_REACH) [um $farthest] $unread]
 }
 
 # Regions
