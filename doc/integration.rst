@@ -2,14 +2,15 @@ Silkmoth-HPM integration notes
 ==============================
 
 Silkmoth-HPM reaches the chip as one hard block, ``silkmoth_hpm``, routed on
-met1 to met4 with its supply pins on met5. It holds about 103,000 cells and
+met1 to met4 with its supply pins on met5. It holds about 104,000 cells and
 eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and it runs three clocks:
 ``core_clk`` at 80 MHz, ``cfg_clk`` at 40 MHz and ``pt_clk`` at 50 MHz. The
 ports are specified in Silkmoth-HPM interface.
 
-Every measured figure below comes from the routed layout of run r61 and the
+Every measured figure below comes from the routed layout of run r65 and the
 views that the targets of `Views`_ built from it, unless it is marked as a
-sign-off figure of the same layout.
+sign-off figure of the same layout. The block passed the whole sign-off of
+r65.
 
 Views
 -----
@@ -37,7 +38,7 @@ Each view has a make target of its own, and ``make handoff`` builds them all,
 checks that none is missing or empty and lists them. A block that breaks a
 layout rule still hands over all its views, with the failed rule check report
 as ``rule_check.rpt``, so the chip team gets the verdict with them. Only a
-rule check that did not finish and wrote no report stops ``handoff``. The r61
+rule check that did not finish and wrote no report stops ``handoff``. The r65
 report passes all three rules.
 
 ======================= =======================================================
@@ -55,20 +56,20 @@ Target                  Writes
 
 The views of another layout come from the same targets with ``FLOW_BUILD``
 set to its folder, and ``HANDOFF_DIR`` moves the output. The time of the
-whole ``handoff`` was not measured on r61.
+whole ``handoff`` was not measured on r65.
 
-The netlist for timing has 102,666 instances, the eight SRAMs and 65 antenna
-diodes among them. The power-aware netlist adds 158,795 fill and 25,225 tap
-cells. Every SPEF file holds 110,308 nets. They come from the router's
-extraction with the kit's rules, and on r61 they read more capacitance than
+The netlist for timing has 103,781 instances, the eight SRAMs and 56 antenna
+diodes among them. The power-aware netlist adds 156,937 fill and 25,225 tap
+cells. Every SPEF file holds 111,468 nets. They come from the router's
+extraction with the kit's rules, and on r65 they read more capacitance than
 the sign-off extraction of the same layout:
 
 ============== ======================== ============ ===========================
 Corner         Extraction rules         Total (pF)   Against sign-off
 ============== ======================== ============ ===========================
-ss_100C_1v60   max                      1,153.4      +6.2%
-tt_025C_1v80   nom                      1,035.5      +4.1%
-ff_n40C_1v95   min                      908.7        +3.6%
+ss_100C_1v60   max                      1,104.6      +6.2%
+tt_025C_1v80   nom                      991.6        +4.1%
+ff_n40C_1v95   min                      871.1        +3.6%
 ============== ======================== ============ ===========================
 
 The nine nets that sign-off leaves out are the unread inputs
@@ -123,7 +124,7 @@ The abstract shows the reserved met4 tracks as gaps in its met4 obstruction.
 The abstract as the layout tool writes it blocks every layer in use across
 the whole die, which would hide them. So the flow cuts a channel 0.90 um wide
 out of the obstruction along every reserved track that no SRAM and no shape
-of the block comes near over the whole height. That is 131 tracks on r61,
+of the block comes near over the whole height. That is 131 tracks on r65,
 the same 131 that the rule check lists as free (see `Reserved tracks`_). A
 channel is wide enough for one minimum met4 wire at minimum spacing from both
 sides. Tracks that cross an SRAM stay
@@ -167,9 +168,9 @@ transition at the port.
 =========== ================= ================= =================
 Clock       ss_100C_1v60 (ns) tt_025C_1v80 (ns) ff_n40C_1v95 (ns)
 =========== ================= ================= =================
-core_clk    4.647 to 5.252    2.509 to 2.843    1.608 to 1.818
-cfg_clk     1.183 to 1.233    0.656 to 0.687    0.441 to 0.460
-pt_clk      1.375 to 1.431    0.738 to 0.786    0.489 to 0.525
+core_clk    4.512 to 5.034    2.497 to 2.757    1.624 to 1.786
+cfg_clk     0.918 to 0.945    0.532 to 0.546    0.371 to 0.385
+pt_clk      1.350 to 1.394    0.732 to 0.765    0.490 to 0.517
 =========== ================= ================= =================
 
 ``cfg_clk`` must be ``core_clk`` divided by two, with each of its rising edges
@@ -183,28 +184,28 @@ at the pins:
 ================ ====================== ======================
 Corner           ``cfg_clk`` early (ns) ``cfg_clk`` late (ns)
 ================ ====================== ======================
-ss_100C_1v60     0.702                  4.267
-tt_025C_1v80     0.246                  2.220
-ff_n40C_1v95     0.205                  1.382
+ss_100C_1v60     0.913                  4.460
+tt_025C_1v80     0.312                  2.353
+ff_n40C_1v95     0.228                  1.486
 ================ ====================== ======================
 
 An early ``cfg_clk`` edge is bounded by hold from ``cfg_clk`` to ``core_clk``
 registers, and a late one by hold in the other direction. So across corners
-the ``cfg_clk`` edge must reach its pin no more than 0.20 ns before and
-1.38 ns after the ``core_clk`` edge. The timing views cannot check this,
+the ``cfg_clk`` edge must reach its pin no more than 0.22 ns before and
+1.48 ns after the ``core_clk`` edge. The timing views cannot check this,
 because these paths lie inside the block.
 
-The window was measured on r61 in one timing session per corner, from the
+The window was measured on r65 in one timing session per corner, from the
 timing netlist, that corner's SPEF and the functional SDC, on paths from
 register to register. The SDC names no library in its driving cells, so each
 session found them in the library of its corner. Setup between the two
 domains leaves more room than hold at every corner. Note that the sign-off
 timing of the same layout reads less margin on the early side. Its worst
-hold slack from ``cfg_clk`` to ``core_clk`` registers is +0.051 ns at
-tt_025C_1v80, on the path that also bounds the window here
-(``regs.committed_slope_limit[12]`` to ``control.slope_limit[12]``), mainly
-because it finds the ``core_clk`` tree to that register 0.20 ns slower. On
-those wires the early side of the window is only 0.05 ns wide.
+hold slack from ``cfg_clk`` to ``core_clk`` registers is +0.146 ns at
+ff_n40C_1v95, on the path that also bounds the window here at that corner
+(``regs.committed_rock_height[1]`` to ``control.rock_height[1]``), mainly
+because it finds the ``core_clk`` tree to that register 0.08 ns slower. On
+those wires the early side of the window is only 0.14 ns wide.
 
 ``pt_clk`` is asynchronous to both and is crossed inside the block only.
 
@@ -219,17 +220,17 @@ clock-to-output arcs and the clock tree latencies are nominal, and the
 chip's timer applies its cell derate to them. The table compares the slow
 view with the timing of the routed block on ``map_ready`` and ``map_valid``,
 with no transition at ``core_clk`` and 10 fF on ``map_valid``. The routed
-block was timed on r61 from the timing netlist, the slow SPEF and the
+block was timed on r65 from the timing netlist, the slow SPEF and the
 constraints the views were written from, with ``map_ready`` counted from the
 ``core_clk`` edge at its pin:
 
 ================================= ============ =================================
 Arc                               View (ns)    Routed block (ns)
 ================================= ============ =================================
-``map_ready`` setup, falling      0.996        1.397 (0.997 without uncertainty)
-``map_ready`` hold, rising        3.475        3.524 (3.474 without uncertainty)
-``map_valid`` late, falling       7.018        7.367 (7.016 without derate)
-``map_valid`` early, rising       7.014        6.664 (7.015 without derate)
+``map_ready`` setup, falling      0.358        0.758 (0.358 without uncertainty)
+``map_ready`` hold, rising        3.904        3.954 (3.904 without uncertainty)
+``map_valid`` late, falling       6.259        6.572 (6.259 without derate)
+``map_valid`` early, rising       6.198        5.891 (6.201 without derate)
 ================================= ============ =================================
 
 The setup and hold arcs of the views leave out the clock uncertainty of the
@@ -237,18 +238,24 @@ constraints (0.40 ns for setup and 0.05 ns for hold), which the routed block
 counts. Timed without it, the routed block gives the figures of the view to
 within 0.001 ns.
 
-The ``minimum_period`` of ``core_clk`` in the slow view is 12.38 ns, so the
-block meets 12.5 ns with 0.12 ns to spare on these wires. The worst hold
-slack in the r61 timing reports is +0.079 ns at ff_n40C_1v95, both on the
-input path from ``pt_data[114]`` to ``point_fifo.entry[4].word[114]`` and on
-a register path within ``core_clk`` (``control.gate[3].history[0]`` to
-``evaluate.walk.pending_emit[2]``). The setup margin is below the sign-off
-figure of the same layout (+0.208 ns at ss_100C_1v60), since this extraction
-reads more capacitance. The hold slack is above the worst of sign-off, which
-is +0.051 ns at tt_025C_1v80 on a path from ``cfg_clk`` to ``core_clk`` (see
-`Clocks`_). Pins with no arc in the views are the test inputs, which the
-functional mode holds constant, and the unread and constant ports named in
-the sign-off configuration.
+The ``minimum_period`` of ``core_clk`` in the slow view is 12.09 ns, so the
+block meets 12.5 ns with 0.41 ns to spare on these wires. The worst hold
+slack in the r65 timing reports is +0.045 ns at ff_n40C_1v95, on the input
+paths from ``pt_data[125]`` to ``point_fifo.entry[0].word[125]`` and
+``point_fifo.entry[3].word[125]``. The setup margin is above the sign-off
+figure of the same layout (+0.384 ns at ss_100C_1v60), although this
+extraction reads more capacitance. Sign-off finds that figure on the path
+from ``bank[3].memory.port1_height[0]`` to ``bank[3].lane.wr_weight[31]``,
+which has +0.495 ns in the r65 timing reports. The hold slack is below the
+worst of sign-off, which is +0.059 ns at ff_n40C_1v95 on a register path
+within ``core_clk`` (``bank[3].lane.second_height[30]`` to the scan data
+input of ``normalize.wr_height[30]``). The reports come from the sessions that write
+the views, which read the constraints without their driving cells. Timed on
+the same wires with the driving cells of the functional SDC, the path from
+``pt_data[125]`` to ``point_fifo.entry[0].word[125]`` keeps +0.088 ns, and
+sign-off gives it +0.085 ns. Pins with no arc in the views are the test
+inputs, which the functional mode holds constant, and the unread and
+constant ports named in the sign-off configuration.
 
 Port budgets
 ------------
@@ -258,9 +265,9 @@ maximum input or output delay, and a minimum delay of 0, so every port keeps
 its hold check. Each budget counts from the mean arrival of the port's clock
 at the block's registers. The resolved SDC files name the register whose
 arrival is nearest that mean at all three corners:
-``control.var_floor[9]`` for ``core_clk``,
-``regs.committed_var_floor[19]`` for ``cfg_clk`` and
-``point_fifo.entry[0].word[66]`` for ``pt_clk``.
+``evaluate.window.cells[3][3][1]`` for ``core_clk``,
+``regs.read_data[7]`` for ``cfg_clk`` and
+``point_fifo.entry[0].word[75]`` for ``pt_clk``.
 
 =============================== ========= ============ =========== =========
 Ports                           Clock     Outside (ns) Driver      Load (fF)
@@ -304,7 +311,7 @@ Reserved tracks
 
 The chip may route across the block on the reserved met4 tracks
 (x = 0.46 + 4.60 k um) that the rule check finds free over the whole block
-height. On r61 they lie in four groups, wherever no SRAM stands:
+height. On r65 they lie in four groups, wherever no SRAM stands:
 
 ======================= ======
 x (um)                  Tracks
@@ -330,18 +337,24 @@ Memories). What rests on that view is an estimate at the slow and fast
 corners:
 
 * The SRAM paths inside the block. Their closest margins in the sign-off
-  timing of r61 are a setup slack of +1.225 ns into an SRAM data input
-  and +1.473 ns on a read at ss_100C_1v60, and a hold slack of +0.283 ns
+  timing of r65 are a setup slack of +2.168 ns into an SRAM data input
+  and +4.557 ns on a read at ss_100C_1v60, and a hold slack of +0.274 ns
   into an SRAM data input at ff_n40C_1v95. The ``minimum_period`` of
   ``core_clk`` in the slow view comes from a register path, not from an SRAM.
-* The load of the SRAM clock pins on the ``core_clk`` tree. On r61 the
+* The load of the SRAM clock pins on the ``core_clk`` tree. On r65 the
   earliest ``core_clk`` arrival at ss_100C_1v60 is at a register, so the
-  lower ``core_clk`` latency in the slow view does not end at an SRAM, but
-  the delays of the tree still carry the SRAM pins' load.
+  lower ``core_clk`` latency in the slow view does not end at an SRAM. The
+  latest arrival at ss_100C_1v60 and tt_025C_1v80 is at an SRAM clock pin
+  (``bank[2].memory.height_memory.memory/clk0``), so the upper ``core_clk``
+  latency of those two views does end at an SRAM. The delays of the whole
+  tree carry the SRAM pins' load.
 * The SRAM's read-data hold against its capture registers, which the views do
   not carry and which the skew check of the routed block covers
   (Silkmoth-HPM implementation plan, Clock structure).
 
 No port arc of the views passes through an SRAM, so the budgets at the pins
-do not rest on that view. Each timing view carries a comment at its top that
-names the figures resting on the SRAM view.
+do not rest on that view. Each timing view carries a comment at its top
+saying that a figure of the view that ends at an SRAM (the ``core_clk``
+``minimum_period``, ``min_clock_tree_path`` or ``max_clock_tree_path``) is an
+estimate. On r65 that holds for the upper ``core_clk`` latency of the slow and
+typical views.

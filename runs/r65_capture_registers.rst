@@ -98,6 +98,21 @@ Cells of the routed block                   102,626      103,773
 Sign-off                                    SIGNOFF PASS SIGNOFF PASS
 =========================================== ============ ============
 
+From the sign-off reports of c4 and of r65:
+
+::
+
+  c4   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 3 pins over; worst load_slew39830/A 0.5414 ns (at most 0.5)
+  c4   FAIL  drc          3 of 4 items passed
+         fail rule/npc.2: 9 of 'npc.2 : min. npc spacing ...' at (195.88, 716.59) ...
+  r65  PASS  electrical   19 of 19 items passed
+  r65  PASS  drc          3 of 3 items passed
+  r65  SIGNOFF PASS silkmoth_hpm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock and the record were not judged in r65, whose working tree did not
+stand beside the locked limits and which wrote runs/signoff.csv.
+
 The worst read path of r65 runs from
 ``bank[2].memory.weight_memory.memory/dout1[9]`` straight into its register.
 Every own check passed on r65 and refused its bad input, the rule check
