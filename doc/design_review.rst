@@ -39,10 +39,10 @@ R9  The gaps cannot carry the buses that cross   high     Gaps sized from a 70% 
                                                           the capture registers                          reads 92% and 93% (r65), still open after
                                                                                                          the trials of r63
 R10 The limits double the planned cell count     high     No change: the limit is a ceiling; the         First synthesis's count in runs/;
-    and leave out the skew target                         count is reported, and skew with the SRAM      ``make check_skew`` (0.605 ns at ss, r62)
+    and leave out the skew target                         count is reported, and skew with the SRAM      ``make check_skew`` (0.522 ns at ss, r66)
                                                           pins is measured by an own script
 R11 The reserved met4 tracks cannot be kept      medium   The rule applies outside the SRAM outlines;    ``make check_rules`` on the routed block
-    free inside the macros                                pins under reserved tracks leave on met3;      (r62: no fault, 131 free tracks) and
+    free inside the macros                                pins under reserved tracks leave on met3;      (r66: no fault, 131 free tracks) and
                                                           the column offset minimizes them               ``make check_rules_fails``
 S1  The residual variance leaves out the         high     The residual variance includes the             tests/test_model.py (integer variance equals
     covariance between a cell and its plane               covariance: (1 - h) s for equal variances      the full hat-matrix derivation); bench
@@ -59,6 +59,6 @@ S4  A pt_rst_n during evaluate cuts off a map    high     The point-path reset a
 S5  Settings written between frames miss the     medium   COMMIT copies all settings together; a commit  Bench ``axi``
     next frame, or are split                              before the frame's first point re-copies them
 S6  Timing sign-off does not check that SRAM     high     Check at both corners that capture-clock       ``make check_skew``: read hold margin of
-    read data lasts until it is captured                  arrival minus SRAM-clock arrival plus hold     0.864 ns at ss and 0.884 ns at ff (r62)
+    read data lasts until it is captured                  arrival minus SRAM-clock arrival plus hold     0.905 ns at ss and 0.932 ns at ff (r66)
                                                           and 50 ps stays below the macro's data hold
 === ============================================ ======== ============================================== ==========================================

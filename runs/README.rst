@@ -98,6 +98,7 @@ r62 n5      make signoff from a clean checkout       droute 0.61    0      ..   
 r63 n5      channel trials at global route (e1-e9)   groute ..      ..     ..      ..     ..   6 to 26%   ..    ..              58.8-67.6%
 r64 n5      make signoff of 1505248, a new machine   droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 r65 n5      capture registers at their SRAM pins     droute 0.61    0      -3.68   -30.8  0.26 12%        0     ..              59.4%
+r66 n5      make signoff from a clean checkout       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.4%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -110,7 +111,9 @@ is the present floorplan, and ``make groute`` repeats it. The r63 row
 spans ten trials on scratch copies of the placement, judged at global
 route and not built further (its record gives each one). r64 rebuilt
 the block from an empty build folder on another machine and gave the
-same final figures as r62. r53 and r61 went
+same final figures as r62. r66 is ``make signoff`` from a clean checkout
+of commit c351dde, with the same final DEF as r65, and is the run of
+record. r53 and r61 went
 to a whole sign-off from the working tree, r57 is the first ``make
 signoff`` from a clean checkout, and r62 the one of record. r55 ran in a
 separate work tree and was not taken over. Its DRC figure is the router's
