@@ -12,14 +12,15 @@ cross a macro row.
 
 .. figure:: floorplan_layout.png
 
-   Cell density of the routed layout of run r38, fill cells counted (dark
-   red are the macros, blue the gaps and the routing bands, hatched the
-   keep-out). ``make picture`` writes the same view from the global route.
+   Cell density in 20 um squares at the global route of the placement of
+   run r66 (dark red are the macros, blue the gaps and the routing bands,
+   hatched the keep-out). ``make picture`` writes it.
 
 Everything below is derived by the floorplan script from the synthesized
 netlist and the flow's settings, so the outline follows the netlist when it
-changes. The numbers are those of netlist ``n3`` (74,233 cells, 15,272
-registers) in run ``r29`` of Layout runs.
+changes. The numbers are those of the frozen netlist ``n5`` (73,446 cells,
+15,272 registers) in run ``r66`` of Layout runs, whose placement is that of
+``r65``.
 
 Outline
 -------
@@ -28,20 +29,11 @@ The core is sized so that the standard cells fill 45% of the area that is
 left once the macros and the keep-out are taken out. Every flop is counted at
 the area of its scan twin, since the flow swaps the flops before placement.
 
-==================================================== ====================
-Quantity                                             Value
-==================================================== ====================
-Cell area, flops at their scan twins                 862,691 um2
-Open area at 45%                                     1,917,091 um2
-Macros, 8 x 683.10 x 416.54 um                       2,276,308 um2
-Keep-out share of the core, 1/8 x 1/5                1/40
-Core area, (1,917,091 + 2,276,308) / (1 - 1/40)      4,300,922 um2
-Core width at 1.6:1, rounded up to 4.6 um            2,626.60 um
-Core height, rounded up to 603 rows of 2.72 um       1,640.16 um
-Core ratio                                           1.601:1
-Die, core plus 9.20 um west and east, 10.88 um       2,645.00 x 1,661.92 um
-south and north
-==================================================== ====================
+The Silkmoth-HPM implementation plan (RTL freeze) gives the sum for the
+frozen netlist. Its 862,338 um2 of cells need 1,916,307 um2 of open area,
+and with the macros and the keep-out that makes a core of 2,626.60 x
+1,637.44 um (602 rows, 1.604:1) and a die of 2,645.00 x 1,659.20 um, with
+9.20 um margins west and east and 10.88 um south and north.
 
 The core width is a whole number of reserved-track steps (4.6 um), and the
 margins keep the core's lower left corner on both the site grid and the row
@@ -72,14 +64,14 @@ other.
 ===================================== ========= ========= ======
 Macro                                 x (um)    y (um)    Orient
 ===================================== ========= ========= ======
-``bank[0].memory.height_memory``      438.84    1,191.96  R0
-``bank[0].memory.weight_memory``      1,174.84  1,191.96  R0
-``bank[1].memory.height_memory``      438.84    681.36    R0
-``bank[1].memory.weight_memory``      1,174.84  681.36    R0
-``bank[2].memory.height_memory``      438.84    170.76    R0
-``bank[2].memory.weight_memory``      1,174.84  170.76    R0
-``bank[3].memory.height_memory``      1,915.44  1,191.96  R0
-``bank[3].memory.weight_memory``      1,915.44  681.36    R0
+``bank[0].memory.height_memory``      443.44    1,191.96  R0
+``bank[0].memory.weight_memory``      1,179.44  1,191.96  R0
+``bank[1].memory.height_memory``      443.44    681.36    R0
+``bank[1].memory.weight_memory``      1,179.44  681.36    R0
+``bank[2].memory.height_memory``      443.44    170.76    R0
+``bank[2].memory.weight_memory``      1,179.44  170.76    R0
+``bank[3].memory.height_memory``      1,920.04  1,191.96  R0
+``bank[3].memory.weight_memory``      1,920.04  681.36    R0
 ===================================== ========= ========= ======
 
 Columns are set from the east edge and rows from the north edge. Each
@@ -99,16 +91,16 @@ Strips, gaps and bands
 ================= =========== ============================================
 Region            Width (um)  Holds
 ================= =========== ============================================
-West column       429.64      logic, point stream and AXI pins
+West column       434.24      logic, point stream and AXI pins
 Gap 1             52.90       routing only (soft blockage)
 Gap 2             57.50       routing only beside row 2
-East margin       37.26       routing only beside row 2, east-side met3
+East margin       32.66       routing only beside row 2, east-side met3
                               pins of bank 3
-North strip       42.54       port 1 logic of row 1, core clock pin
+North strip       39.82       port 1 logic of row 1, core clock pin
 Strip A           94.06       port 0 of row 1, port 1 of row 2
 Strip B           94.06       port 0 of row 2, port 1 of row 3
 South band        159.88      port 0 of row 3, logic, test pins
-South-east slot   778 x 670   logic, map stream pins, keep-out
+South-east slot   773 x 670   logic, map stream pins, keep-out
 ================= =========== ============================================
 
 The widths were set from the first placements and global routes. The gaps
@@ -214,10 +206,10 @@ and a macro grid puts vias there, so ``vccd1`` and ``vssd1`` join VDD and VSS
 Rows and taps
 -------------
 
-Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed every 14 um, 25,133 in
+Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed every 14 um, 25,225 in
 all. Rows are cut 1.38 um from each macro. Every row piece next to a macro
 is at least 14 um long, since no space between a macro and the core edge or
-another macro is narrower than 37 um, so every row gets its taps. The early
+another macro is narrower than 32 um, so every row gets its taps. The early
 sign-off run found every cell within reach of a tap.
 
 Placement rules
@@ -263,40 +255,51 @@ placed and on the routed block.
 Results
 -------
 
-The first placement and global route of netlist ``n3`` (run ``r29``):
+The first placement of the frozen netlist and its global route (run
+``r66``, with the placement of ``r65``; ``make check_floorplan`` and ``make
+groute``). Rows are numbered from the north, and each share is the nets
+that cross the middle of the row in that channel over its vertical tracks
+on met2 and met4.
 
 ================= ======== ==================================================
 Region            Density  Crossing nets / tracks at the middle of each row
 ================= ======== ==================================================
-West column       57.7%    513/1245 (41%), 571/1245 (46%), 585/1245 (47%)
-Gap 1             2.8%     101/153 (66%), 140/153 (92%), 146/153 (95%)
-Gap 2             27.9%    92/166 (55%), 133/166 (80%)
-East margin       30.3%    55/108 (51%), 42/108 (39%)
-North strip       55.7%
-Strip A           37.4%
-Strip B           41.8%
+West column       59.4%    678/1259 (54%), 499/1259 (40%), 649/1259 (52%)
+Gap 1             2.3%     56/153 (37%), 117/153 (76%), 141/153 (92%)
+Gap 2             19.5%    110/166 (66%), 154/166 (93%)
+East margin       32.3%    65/95 (68%), 64/95 (67%)
+North strip       54.6%
+Strip A           35.9%
+Strip B           34.6%
 South band        53.7%
-South-east slot   57.5%
+South-east slot   59.0%    1181/2241 (53%) at row 3, with gap 2 and the
+                           east margin
 ================= ======== ==================================================
 
-Placement adds 7.8% of cell area in buffers and larger cells, to a
-utilization of 49.8% of the open area. Global routing leaves 9% of the die
-above its capacity and 62 gcell edges short of free tracks, the worst at
-158%, mostly along strips A and B and in gap 1 (the congestion map is
-written next to the global route). At ss_100C_1v60 with ideal clocks the
-worst setup slack is +1.03 ns after placement and +0.38 ns after global
-route, with no failing endpoint. The worst hold slack is +0.26 ns.
+Placement brings the cells to 49.9% of the open area. Global routing finds
+8% of the die asking for more than detailed routing can fill, up to 179%
+at the south end of gap 2 beside row 2, with no gcell edge short of free
+tracks. The congestion markers lie along the north strip, strips A and B,
+the gaps and the south band, and round the south-east slot.
+
+At ss_100C_1v60 with ideal clocks the worst setup slack is +0.61 ns after
+placement and -3.68 ns after global route (-30.8 ns in all), and the worst
+hold slack is +0.26 ns. The worst path at global route runs from
+evaluate's walk into its window. On it an ``a21boi_0`` in strip A drives
+its one load in strip B, 446 um to the south across row 2, and the route
+goes round the macros through a gap, which takes 6.05 ns. This is the
+same spread of one unit over both sides of a row that fills the gaps.
+Timing repair after the clock trees buffers such nets. The clock tree stage
+ends at +0.42 ns, and sign-off reads +0.384 ns on the routed block.
 
 Open points:
 
-* Gap 1 carries 92 and 95% of its tracks at rows 2 and 3, and gap 2 80% at
-  row 2, above the 70% budget. The floorplan trades them against the 60%
-  density limit. On netlist ``n4`` the first placement left 1,129 short
-  gcell edges where ``n3`` left 62, so the margin is thin (Layout runs, r33
-  to r35).
-* The clock gates' scan enables (``SCE``) are fed only by ``test_mode``, which
-  the flow's constraints leave free, so the floorplan check counts them as
-  unconstrained endpoints until the constraints bound them.
+* Gap 2 carries 93% of its tracks beside row 2, and gap 1 92% beside row 3
+  and 76% beside row 2, above the 70% budget. Half to two thirds of each gap
+  is the designed buses, and the rest is logic of one unit spread over both
+  sides of a row. The floorplan trades them against the 60% density limit
+  (Layout runs, r13, r14, r41 and r63), and the detailed route closes with
+  the present gaps.
 
 Scan chains
 -----------

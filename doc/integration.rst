@@ -326,7 +326,9 @@ The abstract leaves a channel open along each of them (see `Outline and
 pins`_). Seven of these tracks, x = 2,604.06 to 2,631.66 um, cross the
 keep-out, which the block keeps clear with routing blockages rather than
 metal. A chip that keeps its own wires out of the keep-out must leave those
-seven out.
+seven out. The blockages reach on to the die's east edge, so the two tracks
+east of the core (x = 2,636.26 and 2,640.86 um) pass over the blocked
+corner as well.
 
 SRAM timing
 -----------

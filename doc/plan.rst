@@ -517,7 +517,7 @@ same cycle.
 Clock structure
 ---------------
 
-The ``core_clk`` tree serves about 5,000 registers and the 16 SRAM clock pins
+The ``core_clk`` tree serves 13,908 registers and the 16 SRAM clock pins
 from a pin on the north edge, centre. Its nets above the leaf buffers run on
 met3 and met4. The SRAM clock pins are balanced with the capture registers,
 because the half-cycle read path loses whatever the SRAM clock arrives late,

@@ -113,15 +113,16 @@ route and not built further (its record gives each one). r64 rebuilt
 the block from an empty build folder on another machine and gave the
 same final figures as r62. r66 is ``make signoff`` from a clean checkout
 of commit c351dde, with the same final DEF as r65, and is the run of
-record. r53 and r61 went
-to a whole sign-off from the working tree, r57 is the first ``make
-signoff`` from a clean checkout, and r62 the one of record. r55 ran in a
-separate work tree and was not taken over. Its DRC figure is the router's
-count in the eco stage. r59 was a trial on a copy of r58's ``droute``
-database and was not built further.
+record. r53 and r61 went to a whole sign-off from the working tree. r57
+was the first ``make signoff`` from a clean checkout, and r62 was the run
+of record until r66. r55 ran in a separate work tree and was not taken
+over. Its DRC figure is the router's count in the eco stage. r59 was a
+trial on a copy of r58's ``droute`` database and was not built further.
 
 From r33 on, each run goes through the scan stitch, the clock trees and the
-route stage (``make route``), on the r29 floorplan. Overflow is then that of
+route stage (``make route``), on the r29 floorplan with the changes that
+the Change column gives (the north strip from r44, the east margin from
+r50). Overflow is then that of
 the global route after the clock trees, and DRC counts the router's spacing
 and short faults at the end, without the overlap markers that the macro pin
 vias leave in its own wiring check. Sign-off figures of these runs, from
