@@ -87,3 +87,8 @@ max = 0
 [[goal]]
 figure = "bench_cycles_per_footprint"
 max = 1.01
+
+# Outline of the frozen RTL at 45% starting utilization: 2,645.00 x 1,659.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 4389000
