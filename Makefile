@@ -38,6 +38,18 @@ $(call STAGE_DB,floorplan): $(STAMPS)/floorplan.sum $(RULE_DIR)/done
 	$(call pnr_run,flow/floorplan.tcl,$(@D)/floorplan.log)
 floorplan: $(call STAGE_DB,floorplan)
 
+# Supply sources of the sign-off drop analysis
+# signoff/silkmoth_hpm.power.toml is generated from the floorplan's met5
+# straps by make power_sources. Each run of make signoff writes it again into
+# the build, and the sign-off command's rebuilt check holds the two equal.
+POWER_SOURCES = signoff/$(DESIGN_NAME).power.toml
+BUILT_POWER_SOURCES = $(FLOW_BUILD)/floorplan/power_sources.toml
+$(BUILT_POWER_SOURCES): $(call STAGE_DB,floorplan) scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(FLOW_BUILD)/floorplan/$(DESIGN_NAME).def --out $@
+.PHONY: power_sources
+power_sources: $(BUILT_POWER_SOURCES)
+	cp $(BUILT_POWER_SOURCES) $(POWER_SOURCES)
+
 # Scan flops
 SCAN_SCRIPTS = flow/scan_swap.tcl flow/scan_twin.tcl
 $(STAMPS)/scan_swap.sum: $(STAMPS)/floorplan.sum FORCE
@@ -155,7 +167,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff_run scan_check reset_x_check reset_x_check_fails check_skew check_skew_fails \
   check_rules check_rules_fails check_floorplan_final handoff
 .PHONY: signoff signoff_run check_floorplan_final
-signoff_run: $(FINAL_GDS)
+signoff_run: $(FINAL_GDS) $(BUILT_POWER_SOURCES)
 	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full $(SIGNOFF_FLAGS)
 
 signoff: $(FINAL_GDS)

@@ -1,10 +1,14 @@
-include = "signoff/silkmoth_hpm.limits.toml"
+include = ["signoff/silkmoth_hpm.limits.toml", "signoff/silkmoth_hpm.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/synth/silkmoth_hpm.v"
 def = "build/flow/final/silkmoth_hpm.def"
 gds = "build/flow/final/silkmoth_hpm.gds"
+
+[[rebuilt]]
+committed = "signoff/silkmoth_hpm.power.toml"
+built = "build/flow/floorplan/power_sources.toml"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
