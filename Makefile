@@ -152,6 +152,7 @@ include scripts/rule_check.mk
 include scripts/skew.mk
 include tools/xcheck.mk
 include flow/handoff.mk
+include scripts/abstract.mk
 
 # Floorplan targets on the final layout
 check_floorplan_final: $(call STAGE_DB,route)
@@ -165,7 +166,7 @@ check_floorplan_final: $(call STAGE_DB,route)
 # it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff_run scan_check reset_x_check reset_x_check_fails check_skew check_skew_fails \
-  check_rules check_rules_fails check_floorplan_final handoff
+  check_rules check_rules_fails check_floorplan_final handoff check_abstract check_abstract_fails
 .PHONY: signoff signoff_run check_floorplan_final
 signoff_run: $(FINAL_GDS) $(BUILT_POWER_SOURCES)
 	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full $(SIGNOFF_FLAGS)

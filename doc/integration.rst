@@ -360,3 +360,77 @@ saying that a figure of the view that ends at an SRAM (the ``core_clk``
 ``minimum_period``, ``min_clock_tree_path`` or ``max_clock_tree_path``) is an
 estimate. On r65 that holds for the upper ``core_clk`` latency of the slow and
 typical views.
+
+Reading the views
+-----------------
+
+The views of run r66 (commit c351dde) were read back as the chip team would
+read them, each view in a session of its own. ``make check_abstract``
+compares the abstract with the routed DEF and the GDS, and
+``make check_abstract_fails`` sees it refuse bad copies; both run in
+``make signoff`` after ``handoff``. The other readings were made with
+scratch scripts.
+
+=================== ============================================= ==============================================
+View                Read                                          Found
+=================== ============================================= ==============================================
+``.lef``            ``check_abstract`` against the final DEF and  PASS: size, 291 pins with their directions and
+                    the GDS                                       uses, 409 rectangles, 409 GDS pin shapes and
+                                                                  291 labels, 0 mismatches
+``_<corner>.lib``   alone in ``sta`` with the kit's cells of its  loads with 0 warnings at all three corners;
+                    corner, on an instance of the block           arcs below
+``_func.sdc``,      on ``silkmoth_hpm.v`` with the kit's cells    0 warnings in all six sessions, so no
+``_shift.sdc``      and the SRAM view of ``build/flow/rules``,    unmatched object; clocks 12.5, 25 and 20 ns
+                    one session per corner and mode               (func), 50 ns (shift)
+``rule_check.rpt``  its summary and track list                    rules 1, 2 and 3 PASS with 0 faults each;
+                                                                  131 of 575 reserved tracks free
+=================== ============================================= ==============================================
+
+``check_setup`` lists three endpoints with no clocked check in both modes,
+the D pins of the first stages of the three reset synchronizers. The
+``set_max_delay`` of 12.5 ns from the reset ports covers them (+11.90 ns
+at ss_100C_1v60 without parasitics).
+
+The arcs are read with no transition at the pins and 10 fF set on
+``map_valid``, to which the timer adds the view's pin capacitance of 3.3 fF.
+The slow figures equal those of `Timing views`_ and `Clocks`_:
+
+========================== ============== ============== ==============
+Arc (ns)                   ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+========================== ============== ============== ==============
+``map_valid`` late, fall   6.259          3.383          2.221
+``map_valid`` early, rise  6.198          3.348          2.198
+``map_ready`` setup, fall  0.358          0.045          -0.121
+``map_ready`` hold, rise   3.904          2.168          1.430
+``core_clk`` latency       4.512 to 5.034 2.497 to 2.757 1.624 to 1.786
+``cfg_clk`` latency        0.918 to 0.945 0.532 to 0.546 0.371 to 0.385
+``pt_clk`` latency         1.350 to 1.394 0.732 to 0.765 0.490 to 0.517
+``core_clk`` min. period   12.09          6.43           4.18
+``cfg_clk`` min. period    9.02           4.73           3.06
+``pt_clk`` min. period     6.46           3.45           2.28
+========================== ============== ============== ==============
+
+The abstract holds what `Outline and pins`_, `Supply`_, `Keep-out`_ and
+`Reserved tracks`_ describe:
+
+================ ==============================================================
+Part             Found in the LEF
+================ ==============================================================
+Pins by side     the five groups of `Outline and pins`_ with the same counts,
+                 layers and spans; no pin on met4
+Keep-out         no obstruction on met1 to met4 in (2,308.36, 0.00) to
+                 (2,645.00, 339.00); nwell, pwell and li1 are blocked over the
+                 whole die, keep-out included, and met5 there except the lanes
+Reserved tracks  131 channels 0.90 um wide over the whole height, centred on
+                 x = 0.46 + 4.60 k, the same tracks as the rule check's free
+                 list (97, 12, 13 and 9 in its four groups)
+Supply lanes     60 ``VDD`` and 60 ``VSS`` straps; both lanes of every strap
+                 open to the west and east edges, and these 240 lanes are all
+                 the met5 left open (3,532.8 um2). The straps themselves lie
+                 under the met5 obstruction, so they are reached at their ends
+Signal pins      all 289 lie under their layer's obstruction, reached from the
+                 die edge
+================ ==============================================================
+
+Not read: the SPEF files and the power-aware netlist, and the GDS beyond its
+outline, pin shapes and labels.
