@@ -82,7 +82,8 @@
       "+test=out_of_grid",
       "+test=markers",
       "+test=overflow",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

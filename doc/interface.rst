@@ -171,7 +171,7 @@ ENABLE cleared while a frame runs              the frame finishes; the block the
 ENABLE cleared while waiting for a frame       the write side closes and the block goes idle
 w1c of ABORTED in the cycle an abort sets it   ABORTED stays set
 two points on one cell in consecutive cycles   both are added, in order
-================================================ ================================================
+============================================== ==================================================
 
 Resets
 ~~~~~~
@@ -197,3 +197,28 @@ Reset port       Effect
 
 Each reset must be held low for at least 4 cycles of its own clock. A
 transfer may be offered in the first cycle after the synchronized reset ends.
+
+Test mode
+---------
+
+``test_mode`` is for scan test, and may rise at any time. With ``scan_en``
+high as well the scan chains shift (:doc:`plan`, Clocks and modes). With
+``test_mode`` high, whatever ``scan_en``:
+
+================== ==========================================================
+Part               In test mode
+================== ==========================================================
+gated clocks       every clock gate is open, whatever its enable: each gated
+                   clock runs with its source clock (``core_clk`` or
+                   ``pt_clk``) from the first rising edge after a low phase of
+                   that clock with ``test_mode`` high
+SRAMs              neither port of any of the eight macros is selected
+                   (``csb0`` and ``csb1`` high at every clock edge from the
+                   rise of ``test_mode``), so no word is read or written
+functional ports   not specified: ``pt_ready``, the map stream, the AXI4-Lite
+                   responses, the registers and the counters may take any
+                   value, and a frame in progress is lost
+leaving test mode  the state is not specified until all three resets have
+                   acted, each held for at least its minimum length; the
+                   block then works as after power-up
+================== ==========================================================

@@ -96,7 +96,7 @@ Reset            Minimum length              Effect of this reset alone
 
 The minimum length covers the two synchronizer stages with one cycle of margin
 on each side. The FIFO's two sides are reset by a request and acknowledge
-handshake (see `Point FIFO`_), which completes by itself after the reset port
+handshake (see the clock-domain crossings of :doc:`constraints`), which completes by itself after the reset port
 is released, so the port needs no extra length for it. The latency from each
 reset port to the ports that it stops is given in :doc:`interface`.
 
@@ -414,7 +414,8 @@ Unit                         Clock      Job
 ``hpm_regs``                 cfg        AXI4-Lite slave, settings, commit, status, counters
 ``hpm_reciprocal``           core       the shared reciprocal, pipelined
 ``hpm_clock_gate``           any        wrapper of ``sky130_fd_sc_hd__sdlclkp``
-``hpm_sync`` / ``hpm_reset_sync``  any  two-flop synchronizers
+``hpm_sync``                 any        two-flop synchronizer
+``hpm_reset_sync``           any        two-flop reset synchronizer
 ============================ ========== =================================================
 
 The scatter loop
@@ -568,6 +569,9 @@ markers          stray points, a pt_first inside a frame, a missing pt_last
 overflow         sums driven past overflow, the variance floor, large heights
 hazards          rocks near level boundaries at corners, edges and inside,
                  equal slopes over unequal variances, level ground
+test_mode        test_mode high while idle, in the clear, with points and with
+                 map words flowing: every gated clock runs with its clock, no
+                 SRAM port is selected, and frames after the resets are exact
 ================ ==============================================================
 
 Four checks of our own judge the routed block, each with a make target
@@ -588,3 +592,133 @@ Target                 Checks
 ``check_rules``        the three layout rules on the routed block, with the
                        report that goes to chip integration
 ====================== ======================================================
+
+Verification record
+~~~~~~~~~~~~~~~~~~~
+
+The table maps each verification requirement of this plan and of
+:doc:`interface` to the runs that cover it, and says how. Rows V6 to V14 are
+the cases of :doc:`interface` where requests meet. A part marked "Not
+checked" is a miss, with its reason.
+
+=== ========================== ================ ==============================================
+ID  Requirement                Runs             How
+=== ========================== ================ ==============================================
+V1  Each reset alone in        reset_alone      core_rst_n with points flowing and with a map
+    mid-traffic                                 word waiting, pt_rst_n inside a frame and
+                                                while its map is sent, cfg_rst_n with both AXI
+                                                responses waiting and with a map word waiting.
+                                                The monitors hold each reset's latencies to
+                                                those of the interface document; the words sent
+                                                before it, the frame it leaves running and the
+                                                next frame must match the model, with ABORTED,
+                                                ABORT_COUNT and the registers as specified
+V2  An access in the first     reset_alone,     the next frame's points wait at pt_valid
+    cycle after each reset     reset_min        through core_rst_n and pt_rst_n, and the
+    ends                                        source offers one from the first pt_clk cycle
+                                                allowed after pt_rst_n; map_ready stays high
+                                                through the first core_rst_n; a register read
+                                                is offered in the first cfg_clk cycle after
+                                                cfg_rst_n (ROCK_HEIGHT in reset_alone, and
+                                                after each minimum cfg_rst_n alone in
+                                                reset_min's config sweep)
+V3  The resets at their        reset_min (both  all three at 4 cycles of their clocks at
+    minimum length, alone and  sweeps)          power-up; the point sweep takes pt_rst_n and
+    together                                    core_rst_n alone, the config sweep cfg_rst_n
+                                                alone and all three together. A frame after
+                                                each must match the model; a frame cut by
+                                                pt_rst_n near its pt_last may be abandoned or
+                                                mapped, as ABORT_COUNT says, and a mapped one
+                                                is checked too
+V4  From a random start state  reset_min (both  both runs start every register of the RTL and
+                               sweeps), the     every SRAM model word at random
+                               sign-off gate    (+verilator+rand+reset+2, seeds 1 and 2)
+                               simulation       before the minimum resets. Sign-off runs every
+                                                bench run on the synthesized and the final
+                                                netlist from three random starts and from all
+                                                ones; see also V18
+V5  In each cycle of a         reset_min (both  the reset moves one cycle of its clock at a
+    transfer between clocks    sweeps), axi     time: pt_rst_n 0 to 11 pt_clk cycles after
+                                                pt_last, core_rst_n 0 to 7 core_clk cycles
+                                                after the tenth point was taken and after a
+                                                commit, cfg_rst_n 0 to 5 cfg_clk cycles after
+                                                a commit and after a commit that sets ENABLE,
+                                                all three 0 to 7 after the tenth point. The
+                                                pt_rst_n sweep must both abandon and map
+                                                frames, and axi's two sweeps (V13, V9) must
+                                                see both outcomes. Not checked: that the
+                                                core_rst_n and cfg_rst_n sweeps span their
+                                                crossing, which has no outcome at the ports to
+                                                tell
+V6  Meet: read and write of    axi              ORIGIN_X written beside a read of it: the read
+    one register in one cycle                   returns the old value and the write lands; a
+                                                STATUS read beside a w1c of ABORTED shows it
+                                                set, and it then reads clear
+V7  Meet: write of a setting,  axi              AX3's settings are written and committed while
+    or a commit, while a frame                  AX2 runs, with COMMIT_PENDING high; AX2 must
+    runs                                        match its own settings and AX3, after the
+                                                clear, the new ones
+V8  Meet: commit while waiting axi, reset_min   AX1's settings, written while idle, are
+    for a frame, before any                     committed with the write side open: pt_ready
+    pt_first                                    must fall before COMMIT_PENDING does, and AX1
+                                                must match them; reset_min puts core_rst_n and
+                                                cfg_rst_n at each offset after such a commit
+V9  Meet: commit in the cycle  axi              commits 0 to 10 cfg_clk cycles ahead of six
+    in which a pt_first is                      frames' points; each map must match the old or
+    accepted                                    the new settings, both must occur, and after
+                                                an old one the same frame again must take the
+                                                new settings
+V10 Meet: two commits before a axi              two sets written and committed while AX4 runs;
+    clear                                       AX5 must match the second
+V11 Meet: ENABLE cleared while axi              AX6 must finish and match; with AX7's points
+    a frame runs                                waiting, PHASE must read idle and pt_ready
+                                                stay low
+V12 Meet: ENABLE cleared while axi, reset_min   pt_ready high while waiting, low within 3
+    waiting for a frame                         pt_clk cycles of PHASE reading idle, and held
+                                                low for 200 pt_clk cycles; reset_min's config
+                                                sweep clears ENABLE while waiting ahead of six
+                                                of its cfg_rst_n
+V13 Meet: w1c of ABORTED in    axi              a w1c beside a read of STATUS at 32 cfg_clk
+    the cycle an abort sets it                  offsets after an abort marker: ABORTED must
+                                                stay set where the read showed it clear, and
+                                                clear where it showed it set; the sweep must
+                                                meet both
+V14 Meet: two points on one    workload         hits on one cell 1 to 4 points apart, sent in
+    cell in consecutive cycles                  consecutive pt_clk cycles, with every map word
+                                                checked against the model
+V15 Throughput workload, and   workload         full-rate frames with map_ready high; every
+    activity for power                          run fails on pt_ready low inside a frame. The
+                                                figures point_stall_cycles and
+                                                cycles_per_footprint are sign-off goals (at
+                                                most 0 and 1.01), and sign-off's power takes
+                                                this run's activity on the final netlist
+V16 Test mode                  test_mode        test_mode high (scan_en low) for 48 or 64
+                                                core_clk cycles, idle with every enable low,
+                                                in the grid clear, with points flowing and
+                                                with map words flowing. Each clock-gate
+                                                model's gated clock must rise with every rise
+                                                of its source clock, each gate must be seen
+                                                with its enable low, and no SRAM port may be
+                                                selected at any clock edge; frames after the
+                                                resets must match the model. Not checked:
+                                                which RTL gate each sdlclkp cell of a netlist
+                                                stands for (the cells are counted, at least
+                                                12, and a clock gate of another cell would go
+                                                unseen), and test mode with scan_en high (make
+                                                scan_check shifts in it but does not watch the
+                                                SRAM selects)
+V17 Scan shift through every   make scan_check  in shift mode, a random stream through each of
+    chain                      (final netlist)  the eight chains for twice the longest chain
+                                                plus 8 shifts, scan_out compared at every
+                                                shift and each flop read in the stitch's
+                                                order; the target must also refuse a copy with
+                                                two links of chain 0 swapped
+V18 Four-state reset run       make             the kit's cell models in four states from
+                               reset_x_check    unknown registers, the resets at their minimum
+                               (final netlist)  length; the control outputs must be known at
+                                                every falling clock edge for 400 core_clk
+                                                cycles and through an AXI write, read-back and
+                                                STATUS read; make reset_x_check_fails must
+                                                refuse a copy with axi_bvalid's register cut
+                                                from its reset
+=== ========================== ================ ==============================================

@@ -15,6 +15,11 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/rules/sky130_sram_2kbyte_1rw1r_32x512_8_signoff.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
+# The kit's clock gates with a counter of what they did in test mode, for
+# the bench's test_mode run (tb/hpm_test_probe.svh); they behave as the cells.
+[sim]
+models = ["tb/sky130_fd_sc_hd__sdlclkp.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/silkmoth_hpm.sdc"]

@@ -10,6 +10,10 @@ module silkmoth_hpm_tb;
   localparam int TABLE_SIZE = 2048;
   localparam int POINT_LINES = 8192;
   localparam int MAP_LINES = 8192;
+  // hpm_clock_gate instances of the RTL (eight point-FIFO entries, propagate,
+  // bin, normalize and evaluate) and SRAM macros (two in each of four banks)
+  localparam int CLOCK_GATES = 12;
+  localparam int SRAM_MACROS = 8;
 
   // Register map
   localparam logic [7:0] CTRL = 8'h00;
@@ -191,6 +195,8 @@ module silkmoth_hpm_tb;
   logic cfg_reset_level;
   logic pt_reset_level;
   event reset_change;
+  logic test_mode_level;
+  event test_mode_change;
 
   initial begin
     axi_master = '0;
@@ -202,6 +208,7 @@ module silkmoth_hpm_tb;
     core_reset_level = 1'b0;
     cfg_reset_level = 1'b0;
     pt_reset_level = 1'b0;
+    test_mode_level = 1'b0;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     pt_rst_n = 1'b0;
@@ -254,6 +261,10 @@ module silkmoth_hpm_tb;
     core_rst_n = core_reset_level;
     cfg_rst_n = cfg_reset_level;
     pt_rst_n = pt_reset_level;
+  end
+
+  always @(test_mode_change) begin
+    test_mode = test_mode_level;
   end
 
   // Case files
@@ -655,6 +666,21 @@ module silkmoth_hpm_tb;
       r_seen = 1'b0;
       r_waiting = 1'b0;
       ar_stall = 0;
+    end
+  end
+
+  // A closing of the write side, seen at the pins while a step watches
+  bit close_watch;
+  bit close_seen;
+
+  initial begin
+    close_watch = 1'b0;
+    close_seen = 1'b0;
+  end
+
+  always @(posedge pt_clk) begin
+    if (close_watch && pt_rst_n && !pt_ready) begin
+      close_seen = 1'b1;
     end
   end
 
@@ -1515,14 +1541,16 @@ module silkmoth_hpm_tb;
 
     // A reset near the end of frame x either abandons it or lets its map
     // through. ABORT_COUNT tells which, and frame y must be exact after it.
-    static task automatic either_then(int x, int y, string what);
+    static task automatic either_then(int x, int y, string what, output bit abandoned);
       logic [31:0] data;
       bit alternate_used;
+      abandoned = 1'b0;
       wait_words(MAP_WORDS, 150000, what);
       cfg_cycles(4);
       read_reg(ABORT_COUNT, data);
       if (int'(data[15:0]) == ((expected_aborts + 1) & 32'hFFFF)) begin
         expected_aborts++;
+        abandoned = 1'b1;
         $display("%s: frame abandoned", what);
       end else if (int'(data[15:0]) == (expected_aborts & 32'hFFFF)) begin
         $display("%s: frame mapped", what);
@@ -1561,7 +1589,12 @@ module silkmoth_hpm_tb;
       run_frame(frame_of("MIN0"), "first frame after the minimum resets");
 
       if (sweep == "point") begin
-        // pt_rst_n at each pt_clk offset after pt_last
+        // pt_rst_n at each pt_clk offset after pt_last. The sweep must see
+        // both outcomes, or it did not cross the cycle in which pt_last
+        // reaches the control unit.
+        int abandoned_count;
+        bit abandoned;
+        abandoned_count = 0;
         for (int offset = 0; offset < 12; offset++) begin
           queue_frame(x);
           wait_sent(frame_points(x), 20000, "MINX");
@@ -1571,7 +1604,12 @@ module silkmoth_hpm_tb;
           hold_closed($realtime + (CLEAR_CYCLES - 8) * core_period);
           wait_pt_released();
           queue_frame(y);
-          either_then(x, y, $sformatf("pt_rst_n %0d pt_clk cycles after pt_last", offset));
+          either_then(x, y, $sformatf("pt_rst_n %0d pt_clk cycles after pt_last", offset), abandoned);
+          abandoned_count += abandoned ? 1 : 0;
+        end
+        if (abandoned_count == 0 || abandoned_count == 12) begin
+          fail($sformatf("the pt_rst_n sweep abandoned %0d of 12 frames, so it missed the cycle in which pt_last reaches the control unit",
+                         abandoned_count));
         end
 
         // core_rst_n at each core_clk offset after a point crossed
@@ -1840,10 +1878,17 @@ module silkmoth_hpm_tb;
       end
       expect_frame(frame, "frame on the reset settings");
 
-      // Commit while waiting re-copies the settings
+      // Commit while waiting re-copies the settings: the write side closes
+      // before COMMIT_PENDING falls, and opens again for the frame.
       wait_phase(PHASE_ACCUMULATE, 2000, "waiting for AX1");
+      pt_cycles(12);
+      if (!pt_ready) fail("write side not open while waiting for AX1");
+      close_seen = 1'b0;
+      close_watch = 1'b1;
       commit(1'b1);
       wait_commit_taken("commit while waiting");
+      close_watch = 1'b0;
+      if (!close_seen) fail("commit while waiting: the write side did not close");
       run_frame(frame_of("AX1"), "frame after a commit while waiting");
 
       // Commit during a frame applies to the next one
@@ -1960,7 +2005,10 @@ module silkmoth_hpm_tb;
       end
       expect_no_words("aborts");
 
-      // Commit racing the first point of a frame
+      // Commit racing the first point of a frame. Where the frame ran on the
+      // old settings, the commit must apply to the next one, and the sweep
+      // must see both outcomes.
+      kept = 0;
       for (int k = 0; k < 6; k++) begin
         settings_t now;
         settings_t next;
@@ -1979,8 +2027,17 @@ module silkmoth_hpm_tb;
         expect_map(frame, $sformatf("commit racing pt_first, offset %0d", k), 1'b1, alternate_used);
         $display("commit %0d cfg_clk cycles before pt_first: %s settings", 2 * k, alternate_used ? "new" : "old");
         if (!alternate_used) begin
+          kept++;
           wait_commit_taken("commit after the race");
+          queue_frame(frame);
+          expect_map(frame, $sformatf("frame after the race at offset %0d", k), 1'b0, alternate_used);
+          if (!alternate_used) begin
+            fail($sformatf("commit racing pt_first at offset %0d: the next frame did not take the commit", k));
+          end
         end
+      end
+      if (kept == 0 || kept == 6) begin
+        fail("the commit race did not reach the cycle in which pt_first is accepted");
       end
       expect_counters("end of run");
       expect_no_words("end of run");
@@ -2087,6 +2144,152 @@ module silkmoth_hpm_tb;
       expect_no_words("end of run");
     endtask
 
+    // Test mode
+    // With test_mode high (scan_en stays low) every gated clock must run
+    // with its source clock whatever its enable, and no port of any SRAM may
+    // be selected. The bench cannot name anything inside the design, and the
+    // netlists keep no RTL hierarchy, so the models of the clock-gate cell
+    // (tb/sky130_fd_sc_hd__sdlclkp.sv) and of the SRAM count what their pins
+    // did (tb/hpm_test_probe.svh), and the checks below judge the counts.
+    // On the RTL and the mutants each of the RTL's twelve hpm_clock_gate
+    // instances is one model, named by its path. On a netlist each sdlclkp_1,
+    // _2 or _4 cell is one model under the netlist's own names, so there the
+    // check cannot tell which RTL gate a cell stands for, and a clock gate
+    // of another cell type would go unseen (fewer than twelve models fail
+    // the run). The SRAM check is the same on every form. What the
+    // functional ports do in test mode is not specified, so their checks
+    // stand aside from the rise of test_mode until all three resets have
+    // acted again. All three follow each stretch, and after each of the
+    // last three stretches a frame must match the model.
+    static function automatic void set_test_mode(logic level);
+      test_mode_level = level;
+      -> test_mode_change;
+    endfunction
+
+    // Hold test_mode high for cycles core_clk cycles with scan_en low, with
+    // whatever runs at the time. busy asks that some SRAM port was selected
+    // in the cycles just before, so that the stretch cuts into live accesses.
+    static task automatic test_mode_stretch(string what, int cycles, bit busy);
+      longint selects_before;
+      int opened;
+      selects_before = hpm_test_probe::sram_selects;
+      core_cycles(8);
+      if (busy && hpm_test_probe::sram_selects == selects_before) begin
+        fail($sformatf("test mode (%s): no SRAM port was selected before test_mode rose", what));
+      end
+      // Changes fall a quarter period after a core_clk edge, clear of every
+      // edge of the three clocks.
+      @(posedge core_clk);
+      #(core_period / 4);
+      core_checks = 1'b0;
+      cfg_checks = 1'b0;
+      pt_checks = 1'b0;
+      counters_known = 1'b0;
+      hpm_test_probe::sram_edges = 0;
+      hpm_test_probe::sram_selected = 0;
+      hpm_test_probe::sram_first = "";
+      hpm_test_probe::sram_window = 1'b1;
+      set_test_mode(1'b1);
+      // Each gate's latch takes SCE in the low phase of its clock.
+      pt_cycles(2);
+      @(posedge core_clk);
+      #(core_period / 4);
+      hpm_test_probe::clear_gates();
+      hpm_test_probe::gate_window = 1'b1;
+      core_cycles(cycles);
+      #(core_period / 4);
+      hpm_test_probe::gate_window = 1'b0;
+      pt_cycles(1);
+      @(posedge core_clk);
+      #(core_period / 4);
+      set_test_mode(1'b0);
+      hpm_test_probe::sram_window = 1'b0;
+
+      opened = 0;
+      for (int i = 0; i < hpm_test_probe::gates && i < hpm_test_probe::MOST_GATES; i++) begin
+        if (hpm_test_probe::gate_source[i] < cycles / 2) begin
+          fail($sformatf("test mode (%s): clock gate %s saw %0d source clock edges in %0d core_clk cycles",
+                         what, hpm_test_probe::gate_name[i], hpm_test_probe::gate_source[i], cycles));
+        end else if (hpm_test_probe::gate_gated[i] != hpm_test_probe::gate_source[i]) begin
+          fail($sformatf("test mode (%s): clock gate %s is not open: its gated clock rose %0d times in %0d source clock cycles",
+                         what, hpm_test_probe::gate_name[i], hpm_test_probe::gate_gated[i], hpm_test_probe::gate_source[i]));
+        end else begin
+          opened++;
+        end
+      end
+      if (hpm_test_probe::sram_edges < longint'(2 * SRAM_MACROS * cycles)) begin
+        fail($sformatf("test mode (%s): only %0d SRAM port clock edges in %0d cycles", what, hpm_test_probe::sram_edges, cycles));
+      end
+      if (hpm_test_probe::sram_selected != 0) begin
+        fail($sformatf("test mode (%s): an SRAM port was selected at %0d of %0d port clock edges, first %s",
+                       what, hpm_test_probe::sram_selected, hpm_test_probe::sram_edges, hpm_test_probe::sram_first));
+      end
+      $display("test mode (%s): %0d of %0d clock gates open, an SRAM port selected at %0d of %0d port clock edges",
+               what, opened, hpm_test_probe::gates, hpm_test_probe::sram_selected, hpm_test_probe::sram_edges);
+    endtask
+
+    static task automatic test_test_mode();
+      settings_t a;
+      load_cases("reset_alone");
+      a = frame_settings(frame_of("RC0"));
+      power_on(1'b0);
+      if (hpm_test_probe::gates < CLOCK_GATES || hpm_test_probe::gates > hpm_test_probe::MOST_GATES) begin
+        fail($sformatf("%0d clock-gate models in the design, expected at least %0d: a gate of another cell would escape the test-mode check",
+                       hpm_test_probe::gates, CLOCK_GATES));
+      end
+      if (hpm_test_probe::srams != SRAM_MACROS) begin
+        fail($sformatf("%0d SRAM models in the design, expected %0d", hpm_test_probe::srams, SRAM_MACROS));
+      end
+      for (int i = 0; i < hpm_test_probe::MOST_GATES; i++) begin
+        hpm_test_probe::gate_enable_low[i] = 0;
+        if (i < hpm_test_probe::gates) begin
+          $display("test mode: clock gate %s", hpm_test_probe::gate_name[i]);
+        end
+      end
+
+      // Idle after reset with ENABLE clear: every enable low
+      test_mode_stretch("idle", 48, 1'b0);
+      power_on(1'b1);
+
+      // The grid clear, port 0 of every SRAM writing
+      write_settings(a);
+      commit(1'b1);
+      wait_phase(PHASE_CLEAR, 200, "clear before test mode");
+      test_mode_stretch("grid clear", 48, 1'b1);
+      power_on(1'b0);
+      write_settings(a);
+      commit(1'b1);
+      run_frame(frame_of("RC1"), "frame after test mode in the clear");
+
+      // Points flowing: FIFO entries written, SRAM reads and writes of the
+      // scatter
+      queue_frame(frame_of("RC0"));
+      wait_sent(150, 20000, "points before test mode");
+      test_mode_stretch("points flowing", 64, 1'b1);
+      source_queue.delete();
+      power_on(1'b1);
+      write_settings(a);
+      commit(1'b1);
+      run_frame(frame_of("RC3"), "frame after test mode in accumulate");
+
+      // Map words flowing: both ports of every SRAM reading
+      queue_frame(frame_of("RC2"));
+      wait_words(300, 150000, "map before test mode");
+      test_mode_stretch("map words flowing", 64, 1'b1);
+      power_on(1'b0);
+      write_settings(a);
+      commit(1'b1);
+      run_frame(frame_of("RC1"), "frame after test mode in evaluate");
+
+      for (int i = 0; i < hpm_test_probe::gates && i < hpm_test_probe::MOST_GATES; i++) begin
+        if (hpm_test_probe::gate_enable_low[i] == 0) begin
+          fail($sformatf("clock gate %s never had its enable low in test mode, so its test enable went unchecked",
+                         hpm_test_probe::gate_name[i]));
+        end
+      end
+      expect_no_words("end of run");
+    endtask
+
     static task automatic run_frames(string name, string tags);
       int frame;
       bit first;
@@ -2140,6 +2343,7 @@ module silkmoth_hpm_tb;
       "markers": Steps::test_markers();
       "overflow": Steps::run_frames("overflow", "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8 OV9 OVA OVB");
       "hazards": Steps::run_frames("hazards", "HZ0 HZ1 HZ2 HZ3 HZ4");
+      "test_mode": Steps::test_test_mode();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     Steps::finish_run();

@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "tb/hpm_test_probe.svh"
 // Bench model of the 2 kbyte 1rw1r SRAM macro, quiet and strict about unknown data
 module sky130_sram_2kbyte_1rw1r_32x512_8 #(
   parameter int NUM_WMASKS = 4,
@@ -59,6 +60,29 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
   always @(posedge clk1) begin
     csb1_reg = csb1;
     addr1_reg = addr1;
+  end
+
+  // Each port's select at each rise of its clock, for the bench's test-mode
+  // check (tb/hpm_test_probe.svh)
+  string port0_name = "";
+  string port1_name = "";
+
+  initial begin
+    port0_name = $sformatf("%m port 0");
+    port1_name = $sformatf("%m port 1");
+    hpm_test_probe::add_sram();
+  end
+
+  always @(posedge clk0) begin
+    if (csb0 !== 1'b1 || hpm_test_probe::sram_window) begin
+      hpm_test_probe::sram_edge(port0_name, csb0, $realtime);
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (csb1 !== 1'b1 || hpm_test_probe::sram_window) begin
+      hpm_test_probe::sram_edge(port1_name, csb1, $realtime);
+    end
   end
 
   // Read data hold ends
