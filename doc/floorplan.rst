@@ -292,6 +292,12 @@ same spread of one unit over both sides of a row that fills the gaps.
 Timing repair after the clock trees buffers such nets. The clock tree stage
 ends at +0.42 ns, and sign-off reads +0.384 ns on the routed block.
 
+.. figure:: routed_layout.png
+
+   The routed block of run r66 from its GDS: met1 in blue, met2 in red, met3
+   in green and met4 in violet, the SRAMs outlined. ``make layout_picture``
+   writes it.
+
 Open points:
 
 * Gap 2 carries 93% of its tracks beside row 2, and gap 1 92% beside row 3
