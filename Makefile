@@ -87,7 +87,7 @@ $(call STAGE_DB,scan): $(STAMPS)/scan.sum $(call STAGE_DB,place)
 scan: $(call STAGE_DB,scan)
 
 # Clock trees and timing repair
-CTS_SCRIPTS = flow/clock_tree.tcl flow/corners.tcl flow/kit_padding.tcl
+CTS_SCRIPTS = flow/clock_tree.tcl flow/corners.tcl flow/kit_padding.tcl flow/clock_window.tcl
 $(STAMPS)/cts.sum: $(STAMPS)/scan.sum $(FLOW_SDC) FORCE
 	$(call content_stamp,$(CTS_SCRIPTS),$(CTS_SCRIPTS) $(FLOW_SDC) $(STAMPS)/scan.sum)
 $(call STAGE_DB,cts): $(STAMPS)/cts.sum $(call STAGE_DB,scan)
@@ -98,7 +98,7 @@ cts: $(call STAGE_DB,cts)
 # Detailed route
 # Global and detailed route, antenna and timing repair, and the clock nets
 # above the leaf buffers routed again on the clock layers.
-DROUTE_SCRIPTS = flow/detail_route.tcl flow/corners.tcl flow/kit_padding.tcl flow/upper_clock_nets.tcl $(NET_LAYERS_HOOK)
+DROUTE_SCRIPTS = flow/detail_route.tcl flow/corners.tcl flow/kit_padding.tcl flow/upper_clock_nets.tcl flow/clock_window.tcl $(NET_LAYERS_HOOK)
 $(STAMPS)/droute.sum: $(STAMPS)/cts.sum FORCE
 	$(call content_stamp,$(DROUTE_SCRIPTS),$(DROUTE_SCRIPTS) $(STAMPS)/cts.sum)
 $(call STAGE_DB,droute): $(STAMPS)/droute.sum $(call STAGE_DB,cts)
@@ -109,7 +109,7 @@ droute: $(call STAGE_DB,droute)
 # Routing ECO
 # Timing repair after the clock nets' second route, and the router's last
 # violations routed again net by net.
-ECO_SCRIPTS = flow/route_eco.tcl flow/eco_corners.tcl flow/kit_padding.tcl flow/upper_clock_nets.tcl $(NET_LAYERS_HOOK)
+ECO_SCRIPTS = flow/route_eco.tcl flow/eco_corners.tcl flow/kit_padding.tcl flow/upper_clock_nets.tcl flow/clock_window.tcl $(NET_LAYERS_HOOK)
 $(STAMPS)/eco.sum: $(STAMPS)/droute.sum FORCE
 	$(call content_stamp,$(ECO_SCRIPTS),$(ECO_SCRIPTS) $(STAMPS)/droute.sum)
 $(call STAGE_DB,eco): $(STAMPS)/eco.sum $(call STAGE_DB,droute)

@@ -95,6 +95,48 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# cfg_clk against core_clk
+# cfg_clk is core_clk divided by two outside the block, and every path
+# between the two is timed as synchronous, but its tree is a fifth as deep
+# (0.9 against 4.5 to 5.0 ns at the slow corner in r66). Clock delay cells at
+# its root bring the middle of its register arrivals to that of core_clk at
+# the slow corner, one cell at a time, so that the chip may bring the
+# cfg_clk edge early or late by about the same amount. In r67 four cells made
+# up 3.3 ns, and at the fast corner they brought the cfg_clk registers to 1.65
+# to 1.85 ns against 1.58 to 1.89 ns for core_clk (placement estimates).
+proc clock_middle {clock} {
+  with_output_to_variable text {report_clock_latency -clock [get_clocks $clock] -corner slow}
+  if {![regexp {rise -> rise.*?\n\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $text -> earliest latest]} {
+    error "no rising latency of $clock in: $text"
+  }
+  return [expr {($earliest + $latest) / 2.0}]
+}
+set block [ord::get_db_block]
+set cfg_pin [$block findBTerm cfg_clk]
+set pin_box [$cfg_pin getBBox]
+set chain_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set chain_y [expr {[$pin_box yMin] / double($dbu) - $::env(WINDOW_CELL_OFFSET)}]
+estimate_parasitics -placement
+set delay_cells 0
+set step 0.0
+set gap [expr {[clock_middle core_clk] - [clock_middle cfg_clk]}]
+puts [format "cfg_clk trails core_clk by %.3f ns at the slow corner" $gap]
+while {$gap > $step / 2.0 && $delay_cells < $::env(WINDOW_CELL_LIMIT)} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports cfg_clk]] -filter "direction == input"]
+  insert_buffer -buffer_cell $::env(WINDOW_CELL) -load_pins $loads -location [list $chain_x $chain_y] \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+  foreach load $loads {
+    [[$block findITerm [get_full_name $load]] getNet] setSigType CLOCK
+  }
+  incr delay_cells
+  estimate_parasitics -placement
+  set before $gap
+  set gap [expr {[clock_middle core_clk] - [clock_middle cfg_clk]}]
+  set step [expr {$before - $gap}]
+}
+puts [format "cfg_clk delay cells: %d, cfg_clk now trails core_clk by %.3f ns at the slow corner" $delay_cells $gap]
+source flow/clock_window.tcl
+
 # Timing repair
 estimate_parasitics -placement
 repair_design

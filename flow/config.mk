@@ -75,6 +75,12 @@ export CTS_BUFFER_DISTANCE ?= 400
 export CTS_SINK_SLEW ?= 0.16
 export SETUP_MARGIN ?= 0.1
 export HOLD_MARGIN ?= 0.05
+export WINDOW_CELL ?= sky130_fd_sc_hd__clkdlybuf4s50_2
+export WINDOW_CELL_LIMIT ?= 12
+export WINDOW_CELL_OFFSET ?= 20
+export WINDOW_MARGIN ?= 0.6
+export WINDOW_SETUP_UNCERTAINTY ?= 0.4
+export WINDOW_HOLD_UNCERTAINTY ?= 0.05
 
 # Global route
 export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1

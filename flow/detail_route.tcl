@@ -3,6 +3,7 @@ read_db $::env(FLOW_BUILD)/cts/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source flow/clock_window.tcl
 source $::env(RULE_DIR)/routing_layers.tcl
 set_extraction_rules_file $::env(REPAIR_EXTRACTION_RULES)
 source $::env(RULE_DIR)/padding.tcl

@@ -1,6 +1,6 @@
-# core_clk skew and SRAM read hold of the routed block at one corner
+# core_clk skew, SRAM read hold and the cfg_clk window of the routed block at one corner
 
-foreach name {SKEW_CORNER SKEW_DB SKEW_SPEF SKEW_REPORT SKEW_LIMIT READ_HOLD_CORNERS SRAM_DATA_HOLD READ_HOLD_GUARD
+foreach name {SKEW_CORNER SKEW_DB SKEW_SPEF SKEW_REPORT SKEW_LIMIT WINDOW_LIMIT READ_HOLD_CORNERS SRAM_DATA_HOLD READ_HOLD_GUARD
     KIT_ROOT RULE_DIR MACRO_NAME FLOW_SDC} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
@@ -27,6 +27,87 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Alignment window of cfg_clk
+# The chip may bring a cfg_clk edge early or late against core_clk at the
+# pins by as much as the paths between the two trees leave. An early edge
+# eats hold from cfg_clk to core_clk and setup back, a late one the other two.
+# Slacks are those of the constraints, with their derates and uncertainty,
+# on paths from a register to a register or clock gate.
+proc worst_slack {from_clock to_clock delay} {
+  set worst ""
+  set ends [find_timing_paths -from [all_registers -clock $from_clock -clock_pins] -to [get_clocks $to_clock] \
+    -path_delay $delay -group_path_count 200 -endpoint_path_count 1]
+  foreach end $ends {
+    if {[get_property [$end pin] is_port]} {
+      continue
+    }
+    set slack [expr {[$end slack] * 1e9}]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [$end pin]]]
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay path from $from_clock registers to $to_clock"
+  }
+  return $worst
+}
+set window_limit $::env(WINDOW_LIMIT)
+set window {}
+foreach {side hold_from hold_to setup_from setup_to} {early cfg_clk core_clk core_clk cfg_clk late core_clk cfg_clk cfg_clk core_clk} {
+  set hold [worst_slack $hold_from $hold_to min]
+  set setup [worst_slack $setup_from $setup_to max]
+  dict set window $side [list $hold $setup]
+}
+set window_lines [list "" "cfg_clk alignment window at $corner (limit $window_limit ns on each side)" ""]
+lappend window_lines [format "%-6s %-22s %8s  %-22s %8s  %s" Side "Hold" Slack "Setup" Slack "Bound by"]
+set window_failed {}
+foreach side {early late} {
+  lassign [dict get $window $side] hold setup
+  set hold_name [expr {$side eq "early" ? "cfg_clk to core_clk" : "core_clk to cfg_clk"}]
+  set setup_name [expr {$side eq "early" ? "core_clk to cfg_clk" : "cfg_clk to core_clk"}]
+  set bound [expr {[lindex $hold 0] <= [lindex $setup 0] ? $hold : $setup}]
+  lappend window_lines [format "%-6s %-22s %8.3f  %-22s %8.3f  %s" $side $hold_name [lindex $hold 0] \
+    $setup_name [lindex $setup 0] [lindex $bound 1]]
+  dict set window $side [lindex $bound 0]
+  if {[lindex $bound 0] < $window_limit} {
+    lappend window_failed [format "FAIL window %s %s %.3f ns under %.3f ns at %s" $corner $side [lindex $bound 0] \
+      $window_limit [lindex $bound 1]]
+  }
+}
+lappend window_lines "" [format "Window %.3f ns early, %.3f ns late" [dict get $window early] [dict get $window late]]
+
+# Hold buffers between the two clocks
+# The repair names its hold buffers hold*. One counts here when a register
+# of one clock starts a path through it and a register of the other ends one.
+proc register_clocks {cells} {
+  set names {}
+  foreach cell $cells {
+    if {![get_property $cell is_sequential]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        foreach clock [get_property $pin clocks] {
+          dict set names [get_name $clock] 1
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+set cross_hold 0
+set hold_cells [get_cells -quiet hold*]
+foreach cell $hold_cells {
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set from [register_clocks [get_fanin -to $input -flat -only_cells -startpoints_only]]
+  set to [register_clocks [get_cells -of_objects [get_fanout -from $output -flat -endpoints_only]]]
+  if {("cfg_clk" in $from && "core_clk" in $to) || ("core_clk" in $from && "cfg_clk" in $to)} {
+    incr cross_hold
+  }
+}
+lappend window_lines [format "Hold buffers between cfg_clk and core_clk: %d of %d" $cross_hold [llength $hold_cells]]
 
 # The limits apply to the tree itself, so arrivals are compared without the
 # derates of the constraints.
@@ -236,6 +317,8 @@ if {$corner in $::env(READ_HOLD_CORNERS)} {
 }
 
 # Report
+lappend lines {*}$window_lines
+lappend failed {*}$window_failed
 lappend lines "" {*}$failed
 if {[llength $failed]} {
   lappend lines "Result $corner: FAIL"
