@@ -154,6 +154,14 @@ include tools/xcheck.mk
 include flow/handoff.mk
 include scripts/abstract.mk
 
+# Overflow of the route stage's first global route, by region
+ROUTE_OVERFLOW_REPORT = $(FLOW_BUILD)/droute/overflow_by_region.rpt
+.PHONY: route_overflow
+route_overflow: $(call STAGE_DB,route)
+	python3 scripts/overflow_by_region.py --congestion $(FLOW_BUILD)/droute/congestion_first.rpt \
+	  --def $(FLOW_BUILD)/final/$(DESIGN_NAME).def --macro-lef $(MACRO_LEF) --macro $(MACRO_NAME) \
+	  --out $(ROUTE_OVERFLOW_REPORT)
+
 # Floorplan targets on the final layout
 check_floorplan_final: $(call STAGE_DB,route)
 	CHECK_DEF=$(FLOW_BUILD)/final/$(DESIGN_NAME).def CHECK_GUIDES= CHECK_STAGE=final openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -166,7 +174,7 @@ check_floorplan_final: $(call STAGE_DB,route)
 # it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff_run scan_check reset_x_check reset_x_check_fails check_skew check_skew_fails \
-  check_rules check_rules_fails check_floorplan_final handoff check_abstract check_abstract_fails
+  check_rules check_rules_fails check_floorplan_final route_overflow handoff check_abstract check_abstract_fails
 .PHONY: signoff signoff_run check_floorplan_final
 signoff_run: $(FINAL_GDS) $(BUILT_POWER_SOURCES)
 	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full $(SIGNOFF_FLAGS)

@@ -14,11 +14,25 @@ set reports $::env(FLOW_BUILD)/droute
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+file copy -force $reports/congestion.rpt $reports/congestion_first.rpt
+
+# Timing on global routes
+estimate_parasitics -global_routing
+with_output_to_variable worst {report_worst_slack -max}
+with_output_to_variable total {report_tns}
+set channel [open $reports/global_route_timing.rpt w]
+puts $channel "Before repair, slow and fast corners\n$worst\n$total"
+close $channel
+puts "global route: $worst, $total"
 
 # Timing repair on global routes
-estimate_parasitics -global_routing
+# Setup is repaired first and again after the slew and load repair. That
+# repair buffers nets that meet their limits narrowly, and on the margin
+# paths of evaluate its buffers cost up to 1.2 ns, which a setup repair
+# after it could no longer win back in r67 (-1.2 ns into the detailed route).
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
