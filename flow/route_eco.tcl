@@ -69,17 +69,28 @@ proc violation_nets {report} {
 # A net whose wire is many times longer than its pins' box was routed round
 # a full gap (r50: 3,041 um of wire for pins 160 um apart in gap 1), and its
 # slew then breaks the limit. Such nets are routed again like the nets that
-# the router's check names.
+# the router's check names. A clock net above the leaves gets a tighter
+# bound, since its detour delays a whole branch: in r68 the net from
+# clkbuf_16_7__f_core_clk to two leaves beside bank 2 took 469 um for pins
+# 208 um apart (229 um in r66), and skew at ss rose from 0.52 to 0.80 ns.
 proc detoured_nets {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets {}
+  set clock_nets {}
+  foreach net [upper_clock_nets] {
+    dict set clock_nets [$net getName] 1
+  }
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
     set box [$net getTermBBox]
     set box_length [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]
-    set limit [expr {$::env(DETOUR_RATIO) * $box_length + $::env(DETOUR_ALLOWANCE) * $dbu}]
+    if {[dict exists $clock_nets [$net getName]]} {
+      set limit [expr {$::env(CLOCK_DETOUR_RATIO) * $box_length + $::env(CLOCK_DETOUR_ALLOWANCE) * $dbu}]
+    } else {
+      set limit [expr {$::env(DETOUR_RATIO) * $box_length + $::env(DETOUR_ALLOWANCE) * $dbu}]
+    }
     if {[[$net getWire] getLength] > $limit} {
       lappend nets $net
     }
