@@ -154,6 +154,15 @@ include tools/xcheck.mk
 include flow/handoff.mk
 include scripts/abstract.mk
 
+# Spare tracks in the gaps
+# Free met2 and met4 tracks in gaps 1 and 2 at the middle of each macro row
+# of the routed block, which bound a later metal-only change there.
+SPARE_TRACKS_REPORT = $(FLOW_BUILD)/final/spare_tracks.rpt
+.PHONY: spare_tracks
+spare_tracks: $(call STAGE_DB,route)
+	python3 scripts/spare_tracks.py --def $(FLOW_BUILD)/final/$(DESIGN_NAME).def --macro-lef $(MACRO_LEF) \
+	  --macro $(MACRO_NAME) --out $(SPARE_TRACKS_REPORT)
+
 # Overflow of the route stage's first global route, by region
 ROUTE_OVERFLOW_REPORT = $(FLOW_BUILD)/droute/overflow_by_region.rpt
 .PHONY: route_overflow
@@ -174,7 +183,8 @@ check_floorplan_final: $(call STAGE_DB,route)
 # it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff_run scan_check reset_x_check reset_x_check_fails check_skew check_skew_fails \
-  check_rules check_rules_fails check_floorplan_final route_overflow handoff check_abstract check_abstract_fails
+  check_rules check_rules_fails check_floorplan_final spare_tracks route_overflow handoff check_abstract \
+  check_abstract_fails
 .PHONY: signoff signoff_run check_floorplan_final
 signoff_run: $(FINAL_GDS) $(BUILT_POWER_SOURCES)
 	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full $(SIGNOFF_FLAGS)
