@@ -465,6 +465,99 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   clean_route antenna_split_$round
 }
+
+# Diodes on the clock nets above the leaves
+# A repair diode is a pin of its clock net, and the router reaches it from
+# the net's own layers. Where the diode stands in a gap whose lower tracks
+# the crossing buses fill, the router reached it by a met1 wire to the next
+# free track, which the clock-layer rule counts as routing (r71: 4.9 um from
+# ANTENNA_11 in gap 2). Such a diode moves beside its net's driver, and the
+# net is routed again. A wire below the clock layers is pin access while it
+# stays within a pin's cell widened by one track.
+proc far_reached_clock_diodes {} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set lowest_clock [[$tech findLayer [lindex $::env(CLOCK_LAYERS) 0]] getRoutingLevel]
+  set side [[$tech findLayer met2] getPitch]
+  set above [[$tech findLayer [lindex $::env(CLOCK_LAYERS) 0]] getPitch]
+  set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+  set found {}
+  foreach net $::upper_nets {
+    set boxes {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set widened [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $above}] \
+        [expr {[$box xMax] + $side}] [expr {[$box yMax] + $above}]]
+      lappend boxes $widened
+      if {[$inst getMaster] eq $diode_master} {
+        lappend diodes [list $inst $widened]
+      }
+    }
+    if {[llength $diodes] == 0 || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $lowest_clock} {
+        continue
+      }
+      set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set inside 0
+      foreach box $boxes {
+        if {[lindex $shape_box 0] >= [lindex $box 0] && [lindex $shape_box 1] >= [lindex $box 1] \
+            && [lindex $shape_box 2] <= [lindex $box 2] && [lindex $shape_box 3] <= [lindex $box 3]} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      foreach diode $diodes {
+        lassign [lindex $diode 1] x0 y0 x1 y1
+        if {[lindex $shape_box 0] <= $x1 && [lindex $shape_box 2] >= $x0 && [lindex $shape_box 1] <= $y1 \
+            && [lindex $shape_box 3] >= $y0} {
+          dict set found [[lindex $diode 0] getName] [$net getName]
+        }
+      }
+    }
+  }
+  return $found
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set diodes [far_reached_clock_diodes]
+  puts "eco: [dict size $diodes] diodes on clock nets above the leaves reached by a wire below the clock layers"
+  if {[dict size $diodes] == 0} {
+    break
+  }
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  global_route -start_incremental
+  dict for {name net_name} $diodes {
+    set diode [$block findInst $name]
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set driver_box [$driver getBBox]
+    $diode setLocation [expr {[$driver_box xMin] - $::env(CLOCK_ABUT_SITES) * $site_width}] [$driver_box yMin]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $name on $net_name moved beside its driver [$driver getName]"
+  }
+  detailed_placement
+  global_route -end_incremental
+  route_in_detail $reports/route_drc_diodes_$round.rpt -first_nets [lsort -unique [dict values $diodes]]
+  clean_route diodes_$round
+}
 puts "eco: [check_antennas] nets over the antenna limit, [llength [diode_credit_pins $reports 0]] gate pins over it without the diode's credit"
 
 write_db $::env(FLOW_BUILD)/eco/$::env(DESIGN_NAME).odb
