@@ -99,6 +99,14 @@ r63 n5      channel trials at global route (e1-e9)   groute ..      ..     ..   
 r64 n5      make signoff of 1505248, a new machine   droute 0.61    0      ..      ..     0.26 ..         0     ..              59.6%
 r65 n5      capture registers at their SRAM pins     droute 0.61    0      -3.68   -30.8  0.26 12%        0     ..              59.4%
 r66 n5      make signoff from a clean checkout       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.4%
+r67 n5      cfg_clk tree balanced, window margin     droute 0.61    0      -0.00   -0.00  0.26 13% 2,486  0     ..              59.4%
+r68 n5      setup repair before slew repair          droute 0.61    0      -0.00   -0.00  0.26 13% 2,486  0     ..              59.4%
+r69 n5      clock nets held to twice their box       droute 0.61    0      ..      ..     0.26 ..         0     ..              59.4%
+r70 n5      incremental placement round the capture  groute 0.82    0      -2.56   -5.68  0.25 10% 438    ..    ..              ..
+            registers (trial)
+r71 n5      make signoff from a clean checkout       droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
+r72 n5      clock-net diodes moved beside drivers    droute 0.61    0      ..      ..     0.26 ..         0     ..              59.4%
+r73 n5      make signoff from a clean checkout       droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -112,12 +120,23 @@ spans ten trials on scratch copies of the placement, judged at global
 route and not built further (its record gives each one). r64 rebuilt
 the block from an empty build folder on another machine and gave the
 same final figures as r62. r66 is ``make signoff`` from a clean checkout
-of commit c351dde, with the same final DEF as r65, and is the run of
-record. r53 and r61 went to a whole sign-off from the working tree. r57
+of commit c351dde, with the same final DEF as r65, and was the run of
+record until r73. r53 and r61 went to a whole sign-off from the working tree. r57
 was the first ``make signoff`` from a clean checkout, and r62 was the run
 of record until r66. r55 ran in a separate work tree and was not taken
 over. Its DRC figure is the router's count in the eco stage. r59 was a
 trial on a copy of r58's ``droute`` database and was not built further.
+From r67 on, the G columns of a droute run give the route stage's own
+global route after the clock trees, at ss and ff before that stage's
+repair, and Overflow its share of the die and short gcell edges. r68 ran
+its route and eco stages at 4 threads and was judged only; r69 ran the eco
+stage again on it at 8 threads. r70 was a trial on a copy of r65's
+placement, judged at the placement's global route (ideal clocks), and was
+not built further. r71 is ``make signoff`` from a clean checkout of commit
+4e574d6, whose rule check failed once; r72 ran the eco stage again on a
+copy of it. r73 is ``make signoff`` from a clean checkout of commit
+eaf35cc and is the run of record. The sign-off of r69 with ``--release``
+is in the r67 record.
 
 From r33 on, each run goes through the scan stitch, the clock trees and the
 route stage (``make route``), on the r29 floorplan with the changes that
@@ -150,3 +169,4 @@ The runs that decided something have a record of their own in this folder:
 * Clock net layers (r59 to r62)
 * Channel demand (r63)
 * Capture registers at their pins (r65)
+* cfg_clk window, supply sources and the route stage's start (r67 to r73)
