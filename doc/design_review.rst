@@ -3,62 +3,77 @@ Design review
 
 The plan was reviewed before the design work from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the plan
-added six cases (S1 to S6). Each row gives the failing case, its severity,
-what changed in the plan, and the test or run that covers it. Bench runs are
+added six cases (S1 to S6). After the first full pass, the R9 outcome and two
+further cases (R12, R13) came from reading its sign-off run. Each row gives
+the failing case, its severity, what changed in the plan, the test or run
+that covers it, and its state on the run of record (r73). Bench runs are
 named by their ``+test`` argument.
 
-=== ============================================ ======== ============================================== ==========================================
-ID  Failing case                                 Severity Fix                                            Covered by
-=== ============================================ ======== ============================================== ==========================================
-R1  Evaluate and normalize need 112% of the      high     Every region starts at 60% density or less;    Floorplan check (region densities) and the
+=== ============================================ ======== ============================================== ========================================== ========
+ID  Failing case                                 Severity Fix                                            Covered by                                 State
+=== ============================================ ======== ============================================== ========================================== ========
+R1  Evaluate and normalize need 112% of the      high     Every region starts at 60% density or less;    Floorplan check (region densities) and the closed
     south-east slot                                       normalize and evaluate's window, plane fit and first placement's density map (runs/)
                                                           variance sums sit in the strips next to the
                                                           east column
-R2  Evaluate is underestimated (17,000 to        medium   Evaluate estimated at 20,000 to 24,000 cells;  First synthesis's count per unit in runs/,
+R2  Evaluate is underestimated (17,000 to        medium   Evaluate estimated at 20,000 to 24,000 cells;  First synthesis's count per unit in runs/, closed
     21,000 cells against 14,000)                          PROB_LEVELS chosen after the first synthesis   with the chosen setting
-R3  Fixed-point sums wrap with a point at the    medium   Variance floor, per-frame weight shift,        Bench ``overflow`` (cell driven past
+R3  Fixed-point sums wrap with a point at the    medium   Variance floor, per-frame weight shift,        Bench ``overflow`` (cell driven past       closed
     floor far from the reference height                   reference height, sticky overflow flag that    overflow, points at the floor and at large
                                                           normalize turns into no-data                   heights)
-R4  The slope magnitude's variance depends on    medium   Compare m^2 (b^2 + c^2) against                Bench ``hazards`` and tests/test_model.py
+R4  The slope magnitude's variance depends on    medium   Compare m^2 (b^2 + c^2) against                Bench ``hazards`` and tests/test_model.py  closed
     the slope's direction                                 k (b^2 Vb + c^2 Vc + 2bc Cbc)                  (equal slopes in both directions over
                                                                                                          unequal variances)
-R5  SRAM pins are not all on the edges the plan  medium   Capture registers at each port's own edge,     Placed timing at ss on the SRAM address and
-    gave them                                             pin drivers in the gaps, read address timed    read-data paths (runs/); the floorplan
-                                                          across the macro in cycle 0                    check holds each capture register within
-                                                                                                         100 um of its pin (r65: 28.4 um at most,
-                                                                                                         worst read path +4.57 ns at ss)
-R6  A point-path reset or a broken frame merges  high     The write side closes at pt_last and opens     Bench ``reset_alone``, ``markers``
+R5  SRAM pins are not all on the edges the plan  medium   Capture registers at each port's own edge,     Placed timing at ss on the SRAM address    closed
+    gave them                                             pin drivers in the gaps, read address timed    and read-data paths (runs/); the
+                                                          across the macro in cycle 0                    floorplan check holds each capture
+                                                                                                         register within 100 um of its pin
+R6  A point-path reset or a broken frame merges  high     The write side closes at pt_last and opens     Bench ``reset_alone``, ``markers``         closed
     two frames; pt_ready rose during the clear            only in accumulate on a cleared grid; an
                                                           abandoned frame returns to clear
-R7  Asynchronous reset assertion breaks paths    high     Synchronous resets through each domain's       Bench ``reset_min``; sign-off timing of the
-    timed as synchronous                                  synchronizer, cross-domain resets as           reset paths
+R7  Asynchronous reset assertion breaks paths    high     Synchronous resets through each domain's       Bench ``reset_min``; sign-off timing of    closed
+    timed as synchronous                                  synchronizer, cross-domain resets as           the reset paths
                                                           synchronized requests, FIFO reset handshake
-R8  An out-of-grid pt_last never ends its frame  high     Frame markers travel with every point          Bench ``out_of_grid``
-R9  The gaps cannot carry the buses that cross   high     Gaps sized from a 70% track budget; only the   Global route of the first placement and its
-    a macro row                                           bits that evaluate and normalize need leave    congestion map (runs/); ``make groute``
-                                                          the capture registers                          reads 92% and 93% (r65), still open after
-                                                                                                         the trials of r63
-R10 The limits double the planned cell count     high     No change: the limit is a ceiling; the         First synthesis's count in runs/;
-    and leave out the skew target                         count is reported, and skew with the SRAM      ``make check_skew`` (0.522 ns at ss, r66)
+R8  An out-of-grid pt_last never ends its frame  high     Frame markers travel with every point          Bench ``out_of_grid``                      closed
+R9  The gaps cannot carry the buses that cross   high     Gaps sized from a 70% track budget; only the   Global route of the first placement and    reported
+    a macro row                                           bits that evaluate and normalize need leave    its congestion map (runs/); ``make
+                                                          the capture registers. Outcome: the 70% share  groute`` gives the share (floorplan
+                                                          is a planning figure that is reported, after   document, Results); ``make spare_tracks``
+                                                          three widenings and ten trials left 92 to 93%  the tracks each gap keeps after detailed
+                                                          while the routed block closed                  routing (integration notes)
+R10 The limits double the planned cell count     high     No change: the limit is a ceiling; the         First synthesis's count in runs/;          closed
+    and leave out the skew target                         count is reported, and skew with the SRAM      ``make check_skew``
                                                           pins is measured by an own script
-R11 The reserved met4 tracks cannot be kept      medium   The rule applies outside the SRAM outlines;    ``make check_rules`` on the routed block
-    free inside the macros                                pins under reserved tracks leave on met3;      (r66: no fault, 131 free tracks) and
-                                                          the column offset minimizes them               ``make check_rules_fails``
-S1  The residual variance leaves out the         high     The residual variance includes the             tests/test_model.py (integer variance equals
-    covariance between a cell and its plane               covariance: (1 - h) s for equal variances      the full hat-matrix derivation); bench
-                                                                                                         ``hazards`` (corner rocks near 2 sigma)
-S2  Level ground compares zero with zero         high     With Hu = Hv = 0 the margin is the limit and   tests/test_model.py; bench ``hazards``
+R11 The reserved met4 tracks cannot be kept      medium   The rule applies outside the SRAM outlines;    ``make check_rules`` on the routed block   closed
+    free inside the macros                                pins under reserved tracks leave on met3;      and ``make check_rules_fails``
+                                                          the column offset minimizes them
+R12 The IR analysis feeds the met5 straps where  medium   Sign-off's drop analysis takes its sources at  Sign-off's ``ir`` figure with the sources  closed
+    the chip cannot, along their whole length             the west and east ends of every met5 strap     of signoff/silkmoth_hpm.power.toml,
+                                                          (``make power_sources``), and the 3% applies   held to the floorplan by the ``rebuilt``
+                                                          to that analysis                               check
+R13 The cfg_clk and core_clk trees differ by     medium   Clock delay cells at the cfg_clk root balance  ``make check_skew``: the window at ss, tt  closed
+    about 4 ns, so the chip may bring cfg_clk             the two trees at the slow corner, and repair   and ff against 0.5 ns on each side, and
+    only 0.14 to 0.22 ns early and hold buffers           between them aims at 0.6 ns more uncertainty   the count of hold buffers between the two
+    pad the paths between them                                                                           clocks
+S1  The residual variance leaves out the         high     The residual variance includes the             tests/test_model.py (integer variance      closed
+    covariance between a cell and its plane               covariance: (1 - h) s for equal variances      equals the full hat-matrix derivation);
+                                                                                                         bench ``hazards`` (corner rocks near 2
+                                                                                                         sigma)
+S2  Level ground compares zero with zero         high     With Hu = Hv = 0 the margin is the limit and   tests/test_model.py; bench ``hazards``     closed
                                                           the variance max(Vb, Vc); the gradient is      (level ground, Vb = Vc = t^2)
                                                           normalized before squaring
-S3  A pt_first inside an open frame gives a      high     It closes the write side as an abort marker;   Bench ``markers``
+S3  A pt_first inside an open frame gives a      high     It closes the write side as an abort marker;   Bench ``markers``                          closed
     partial map or a hang                                 after the clear the write side drops points
                                                           until the next pt_first; a dropped pt_last
                                                           does not close it
-S4  A pt_rst_n during evaluate cuts off a map    high     The point-path reset abandons a frame only     Bench ``reset_alone``
+S4  A pt_rst_n during evaluate cuts off a map    high     The point-path reset abandons a frame only     Bench ``reset_alone``                      closed
     already being sent                                    before its pt_last reached the control unit
-S5  Settings written between frames miss the     medium   COMMIT copies all settings together; a commit  Bench ``axi``
+S5  Settings written between frames miss the     medium   COMMIT copies all settings together; a commit  Bench ``axi``                              closed
     next frame, or are split                              before the frame's first point re-copies them
-S6  Timing sign-off does not check that SRAM     high     Check at both corners that capture-clock       ``make check_skew``: read hold margin of
-    read data lasts until it is captured                  arrival minus SRAM-clock arrival plus hold     0.905 ns at ss and 0.932 ns at ff (r66)
+S6  Timing sign-off does not check that SRAM     high     Check at both corners that capture-clock       ``make check_skew``: SRAM read hold at ss  closed
+    read data lasts until it is captured                  arrival minus SRAM-clock arrival plus hold     and ff
                                                           and 50 ps stays below the macro's data hold
-=== ============================================ ======== ============================================== ==========================================
+=== ============================================ ======== ============================================== ========================================== ========
+
+The figures of these checks on the run of record are in the README's
+targets table.

@@ -13,13 +13,13 @@ cross a macro row.
 .. figure:: floorplan_layout.png
 
    Cell density in 20 um squares at the global route of the placement of
-   run r66 (dark red are the macros, blue the gaps and the routing bands,
+   run r73 (dark red are the macros, blue the gaps and the routing bands,
    hatched the keep-out). ``make picture`` writes it.
 
 Everything below is derived by the floorplan script from the synthesized
 netlist and the flow's settings, so the outline follows the netlist when it
 changes. The numbers are those of the frozen netlist ``n5`` (73,446 cells,
-15,272 registers) in run ``r66`` of Layout runs, whose placement is that of
+15,272 registers) in run ``r73`` of Layout runs, whose placement is that of
 ``r65``.
 
 Outline
@@ -256,7 +256,7 @@ Results
 -------
 
 The first placement of the frozen netlist and its global route (run
-``r66``, with the placement of ``r65``; ``make check_floorplan`` and ``make
+``r73``, with the placement of ``r65``; ``make check_floorplan`` and ``make
 groute``). Rows are numbered from the north, and each share is the nets
 that cross the middle of the row in that channel over its vertical tracks
 on met2 and met4.
@@ -288,24 +288,65 @@ hold slack is +0.26 ns. The worst path at global route runs from
 evaluate's walk into its window. On it an ``a21boi_0`` in strip A drives
 its one load in strip B, 446 um to the south across row 2, and the route
 goes round the macros through a gap, which takes 6.05 ns. This is the
-same spread of one unit over both sides of a row that fills the gaps.
-Timing repair after the clock trees buffers such nets. The clock tree stage
-ends at +0.42 ns, and sign-off reads +0.384 ns on the routed block.
+same spread of one unit over both sides of a row that fills the gaps: the
+window's multiplexers take the read data of all four banks, captured at
+their pins, and were placed beside three rows. A second, incremental
+placement round the capture registers reached -2.56 ns but overflowed the
+die more (r70) and was not taken. Timing repair after the clock trees
+buffers such nets, and the tree stage ends at +0.38 ns.
+
+The route stage's own global route, after the trees and their repair,
+starts at -0.00 ns (TNS -0.00 ns) at the slow and fast corners before any
+repair of its own (run r73, ``droute/global_route_timing.rpt``), within
+5% of the period. Its overflow by layer and by region (``make
+route_overflow``) is:
+
+======= ========== ========= ======= ==================
+Layer   Capacity   Demand    Usage   Overflow (tracks)
+======= ========== ========= ======= ==================
+met1    286,162    185,717   64.9%   19,915
+met2    328,487    242,401   73.8%   9,881
+met3    355,453    220,869   62.1%   5,529
+met4    217,491    74,145    34.1%   2,488
+======= ========== ========= ======= ==================
+
+=============================== ========== =======
+Region                          Overflow   Share
+=============================== ========== =======
+strip A, horizontal             13,052     35.7%
+south band, horizontal          5,665      15.5%
+gap 2, vertical                 4,673      12.8%
+gap 1, vertical                 4,269      11.7%
+strip B, horizontal             3,072      8.4%
+north strip, horizontal         2,945      8.1%
+over the macros, vertical       1,277      3.5%
+the rest                        1,620      4.4%
+=============================== ========== =======
+
+The global route leaves 13% of the die above what detailed routing can fill,
+up to 380% at the south end of gap 2 beside row 2 (1,918, 1,063 um), with
+2,488 gcell edges short of free tracks.
+
+The gaps hold a quarter of the overflow and the strips along the macro rows
+about half, where each bank's port logic routes horizontally on met1 and
+met3 only. Detailed routing starts at +0.35 ns and closes with no violation.
 
 .. figure:: routed_layout.png
 
-   The routed block of run r66 from its GDS: met1 in blue, met2 in red, met3
+   The routed block of run r73 from its GDS: met1 in blue, met2 in red, met3
    in green and met4 in violet, the SRAMs outlined. ``make layout_picture``
    writes it.
 
-Open points:
-
-* Gap 2 carries 93% of its tracks beside row 2, and gap 1 92% beside row 3
-  and 76% beside row 2, above the 70% budget. Half to two thirds of each gap
-  is the designed buses, and the rest is logic of one unit spread over both
-  sides of a row. The floorplan trades them against the 60% density limit
-  (Layout runs, r13, r14, r41 and r63), and the detailed route closes with
-  the present gaps.
+The 70% gap share is the plan's figure for sizing the gaps, and it is
+reported here, not signed off. Gap 2 carries 93% of its tracks beside row
+2, and gap 1 92% beside row 3 and 76% beside row 2. Half to two thirds of
+each gap is the designed buses, and the rest is logic of one unit spread
+over both sides of a row. Three widenings and ten trials of other kinds
+(Layout runs, r13, r14, r41 and r63) traded the share against the 60%
+density limit without meeting it, while the routed block closes with the
+present gaps. The tracks that each gap keeps free after detailed routing,
+which bound a later metal-only change there, are given in the integration
+notes.
 
 Scan chains
 -----------
@@ -369,6 +410,19 @@ and setup and hold are repaired at the slow (ss, 100 C, 1.60 V) and fast
 hold margin. The flow reads a run-time copy of the SRAM's Liberty view
 without its 0.04 ns limit on the address and mask pins.
 
+``cfg_clk`` is ``core_clk`` divided by two outside the block, and every
+path between the two is timed as synchronous. Its tree serves 286 registers
+and came out about 0.9 ns long at ss, against 4.5 to 5.0 ns for ``core_clk``
+(r66), which left the chip 0.14 to 0.22 ns to bring ``cfg_clk`` early. So
+once the trees stand, the flow adds clock delay cells
+(``clkdlybuf4s50_2``) at the root of the ``cfg_clk`` tree one at a time,
+until the middle of its register arrivals meets that of ``core_clk`` at
+the slow corner. Four cells do it. The repair in the tree, route and eco
+stages then aims at 0.6 ns more setup and hold uncertainty between the two
+clocks than the constraints give, so that the chip may move the
+``cfg_clk`` edge by 0.5 ns either way (Layout runs, r67 to r69).
+``make check_skew`` measures that window at every corner.
+
 Wire estimates follow the kit's slow extraction rules
 (``rules.openrcx.sky130A.max.calibre``). With the technology LEF's layer
 values the estimates read about half the capacitance that the routed
@@ -381,7 +435,14 @@ Routing
 Global and detailed routing use met1 to met4, in three stages with a
 database each.
 
-The ``droute`` stage routes the block. The detailed router stops once its
+The ``droute`` stage routes the block. Its first global route is timed
+before any repair (``droute/global_route_timing.rpt``), and its layer table
+and congestion report are kept for ``make route_overflow``. Setup is then
+repaired before and again after the slew and load repair, and hold last.
+The slew and load repair buffers nets that meet their limits only narrowly,
+and in r67, run first, it took evaluate's margin paths from 0.00 to
+-1.20 ns, which the setup repair after it could not win back. The detailed
+router stops once its
 violation count falls too slowly, so the flow calls it again while the
 count keeps falling. Antennas are then checked and repaired. After that,
 wires are extracted with the slow rules, and slew, load, setup and hold are
@@ -409,7 +470,10 @@ Next, every net that the router's check names, and every
 net whose wire is over three times its pins' half-perimeter plus 100 um,
 loses its wires and is routed again, first, from a new global route. In r50
 two nets in gap 1 had gone round the whole gap, with 3,041 um of wire for
-pins 160 um apart. Then the block is timed on extracted wires at the slow,
+pins 160 um apart. A clock net above the leaves counts as detoured already
+past twice its half-perimeter plus 50 um, because its detour moves a whole
+branch of the tree: in r68 one such net beside bank 2 took 469 um for pins
+208 um apart and put skew at ss to 0.795 ns. Then the block is timed on extracted wires at the slow,
 typical and fast corners, and repaired where setup fails, where hold is
 under 0.1 ns or where a slew is over the 0.5 ns limit less 10%. Signal nets
 are buffered or their drivers sized, and a clock net over the limit less

@@ -2,15 +2,15 @@ Silkmoth-HPM integration notes
 ==============================
 
 Silkmoth-HPM reaches the chip as one hard block, ``silkmoth_hpm``, routed on
-met1 to met4 with its supply pins on met5. It holds about 104,000 cells and
+met1 to met4 with its supply pins on met5. It holds about 103,000 cells and
 eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and it runs three clocks:
 ``core_clk`` at 80 MHz, ``cfg_clk`` at 40 MHz and ``pt_clk`` at 50 MHz. The
 ports are specified in Silkmoth-HPM interface.
 
-Every measured figure below comes from the routed layout of run r65 and the
-views that the targets of `Views`_ built from it, unless it is marked as a
-sign-off figure of the same layout. The block passed the whole sign-off of
-r65.
+Every measured figure below comes from the routed layout of run r73 (commit
+eaf35cc, release 1.0) and the views that the targets of `Views`_ built from
+it, unless it is marked as a sign-off figure of the same layout. The block
+passed the whole sign-off of r73 and every own check.
 
 Views
 -----
@@ -38,7 +38,7 @@ Each view has a make target of its own, and ``make handoff`` builds them all,
 checks that none is missing or empty and lists them. A block that breaks a
 layout rule still hands over all its views, with the failed rule check report
 as ``rule_check.rpt``, so the chip team gets the verdict with them. Only a
-rule check that did not finish and wrote no report stops ``handoff``. The r65
+rule check that did not finish and wrote no report stops ``handoff``. The r73
 report passes all three rules.
 
 ======================= =======================================================
@@ -56,20 +56,20 @@ Target                  Writes
 
 The views of another layout come from the same targets with ``FLOW_BUILD``
 set to its folder, and ``HANDOFF_DIR`` moves the output. The time of the
-whole ``handoff`` was not measured on r65.
+whole ``handoff`` was not measured on r73.
 
-The netlist for timing has 103,781 instances, the eight SRAMs and 56 antenna
-diodes among them. The power-aware netlist adds 156,937 fill and 25,225 tap
-cells. Every SPEF file holds 111,468 nets. They come from the router's
-extraction with the kit's rules, and on r65 they read more capacitance than
+The netlist for timing has 103,399 instances, the eight SRAMs and 67 antenna
+diodes among them. The power-aware netlist adds 157,625 fill and 25,225 tap
+cells. Every SPEF file holds 111,078 nets. They come from the router's
+extraction with the kit's rules, and on r73 they read more capacitance than
 the sign-off extraction of the same layout:
 
 ============== ======================== ============ ===========================
 Corner         Extraction rules         Total (pF)   Against sign-off
 ============== ======================== ============ ===========================
-ss_100C_1v60   max                      1,104.6      +6.2%
-tt_025C_1v80   nom                      991.6        +4.1%
-ff_n40C_1v95   min                      871.1        +3.6%
+ss_100C_1v60   max                      1,104.7      +6.2%
+tt_025C_1v80   nom                      991.7        +4.1%
+ff_n40C_1v95   min                      871.2        +3.6%
 ============== ======================== ============ ===========================
 
 The nine nets that sign-off leaves out are the unread inputs
@@ -124,7 +124,7 @@ The abstract shows the reserved met4 tracks as gaps in its met4 obstruction.
 The abstract as the layout tool writes it blocks every layer in use across
 the whole die, which would hide them. So the flow cuts a channel 0.90 um wide
 out of the obstruction along every reserved track that no SRAM and no shape
-of the block comes near over the whole height. That is 131 tracks on r65,
+of the block comes near over the whole height. That is 131 tracks on r73,
 the same 131 that the rule check lists as free (see `Reserved tracks`_). A
 channel is wide enough for one minimum met4 wire at minimum spacing from both
 sides. Tracks that cross an SRAM stay
@@ -145,15 +145,30 @@ The abstract leaves a lane open from each end of every strap to the west and
 east edges of the die, where the chip's met5 can meet it. Elsewhere met5
 is blocked over the whole block.
 
-The specification allows a static drop of 3% on each rail within the block,
-counted from its met5 pins. Drops add from the chip's supply down to a cell,
-so that share belongs to the block alone, and the chip's grid up to the
-block's pins must fit within what the chip's total budget leaves beside it. For
-example, a chip that allows 5% in all leaves 2% to its own grid at this block.
-Note that the block's sign-off analysis feeds every met5 strap along its
-whole length. On the chip the current enters at the ends of the straps, so
-the drop along the straps themselves falls to the chip's share and has to be
-checked at the top.
+The specification allows a static drop of 3% on each rail within the block.
+The block's sign-off analysis feeds each net at the west and east ends of
+every met5 strap, 0.8 um inside the end on the strap's centre line, where
+the chip's met5 joins it (120 points a net, written from the floorplan by
+``make power_sources``). The drop along the straps is therefore the block's,
+and the chip's share begins at the strap ends.
+
+=========== ========================= ==================================================
+Rail        Drop with end feeding     Worst point
+=========== ========================= ==================================================
+VDD         0.383% (6.90 mV)          ``bank[1].lane._0586_`` at (1,498.91, 1,107.04)
+VSS         0.380% (6.83 mV)          ``bank[2].lane.second_weight[2]$_DFF_P_`` at
+                                      (1,491.55, 1,109.76)
+=========== ========================= ==================================================
+
+These figures are for the workload's power at the typical corner with 6 mW
+for each SRAM (run r73), and rest on the SRAM's typical view, so they are
+estimates. Drops add from the chip's supply down to a cell, so the chip's
+grid up to the strap ends must fit within what its total budget leaves
+beside the block's 3%. For example, a chip that allows 5% in all leaves 2%
+to its own grid at this block. The current enters at the strap ends, so the
+met5 to chip joint and the via stack next to it carry each strap's whole
+current: the sign-off command does not judge current density, and the chip
+should check it at the joint.
 
 Clocks
 ------
@@ -168,44 +183,37 @@ transition at the port.
 =========== ================= ================= =================
 Clock       ss_100C_1v60 (ns) tt_025C_1v80 (ns) ff_n40C_1v95 (ns)
 =========== ================= ================= =================
-core_clk    4.512 to 5.034    2.497 to 2.757    1.624 to 1.786
-cfg_clk     0.918 to 0.945    0.532 to 0.546    0.371 to 0.385
-pt_clk      1.350 to 1.394    0.732 to 0.765    0.490 to 0.517
+core_clk    4.470 to 5.119    2.470 to 2.795    1.625 to 1.804
+cfg_clk     4.596 to 4.618    2.574 to 2.587    1.729 to 1.742
+pt_clk      1.353 to 1.398    0.737 to 0.768    0.494 to 0.519
 =========== ================= ================= =================
 
 ``cfg_clk`` must be ``core_clk`` divided by two, with each of its rising edges
 aligned at the block's pins to a rising edge of ``core_clk``. The block times
 every path between the two clocks as synchronous, with one ``core_clk``
-period, and its two trees are not balanced against each other. The chip's
-clock controller and tree must deliver the two edges so. The worst slacks of
-the paths between the two domains bound how far apart the edges may arrive
-at the pins:
+period. Its ``cfg_clk`` tree starts with four clock delay cells, so that the
+two trees reach their registers at about the same time at every corner, as
+the latencies above show. The chip's clock controller and tree must deliver
+the two edges aligned, within the window below. Its bounds are the worst
+slacks of the paths between the two clocks, from register to register or
+clock gate, with the constraints' uncertainty and derates:
 
 ================ ====================== ======================
 Corner           ``cfg_clk`` early (ns) ``cfg_clk`` late (ns)
 ================ ====================== ======================
-ss_100C_1v60     0.913                  4.460
-tt_025C_1v80     0.312                  2.353
-ff_n40C_1v95     0.228                  1.486
+ss_100C_1v60     2.344                  2.385
+tt_025C_1v80     1.242                  1.155
+ff_n40C_1v95     0.810                  0.646
 ================ ====================== ======================
 
 An early ``cfg_clk`` edge is bounded by hold from ``cfg_clk`` to ``core_clk``
-registers, and a late one by hold in the other direction. So across corners
-the ``cfg_clk`` edge must reach its pin no more than 0.22 ns before and
-1.48 ns after the ``core_clk`` edge. The timing views cannot check this,
-because these paths lie inside the block.
-
-The window was measured on r65 in one timing session per corner, from the
-timing netlist, that corner's SPEF and the functional SDC, on paths from
-register to register. The SDC names no library in its driving cells, so each
-session found them in the library of its corner. Setup between the two
-domains leaves more room than hold at every corner. Note that the sign-off
-timing of the same layout reads less margin on the early side. Its worst
-hold slack from ``cfg_clk`` to ``core_clk`` registers is +0.146 ns at
-ff_n40C_1v95, on the path that also bounds the window here at that corner
-(``regs.committed_rock_height[1]`` to ``control.rock_height[1]``), mainly
-because it finds the ``core_clk`` tree to that register 0.08 ns slower. On
-those wires the early side of the window is only 0.14 ns wide.
+registers, and a late one by hold in the other direction. Setup leaves more
+room at every corner. So across corners the ``cfg_clk`` edge must reach its
+pin no more than 0.810 ns before and 0.646 ns after the ``core_clk`` edge.
+The flow repairs these paths for 0.6 ns of extra uncertainty, and ``make
+check_skew`` holds each side to at least 0.5 ns in one timing session per
+corner, on the routed block with that corner's SPEF (run r73). The timing
+views cannot check this, because these paths lie inside the block.
 
 ``pt_clk`` is asynchronous to both and is crossed inside the block only.
 
@@ -220,17 +228,17 @@ clock-to-output arcs and the clock tree latencies are nominal, and the
 chip's timer applies its cell derate to them. The table compares the slow
 view with the timing of the routed block on ``map_ready`` and ``map_valid``,
 with no transition at ``core_clk`` and 10 fF on ``map_valid``. The routed
-block was timed on r65 from the timing netlist, the slow SPEF and the
+block was timed on r73 from the timing netlist, the slow SPEF and the
 constraints the views were written from, with ``map_ready`` counted from the
 ``core_clk`` edge at its pin:
 
 ================================= ============ =================================
 Arc                               View (ns)    Routed block (ns)
 ================================= ============ =================================
-``map_ready`` setup, falling      0.358        0.758 (0.358 without uncertainty)
-``map_ready`` hold, rising        3.904        3.954 (3.904 without uncertainty)
-``map_valid`` late, falling       6.259        6.572 (6.259 without derate)
-``map_valid`` early, rising       6.198        5.891 (6.201 without derate)
+``map_ready`` setup, falling      0.210        0.610 (0.210 without uncertainty)
+``map_ready`` hold, rising        3.927        3.977 (3.927 without uncertainty)
+``map_valid`` late, falling       6.118        6.423 (6.118 without derate)
+``map_valid`` early, rising       6.225        5.917 (6.228 without derate)
 ================================= ============ =================================
 
 The setup and hold arcs of the views leave out the clock uncertainty of the
@@ -238,22 +246,25 @@ constraints (0.40 ns for setup and 0.05 ns for hold), which the routed block
 counts. Timed without it, the routed block gives the figures of the view to
 within 0.001 ns.
 
-The ``minimum_period`` of ``core_clk`` in the slow view is 12.09 ns, so the
-block meets 12.5 ns with 0.41 ns to spare on these wires. The worst hold
-slack in the r65 timing reports is +0.045 ns at ff_n40C_1v95, on the input
-paths from ``pt_data[125]`` to ``point_fifo.entry[0].word[125]`` and
-``point_fifo.entry[3].word[125]``. The setup margin is above the sign-off
-figure of the same layout (+0.384 ns at ss_100C_1v60), although this
-extraction reads more capacitance. Sign-off finds that figure on the path
-from ``bank[3].memory.port1_height[0]`` to ``bank[3].lane.wr_weight[31]``,
-which has +0.495 ns in the r65 timing reports. The hold slack is below the
-worst of sign-off, which is +0.059 ns at ff_n40C_1v95 on a register path
-within ``core_clk`` (``bank[3].lane.second_height[30]`` to the scan data
-input of ``normalize.wr_height[30]``). The reports come from the sessions that write
+The ``minimum_period`` of ``core_clk`` in the slow view is 12.14 ns, so the
+block meets 12.5 ns with 0.36 ns to spare on these wires. The worst hold
+slack in the r73 timing reports is +0.045 ns at ff_n40C_1v95, on the input
+path from ``pt_data[125]`` to ``point_fifo.entry[2].word[125]``. The setup
+margin is below the sign-off figure of the same layout (+0.496 ns at
+ss_100C_1v60), whose extraction reads less capacitance. Sign-off finds that
+figure on the path from ``evaluate.slope.tvv_held[3][21]`` to
+``evaluate.slope.piece_v_4[2][24]``, which has +0.387 ns in the r73 timing
+reports. The path that sets the slow view's margin, from
+``evaluate.column[0].row[1].level.root_1[1]`` to
+``evaluate.column[0].row[1].level.square_2[17]``, has +0.574 ns in
+sign-off. The hold slack is below the worst of sign-off, which is +0.060 ns
+at ff_n40C_1v95 on a register path within ``core_clk``
+(``bank[2].lane.wr_height[30]`` to the scan data input of
+``normalize.side[7][29]``). The reports come from the sessions that write
 the views, which read the constraints without their driving cells. Timed on
 the same wires with the driving cells of the functional SDC, the path from
-``pt_data[125]`` to ``point_fifo.entry[0].word[125]`` keeps +0.088 ns, and
-sign-off gives it +0.085 ns. Pins with no arc in the views are the test
+``pt_data[125]`` to ``point_fifo.entry[2].word[125]`` keeps +0.086 ns, and
+sign-off gives it +0.079 ns. Pins with no arc in the views are the test
 inputs, which the functional mode holds constant, and the unread and
 constant ports named in the sign-off configuration.
 
@@ -265,9 +276,9 @@ maximum input or output delay, and a minimum delay of 0, so every port keeps
 its hold check. Each budget counts from the mean arrival of the port's clock
 at the block's registers. The resolved SDC files name the register whose
 arrival is nearest that mean at all three corners:
-``evaluate.window.cells[3][3][1]`` for ``core_clk``,
-``regs.read_data[7]`` for ``cfg_clk`` and
-``point_fifo.entry[0].word[75]`` for ``pt_clk``.
+``propagate.out_w[12]`` for ``core_clk``,
+``regs.origin_x[9]`` for ``cfg_clk`` and
+``point_fifo.entry[0].word[81]`` for ``pt_clk``.
 
 =============================== ========= ============ =========== =========
 Ports                           Clock     Outside (ns) Driver      Load (fF)
@@ -311,7 +322,7 @@ Reserved tracks
 
 The chip may route across the block on the reserved met4 tracks
 (x = 0.46 + 4.60 k um) that the rule check finds free over the whole block
-height. On r65 they lie in four groups, wherever no SRAM stands:
+height. On r73 they lie in four groups, wherever no SRAM stands:
 
 ======================= ======
 x (um)                  Tracks
@@ -330,6 +341,34 @@ seven out. The blockages reach on to the die's east edge, so the two tracks
 east of the core (x = 2,636.26 and 2,640.86 um) pass over the blocked
 corner as well.
 
+Spare tracks in the gaps
+------------------------
+
+Gaps 1 and 2 between the macro columns carry the buses that cross a macro
+row, so a later metal-only change there has only the tracks that they keep
+free. ``make spare_tracks`` counts, at the middle of each macro row, the
+vertical met2 and met4 tracks of each gap that no wire, strap or blockage
+(the reserved tracks among them) takes on the routed block (run r73).
+Rows are numbered from the north.
+
+===== ===== ====================== ====== ======== ===== ======
+Row   Gap   x (um)                 Layer  Blocked  Used  Spare
+===== ===== ====================== ====== ======== ===== ======
+1     1     1,126.54 to 1,179.44   met2   0        40    75
+1     1     1,126.54 to 1,179.44   met4   20       14    23
+1     2     1,862.54 to 1,920.04   met2   0        80    45
+1     2     1,862.54 to 1,920.04   met4   21       30    11
+2     1     1,126.54 to 1,179.44   met2   0        81    34
+2     1     1,126.54 to 1,179.44   met4   20       24    13
+2     2     1,862.54 to 1,920.04   met2   0        111   14
+2     2     1,862.54 to 1,920.04   met4   21       37    4
+3     1     1,126.54 to 1,179.44   met2   0        98    17
+3     1     1,126.54 to 1,179.44   met4   20       30    7
+===== ===== ====================== ====== ======== ===== ======
+
+The fewest are the 4 spare met4 tracks beside row 2 in gap 2, out of 243
+spare tracks in all.
+
 SRAM timing
 -----------
 
@@ -339,17 +378,17 @@ Memories). What rests on that view is an estimate at the slow and fast
 corners:
 
 * The SRAM paths inside the block. Their closest margins in the sign-off
-  timing of r65 are a setup slack of +2.168 ns into an SRAM data input
-  and +4.557 ns on a read at ss_100C_1v60, and a hold slack of +0.274 ns
+  timing of r73 are a setup slack of +1.040 ns into an SRAM data input
+  and +4.544 ns on a read at ss_100C_1v60, and a hold slack of +0.264 ns
   into an SRAM data input at ff_n40C_1v95. The ``minimum_period`` of
   ``core_clk`` in the slow view comes from a register path, not from an SRAM.
-* The load of the SRAM clock pins on the ``core_clk`` tree. On r65 the
-  earliest ``core_clk`` arrival at ss_100C_1v60 is at a register, so the
-  lower ``core_clk`` latency in the slow view does not end at an SRAM. The
-  latest arrival at ss_100C_1v60 and tt_025C_1v80 is at an SRAM clock pin
-  (``bank[2].memory.height_memory.memory/clk0``), so the upper ``core_clk``
-  latency of those two views does end at an SRAM. The delays of the whole
-  tree carry the SRAM pins' load.
+* The load of the SRAM clock pins on the ``core_clk`` tree. On r73 the
+  earliest and the latest ``core_clk`` arrival at every corner are at
+  registers, so no ``core_clk`` latency of the views ends at an SRAM. It is
+  close at ss_100C_1v60 and tt_025C_1v80, where the latest arrival is at
+  ``bank[2].memory.port0_height[4]`` and the skew check finds the SRAM clock
+  pin ``bank[2].memory.height_memory.memory/clk0`` only 0.012 ns and
+  0.006 ns earlier. The delays of the whole tree carry the SRAM pins' load.
 * The SRAM's read-data hold against its capture registers, which the views do
   not carry and which the skew check of the routed block covers
   (Silkmoth-HPM implementation plan, Clock structure).
@@ -358,13 +397,13 @@ No port arc of the views passes through an SRAM, so the budgets at the pins
 do not rest on that view. Each timing view carries a comment at its top
 saying that a figure of the view that ends at an SRAM (the ``core_clk``
 ``minimum_period``, ``min_clock_tree_path`` or ``max_clock_tree_path``) is an
-estimate. On r65 that holds for the upper ``core_clk`` latency of the slow and
-typical views.
+estimate. On r73 none of the latencies ends at an SRAM, and the slow view's
+``minimum_period`` comes from a register path.
 
 Reading the views
 -----------------
 
-The views of run r66 (commit c351dde) were read back as the chip team would
+The views of run r73 (commit eaf35cc) were read back as the chip team would
 read them, each view in a session of its own. ``make check_abstract``
 compares the abstract with the routed DEF and the GDS, and
 ``make check_abstract_fails`` sees it refuse bad copies; both run in
@@ -377,37 +416,41 @@ View                Read                                          Found
 ``.lef``            ``check_abstract`` against the final DEF and  PASS: size, 291 pins with their directions and
                     the GDS                                       uses, 409 rectangles, 409 GDS pin shapes and
                                                                   291 labels, 0 mismatches
-``_<corner>.lib``   alone in ``sta`` with the kit's cells of its  loads with 0 warnings at all three corners;
-                    corner, on an instance of the block           arcs below
-``_func.sdc``,      on ``silkmoth_hpm.v`` with the kit's cells    0 warnings in all six sessions, so no
-``_shift.sdc``      and the SRAM view of ``build/flow/rules``,    unmatched object; clocks 12.5, 25 and 20 ns
-                    one session per corner and mode               (func), 50 ns (shift)
+``_<corner>.lib``   alone in a timing session with the kit's      loads with one warning at each corner, that
+                    cells of its corner, on an instance of the    its 10 constant outputs have no timing group;
+                    block                                         arcs below
+``_func.sdc``,      on ``silkmoth_hpm.v`` with the kit's cells    0 warnings from the SDC in all six sessions,
+``_shift.sdc``      and the SRAM view of ``build/flow/rules``,    so no unmatched object; clocks 12.5, 25 and
+                    one session per corner and mode               20 ns (func), 50 ns (shift)
 ``rule_check.rpt``  its summary and track list                    rules 1, 2 and 3 PASS with 0 faults each;
                                                                   131 of 575 reserved tracks free
 =================== ============================================= ==============================================
 
-``check_setup`` lists three endpoints with no clocked check in both modes,
-the D pins of the first stages of the three reset synchronizers. The
-``set_max_delay`` of 12.5 ns from the reset ports covers them (+11.90 ns
-at ss_100C_1v60 without parasitics).
+In both modes ``check_setup`` lists the three reset ports as inputs without
+an input delay, and 12 endpoints with no clocked check. These are the nine
+unread inputs of `Views`_ and the D pins of the first stages of the three
+reset synchronizers. The ``set_max_delay`` of 12.5 ns from the reset ports
+covers those three pins (at ss_100C_1v60 without parasitics +11.83 ns from
+``pt_rst_n`` and +11.90 ns from the other two).
 
 The arcs are read with no transition at the pins and 10 fF set on
-``map_valid``, to which the timer adds the view's pin capacitance of 3.3 fF.
-The slow figures equal those of `Timing views`_ and `Clocks`_:
+``map_valid``, to which the timer adds the view's pin capacitance of 3.8 fF
+(slow view). The latencies and minimum periods are the values that the views
+state. The slow figures equal those of `Timing views`_ and `Clocks`_:
 
 ========================== ============== ============== ==============
 Arc (ns)                   ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ========================== ============== ============== ==============
-``map_valid`` late, fall   6.259          3.383          2.221
-``map_valid`` early, rise  6.198          3.348          2.198
-``map_ready`` setup, fall  0.358          0.045          -0.121
-``map_ready`` hold, rise   3.904          2.168          1.430
-``core_clk`` latency       4.512 to 5.034 2.497 to 2.757 1.624 to 1.786
-``cfg_clk`` latency        0.918 to 0.945 0.532 to 0.546 0.371 to 0.385
-``pt_clk`` latency         1.350 to 1.394 0.732 to 0.765 0.490 to 0.517
-``core_clk`` min. period   12.09          6.43           4.18
-``cfg_clk`` min. period    9.02           4.73           3.06
-``pt_clk`` min. period     6.46           3.45           2.28
+``map_valid`` late, fall   6.118          3.314          2.177
+``map_valid`` early, rise  6.225          3.366          2.208
+``map_ready`` setup, fall  0.210          -0.031         -0.170
+``map_ready`` hold, rise   3.927          2.182          1.435
+``core_clk`` latency       4.470 to 5.119 2.470 to 2.795 1.625 to 1.804
+``cfg_clk`` latency        4.596 to 4.618 2.574 to 2.587 1.729 to 1.742
+``pt_clk`` latency         1.353 to 1.398 0.737 to 0.768 0.494 to 0.519
+``core_clk`` min. period   12.14          6.34           4.23
+``cfg_clk`` min. period    8.71           4.61           3.01
+``pt_clk`` min. period     6.49           3.46           2.29
 ========================== ============== ============== ==============
 
 The abstract holds what `Outline and pins`_, `Supply`_, `Keep-out`_ and

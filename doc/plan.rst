@@ -534,6 +534,13 @@ arrival, plus the register's hold time and 50 ps, must stay below 1 ns. The
 tree is balanced to that limit, and our own skew script checks it on the
 routed block.
 
+``cfg_clk`` is ``core_clk`` divided by two outside the block, and paths
+between the two are timed as synchronous, with one ``core_clk`` period. Its
+tree serves 286 registers and is balanced against the ``core_clk`` tree by
+clock delay cells at its root, so that the chip may bring the ``cfg_clk``
+edge at least 0.5 ns early or late against ``core_clk`` at every corner. Our
+own skew script measures that window on the routed block.
+
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``hpm_clock_gate``.
 They stop the clocks of the point FIFO's storage entries and of the units
 that are idle for whole phases. Scan chains stay within one clock domain,
@@ -574,15 +581,17 @@ test_mode        test_mode high while idle, in the clear, with points and with
                  SRAM port is selected, and frames after the resets are exact
 ================ ==============================================================
 
-Four checks of our own judge the routed block, each with a make target
-that must also see it refuse a bad input:
+Five checks of our own judge the routed block and its views, each with a
+make target that must also see it refuse a bad input:
 
 ====================== ======================================================
 Target                 Checks
 ====================== ======================================================
 ``check_skew``         skew within ``core_clk``, SRAM clock pins included, at
-                       ss, tt and ff against 0.7 ns, and the SRAM read-hold
-                       rule of `Clock structure`_ at ss and ff
+                       ss, tt and ff against 0.7 ns, the SRAM read-hold
+                       rule of `Clock structure`_ at ss and ff, and the
+                       ``cfg_clk`` alignment window against 0.5 ns on each
+                       side at ss, tt and ff
 ``scan_check``         a pattern shifted through every scan chain of the
                        final netlist, each flop read in the stitch's order
 ``reset_x_check``      a four-state simulation of the final netlist from an
@@ -591,6 +600,8 @@ Target                 Checks
                        while their valid is high) is unknown after the resets
 ``check_rules``        the three layout rules on the routed block, with the
                        report that goes to chip integration
+``check_abstract``     the hand-off abstract against the routed layout and
+                       the hand-off GDS: outline, pins, shapes and supplies
 ====================== ======================================================
 
 Verification record
