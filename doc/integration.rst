@@ -12,6 +12,33 @@ eaf35cc, release 1.0) and the views that the targets of `Views`_ built from
 it, unless it is marked as a sign-off figure of the same layout. The block
 passed the whole sign-off of r73 and every own check.
 
+What the chip provides
+----------------------
+
+================= ===========================================================
+Item              The chip must
+================= ===========================================================
+Clocks            bring ``core_clk`` (12.5 ns), ``cfg_clk`` (``core_clk``
+                  divided by two, rising edges aligned) and ``pt_clk``
+                  (20 ns, asynchronous) to their pins, with the tree
+                  latencies of `Clocks`_ allowed for, and each ``cfg_clk``
+                  edge within the window of `Clocks`_ of its ``core_clk``
+                  edge
+Resets            hold ``core_rst_n``, ``cfg_rst_n`` and ``pt_rst_n`` low
+                  for at least 4 cycles of their own clocks, alone or
+                  together; each is synchronized inside the block, and its
+                  effect is given in Silkmoth-HPM interface, Resets
+Supply            feed ``VDD`` and ``VSS`` at the west and east ends of the
+                  block's met5 straps (`Supply`_), with its own drop within
+                  what its budget leaves beside the block's 3%
+Routing across    use only the free reserved met4 tracks of
+                  `Reserved tracks`_, and no met5 over the block
+Keep-out          place its process monitor in the south-east corner of
+                  `Keep-out`_, where the block has no cells and no signal
+                  routing
+Test              hold ``scan_en`` and ``test_mode`` low in functional use
+================= ===========================================================
+
 Views
 -----
 
