@@ -32,6 +32,10 @@ endif
 
 .PHONY: synth equiv
 
+# One synthesis run, given its folder and sources
+synth_run = $(SYNTH_TOOL) tools/synth.tcl $(1) $(SYNTH_SDC) $(TOOL_THREADS) $(2) > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/hpm_levels_pkg.sv: model/levels.py
