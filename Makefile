@@ -153,6 +153,7 @@ include scripts/skew.mk
 include tools/xcheck.mk
 include flow/handoff.mk
 include scripts/abstract.mk
+include eco/eco.mk
 
 # Spare tracks in the gaps
 # Free met2 and met4 tracks in gaps 1 and 2 at the middle of each macro row
@@ -247,8 +248,14 @@ ci_function:
 ci_early: $(call STAGE_DB,place)
 	signoff run signoff/silkmoth_hpm.toml --early $(FLOW_BUILD)/place/$(DESIGN_NAME).def --out $(CI_DIR)/early
 
-CI_STEPS = ci_model ci_generated ci_function ci_place equiv ci_early
-.PHONY: ci ci_model ci_generated ci_function ci_early
+# Release 1.1: the patch applied to a copy, its model tests, and its sources
+# and bench judged by the ECO's sign-off configuration
+ci_eco: eco_sources
+	python3 -m pytest -q $(ECO_SOURCES)/tests
+	signoff run signoff/silkmoth_hpm_eco.toml --only lock,design,bench --out $(CI_DIR)/eco
+
+CI_STEPS = ci_model ci_generated ci_function ci_eco ci_place equiv ci_early
+.PHONY: ci ci_model ci_generated ci_function ci_eco ci_early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

@@ -1,0 +1,145 @@
+include = ["signoff/silkmoth_hpm.limits.toml", "signoff/silkmoth_hpm.power.toml"]
+name = "silkmoth_hpm-frame_tag"
+design = "build/eco/design.json"
+
+# Release 1.1 is release 1.0's routed block with the frame tag ECO. The
+# sections after [frozen] and the goals are those of signoff/silkmoth_hpm.toml,
+# which signs off release 1.0.
+[files]
+synth = "build/eco/synth/silkmoth_hpm.v"
+def = "build/eco/final/silkmoth_hpm.def"
+gds = "build/eco/final/silkmoth_hpm.gds"
+
+[[rebuilt]]
+committed = "signoff/silkmoth_hpm.power.toml"
+built = "build/flow/floorplan/power_sources.toml"
+
+# The ECO starts from release 1.0's routed block and adds only the crossing's
+# repeaters. Filler is taken from their sites and padding and filled again,
+# which the placement comparison does not count as a change.
+[frozen]
+start = "build/flow/final/silkmoth_hpm.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the frame tag ECO keeps release 1.0's ports, clock tree, cell places, pins and outline"
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The ECO routes 37 nets (four counter outputs, 32 crossing nets and the tie
+# net that lost the tag flops). The router also moves wires of neighbouring
+# nets where the new wires and cells take their tracks, 597 nets in all in
+# the first ECO run on release 1.0.
+[[goal]]
+figure = "nets_rerouted"
+max = 650
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/rules/sky130_sram_2kbyte_1rw1r_32x512_8_signoff.lef"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# The kit's clock gates with a counter of what they did in test mode, for
+# the bench's test_mode run (tb/hpm_test_probe.svh); they behave as the cells.
+[sim]
+models = ["tb/sky130_fd_sc_hd__sdlclkp.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/silkmoth_hpm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/silkmoth_hpm.sdc"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n", "pt_rst_n"]
+reason = "each reset port is sampled by a two-flop synchronizer in its own domain, and every register resets synchronously from its output"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["point_fifo.write_gray", "point_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.open_toggle", "control.close_toggle", "point_fifo.close_answer", "point_fifo.answer_idle"]
+reason = "open and close requests and their answer are toggles, and the idle flag settles one pt_clk cycle before its toggle moves"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["point_fifo.core_request", "point_fifo.core_acknowledge", "point_fifo.pt_request", "point_fifo.pt_acknowledge"]
+reason = "FIFO reset handshake levels, each held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["point_fifo.entry[*].word"]
+reason = "FIFO words are read only after the synchronized write pointer shows them, and stay until they are popped"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no register has a bit in the top byte, the widest being VAR_FLOOR with 24 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
+reason = "a response is OKAY or SLVERR, both with bit 0 low, and reads return 0 in the top byte, where no register has a bit"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout, and the RTL only declares the scan ports with the outputs tied low"
+
+[[timing.macro_pin]]
+name = ["*_memory.memory/addr0*", "*_memory.memory/addr1*", "*_memory.memory/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, a slew that no cell of the library reaches at the slow corner, so they are held to the 0.5 ns of the SDC, which the same view gives its data and control pins"
+
+# The chains stand idle in functional use, but their end flops still reach
+# the scan ports, so the ports get a budget well inside each chain's period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# Faults of the new logic
+# Each edits the patched RTL copy in one place, so that the tag at the map
+# port is wrong, and the bench must fail.
+[[fault]]
+name = "tag_stuck_at_zero"
+build = "sed -i \"s/map_data <= {frame_tag, 3'd0,/map_data <= {4'd0, 3'd0,/\" build/eco/src/rtl/hpm_map_buffer.sv"
+fails = "bench"
+
+[[fault]]
+name = "tag_bit_3_inverted"
+build = "sed -i \"s/map_data <= {frame_tag,/map_data <= {frame_tag ^ 4'b1000,/\" build/eco/src/rtl/hpm_map_buffer.sv"
+fails = "bench"
+
+[[fault]]
+name = "tag_from_count_bits_4_to_1"
+build = "sed -i \"s/\\.frame_tag(frame_count\\[3:0\\])/.frame_tag(frame_count[4:1])/\" build/eco/src/rtl/silkmoth_hpm.sv"
+fails = "bench"
+
+[[fault]]
+name = "tag_one_map_early"
+build = "sed -i \"s/\\.frame_tag(frame_count\\[3:0\\])/.frame_tag(frame_count[3:0] + 4'd1)/\" build/eco/src/rtl/silkmoth_hpm.sv"
+fails = "bench"
+
+[[fault]]
+name = "tag_bits_1_and_0_swapped"
+build = "sed -i \"s/\\.frame_tag(frame_count\\[3:0\\])/.frame_tag({frame_count[3:2], frame_count[0], frame_count[1]})/\" build/eco/src/rtl/silkmoth_hpm.sv"
+fails = "bench"
