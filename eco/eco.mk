@@ -7,7 +7,8 @@ ECO_DIR ?= build/eco
 ECO_SOURCES = $(ECO_DIR)/src
 ECO_PATCH = eco/frame_tag.patch
 ECO_DESIGN = $(ECO_DIR)/design.json
-ECO_START_DB = $(call STAGE_DB,route)
+ECO_START_DB = $(call STAGE_DB,eco)
+RELEASE_DB = $(call STAGE_DB,route)
 ECO_START_DEF = $(FLOW_BUILD)/final/$(DESIGN_NAME).def
 ECO_DB = $(ECO_DIR)/route/$(DESIGN_NAME).odb
 ECO_DEF = $(ECO_DIR)/final/$(DESIGN_NAME).def
@@ -44,7 +45,7 @@ eco_synth: $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
 # Route of the crossing
 # Free tracks along each channel of the released layout, and the route that
 # the repeaters follow.
-$(ECO_ROUTE_TCL): $(ECO_START_DB) eco/crossing_tracks.py
+$(ECO_ROUTE_TCL): $(RELEASE_DB) eco/crossing_tracks.py
 	mkdir -p $(@D)
 	python3 eco/crossing_tracks.py --def $(ECO_START_DEF) --macro-lef $(MACRO_LEF) --macro $(MACRO_NAME) \
 	  --from-cells 'control\.frame_count\[[0-3]\]\$$_DFFE_PP_' \
@@ -52,7 +53,8 @@ $(ECO_ROUTE_TCL): $(ECO_START_DB) eco/crossing_tracks.py
 	  --report $(ECO_DIR)/crossing_tracks.rpt --route-tcl $@
 
 # Layout change
-$(ECO_DB): $(ECO_START_DB) $(ECO_ROUTE_TCL) eco/frame_tag.tcl flow/eco_corners.tcl flow/kit_padding.tcl
+$(ECO_DB): $(RELEASE_DB) $(ECO_ROUTE_TCL) eco/frame_tag.tcl flow/eco_corners.tcl flow/kit_padding.tcl \
+  flow/macro_pin_access.tcl flow/check_reserved_tracks.tcl
 	mkdir -p $(ECO_DIR)/route $(ECO_DIR)/final
 	ECO_START_DB=$(ECO_START_DB) ECO_DIR=$(ECO_DIR) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
 	  $(call pnr_run,eco/frame_tag.tcl,$(ECO_DIR)/frame_tag.log) > /dev/null \

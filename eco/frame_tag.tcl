@@ -1,4 +1,10 @@
 # Frame tag ECO on the released routed block
+# The ECO starts from the database that the routing ECO stage of release 1.0
+# leaves, before its last stage draws the macro pin access shapes and fills
+# the rows. Those shapes are wiring that the router takes for faults, so on
+# the final database it routed 450 SRAM pin nets again and one lost its tie
+# to the pin. The last stage's steps run here after the change, as in
+# release 1.0.
 source flow/eco_corners.tcl
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
@@ -66,9 +72,9 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 puts "eco: tag flops [lmap load $loads {$load getName}] ([[[lindex $loads 0] getMaster] getName]), data tied by [dict keys $tie_nets]"
 
 # Rows, cells and blockages
-# The released block is filled, so a site is free for a new cell when only
-# filler covers it. A new cell also keeps one filler site on each side, which
-# meets the padding of every padded and kit-padded neighbour.
+# A site is free for a new cell when no cell or only filler covers it. A new
+# cell also keeps one free site on each side, which meets the padding of
+# every padded and kit-padded neighbour.
 set filler_pattern $::env(FILL_CELLS)
 set rows {}
 set row_sites {}
@@ -153,6 +159,9 @@ proc legal_place {master x y reach} {
 proc clear_fillers {y low high} {
   set removed {}
   set kept {}
+  if {![dict exists $::fillers $y]} {
+    return {}
+  }
   foreach filler [dict get $::fillers $y] {
     lassign $filler filler_low filler_high inst
     if {$filler_low < $high && $filler_high > $low} {
@@ -249,7 +258,14 @@ if {$violations > 0} {
 }
 check_antennas -report_file $reports/antenna.rpt
 
-# Fill
+# Macro pin access and fill, as in release 1.0's last stage
+source flow/macro_pin_access.tcl
+macro_pin_access
+source flow/check_reserved_tracks.tcl
+set on_tracks [reserved_track_shapes]
+if {$on_tracks > 0} {
+  error "eco: $on_tracks wires or vias on reserved tracks outside the macros"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

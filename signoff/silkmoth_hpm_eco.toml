@@ -36,8 +36,9 @@ max = 0
 
 # The ECO routes 37 nets (four counter outputs, 32 crossing nets and the tie
 # net that lost the tag flops). The router also moves wires of neighbouring
-# nets where the new wires and cells take their tracks, 597 nets in all in
-# the first ECO run on release 1.0.
+# nets where the new wires and cells take their tracks. The bound was set
+# from a first trial on the final database (597 nets, most of them SRAM pin
+# nets); the ECO as built routes 190 again.
 [[goal]]
 figure = "nets_rerouted"
 max = 650
