@@ -77,3 +77,33 @@ S6  Timing sign-off does not check that SRAM     high     Check at both corners 
 
 The figures of these checks on the run of record are in the README's
 targets table.
+
+Release 1.1
+-----------
+
+The frame tag change of release 1.1 was read against the plan's section on
+it and against release 1.0 as built. The tag's behaviour held in the cases
+worked through, and three cases concern how the change is built. The state
+is that on the first ECO sign-off run (r74, see runs/).
+
+=== ============================================ ======== ============================================== ========================================== ========
+ID  Failing case                                 Severity Fix                                            Covered by                                 State
+=== ============================================ ======== ============================================== ========================================== ========
+E1  Four new tag flops beside the existing       high     No flop is added. The existing map_data[31:28] Equivalence of the ECO netlist with the    closed
+    map_data[31:28] flops leave dead flops on             flops (sedfxtp, data tied low, seen in the     synthesized patched RTL, make
+    the tree and in a chain, and equivalence              final netlist of r73) get the counter bits on  eco_scan_check, the frozen clock tree and
+    compares the old flops with the patched RTL           their data pins; their data enable does the    cells_added (32 repeaters, no flop)
+                                                          load, so no gate is needed either
+E2  A new flop on the nearest core_clk leaf is   high     Removed by E1                                  Equivalence (clocks, registers)            closed
+    ungated while the map buffer's clock is
+    gated, so it loads while the RTL holds
+E3  Repeaters beside the loads leave 3 mm of     high     A route chosen by free tracks                  The ECO sign-off's slack and electrical    closed
+    wire (about 0.6 pF) on the counter flop,              (eco/crossing_tracks.py), a repeater beside    checks, and the four crossing paths'
+    past what a scan flop may drive and past              each counter flop and then one every 400 um,   slack in the ECO stage's reports
+    the 0.5 ns slew limit                                 eight a bit
+=== ============================================ ======== ============================================== ========================================== ========
+
+The tag's own cases, each with the bench run that covers it, are listed in
+the plan's section on release 1.1. Filler is not removed by the ECO, since
+it starts from the routed database before the last stage fills the rows,
+and the last stage's steps then run as in release 1.0.

@@ -504,3 +504,17 @@ Signal pins      all 289 lie under their layer's obstruction, reached from the
 
 Not read: the SPEF files and the power-aware netlist, and the GDS beyond its
 outline, pin shapes and labels.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only what the map port sends: bits [31:28] of every map
+word carry the frame tag of Silkmoth-HPM interface. Its LEF has release
+1.0's outline and pins line for line (``make eco_same_abstract``), so the
+chip's floorplan and pin routing stay as they are. The views of release
+1.1 are written by ``make eco_signoff`` into ``build/eco/handoff``, with the
+same files as release 1.0's. Its 32 repeaters sit in the west column and in
+the strip between macro rows 1 and 2, outside the gaps and the keep-out.
+The figures above are release 1.0's (r73); the ECO moved the worst setup
+slack from +0.496 to +0.504 ns and left the hold slack and power as they
+were (r74).

@@ -98,10 +98,21 @@ py               [12:8]     footprint y index, 0 to 28
 rock level       [19:16]    0 to PROB_LEVELS - 1
 slope level      [23:20]    0 to PROB_LEVELS - 1
 no-data          [24]       a cell of the footprint is empty or flagged
+frame tag        [31:28]    ``FRAME_COUNT[3:0]`` while the map is sent
+                            (release 1.1)
 ================ ========== ==================================================
 
 All other bits are 0. A frame gives exactly 1,769 words in the serpentine
 order of :doc:`plan`, and the last one, at (60, 28), has ``map_last`` high.
+
+The frame tag is the number of maps completed since the last ``core_rst_n``,
+modulo 16, so the first map after a core reset carries 0. ``FRAME_COUNT``
+steps only after the last word of a map has been taken, so every word of one
+map carries the same tag, and a word that waits on ``map_ready`` keeps it. An
+abandoned frame sends no map and leaves the tag as it was. For example, the
+17th map after a core reset carries 0 again. Release 1.0 has 0 in bits
+[31:28]. The tag is the only change of release 1.1: no port, register,
+clock or reset length changes.
 
 AXI4-Lite
 ---------

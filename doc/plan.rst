@@ -733,3 +733,124 @@ V18 Four-state reset run       make             the kit's cell models in four st
                                                 refuse a copy with axi_bvalid's register cut
                                                 from its reset
 === ========================== ================ ==============================================
+
+Release 1.1: frame tag
+----------------------
+
+Release 1.1 puts the frame tag of :doc:`interface` into bits [31:28] of every
+map word. The consumer of the map stream uses it to match words to maps and
+to notice a map that it missed. Nothing else changes, and the change is made
+as an ECO on the routed block of release 1.0, the way a late change to a
+taped-in block is made.
+
+Design of the change
+~~~~~~~~~~~~~~~~~~~~
+
+``FRAME_COUNT`` sits in the control unit in the west column and steps two
+cycles after the last word of a map is taken, so its low four bits are steady
+while a map is sent. The map buffer's output register already has flops for
+bits [31:28] in release 1.0, because synthesis keeps constant registers.
+They are scan enable flops (sedfxtp) on evaluate's gated clock, loaded with
+the other bits under the same data enable, each with its port buffer, and
+their data pins are tied low. The change gives those four data pins the
+counter bits. The flop's own data enable already does the load, so no gate
+and no flop is added, and the registers keep their names, clock, scan order
+and port buffers. The map port's output timing stays that of the other bits.
+In the RTL the map buffer gets a ``frame_tag`` input.
+
+The counter bits cross the die once, from the west column to the east end of
+the strip between macro rows 1 and 2, where the map flops sit. The route is
+chosen before any cell is placed. ``eco/crossing_tracks.py`` reads the
+released layout, builds one route along each channel between macro rows,
+and counts the free met3 tracks across each channel, and the free met2 and
+met4 tracks beside each upright leg, at cut lines every 100 um. Of the
+routes within a tenth of the shortest, the one with the most free tracks at
+its tightest cut is taken, and it must keep at least four tracks for each
+bit:
+
+============================== ========== =======================
+Route                          Length     Fewest free tracks
+============================== ========== =======================
+south band                     4,097 um   62
+strip between rows 1 and 2     2,999 um   35 (chosen)
+strip between rows 0 and 1     2,944 um   22
+north band                     3,591 um   17
+============================== ========== =======================
+
+Unbuffered, 3 mm of wire would load a counter flop with about 0.6 pF, six
+times what a scan flop may drive at ss, and its slew would pass the 0.5 ns
+limit. So each bit gets a buf_4 repeater beside its counter flop and then one
+every 400 um along the route, eight a bit and 32 in all, and no wire is
+longer than 400 um.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's RTL, bench, constraints and flow stay as they are, so that
+``make signoff`` still rebuilds and signs off release 1.0. The RTL, model,
+case generator and bench changes are one patch, ``eco/frame_tag.patch``,
+which make applies to a copy of the sources under the build folder.
+
+The ECO stage (``eco/frame_tag.tcl``) starts from release 1.0's routed
+database as its routing ECO stage leaves it, which make builds first if it
+is missing. The last stage of release 1.0 then draws the macro pin access
+shapes as wiring and fills the rows, and the router takes those shapes for
+faults, so the ECO makes its change before that stage's steps and then runs
+them as release 1.0 does. It finds the counter flops and the tag flops by
+name and stops unless each tag flop's data pin is tied low by a tie cell.
+Each repeater goes to the nearest free site run within 40 um of its point
+on the route, with one more free site on each side, so that every padded
+and kit-padded neighbour keeps its padding. No cell of release 1.0 is
+moved, and no detailed placement or repair of the whole block runs. The
+counter outputs, the 32 new nets and the tie net that loses the four tag
+flops are routed again, and the router moves the wires of neighbouring
+nets only where it needs their tracks. The pin access shapes are drawn, the
+reserved tracks are checked, the rows are filled, and the stage writes the
+database, DEF, netlist and GDS and lists every cell that it added with its
+reason in ``build/eco/changes.rpt``.
+
+The ECO has its own sign-off configuration,
+``signoff/silkmoth_hpm_eco.toml``. It includes the same locked limits,
+starts ``[frozen]`` from release 1.0's final DEF and holds the ports, the
+clock tree, the placement of every cell, the pins, their order and the
+outline. Its own goals bound the cells added (40), moved (0) and resized (0)
+and the nets routed again. Equivalence compares the ECO netlist with the
+synthesized patched RTL, and the bench, coverage and mutants run on the
+patched RTL. Five faults of the new logic (the tag stuck at 0, bit 3
+inverted, bits [4:1] of the count, the count plus one, bits 1 and 0
+swapped) are planted in the patched copy and each must fail the bench.
+``make eco_signoff`` runs that configuration and every own check on the
+ECO layout: the scan flush, the four-state reset run, skew with SRAM read
+hold and the ``cfg_clk`` window, the three layout rules, the final
+floorplan check, the abstract check, the comparison of release 1.1's LEF
+with release 1.0's (outline and every pin, line for line, with a refused
+copy that has one pin moved) and the spare tracks.
+
+Verification of the tag
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model takes the tag as an argument and gives each map's tag from a list
+of core resets, maps and abandons. A monitor in every bench run checks each
+word taken against the count of maps whose last word was taken since
+``core_rst_n``, modulo 16, checks that every word of one map has the tag of
+its first word, and that bits [27:25] are 0. The cases are covered as
+follows:
+
+================================================ ======================================
+Case                                             Run
+================================================ ======================================
+core_rst_n in mid-map                            reset_alone (a map with tag 1 is cut
+                                                 while a word waits, the next carries 0)
+core_rst_n in the cycle after the last word is   reset_min, point sweep (the next map
+taken                                            carries 0)
+map_ready held low across the last word          backpressure (150 cycles), reset_alone
+An abandoned frame between two maps              markers, reset_alone, reset_min, axi
+At least 17 maps in one run, the wrap to 0       reset_min, point sweep (fails if no
+                                                 wrap is seen)
+Test mode                                        test_mode
+Scan shift through the tag flops                 ``make eco_scan_check`` on the ECO
+                                                 netlist
+================================================ ======================================
+
+A tag loaded only with a map's first word cannot be told apart at the ports,
+since the count never changes within a map, so no test is asked to catch it.

@@ -107,6 +107,7 @@ r70 n5      incremental placement round the capture  groute 0.82    0      -2.56
 r71 n5      make signoff from a clean checkout       droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
 r72 n5      clock-net diodes moved beside drivers    droute 0.61    0      ..      ..     0.26 ..         0     ..              59.4%
 r73 n5      make signoff from a clean checkout       droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
+r74 n5      frame tag ECO on r73 (release 1.1)       eco    ..      ..     ..      ..     ..   ..         0     ..              ..
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -169,4 +170,7 @@ The runs that decided something have a record of their own in this folder:
 * Clock net layers (r59 to r62)
 * Channel demand (r63)
 * Capture registers at their pins (r65)
-* cfg_clk window, supply sources and the route stage's start (r67 to r73)
+* cfg_clk window, supply sources and the route stage's start (r67 to r73) r74 is the frame tag ECO of release 1.1 on r73's routed
+database, in the working tree at commit de3062c with the ECO stage
+as committed after it, and is release 1.1's run of record (its record gives
+its figures).

@@ -14,3 +14,18 @@ silkmoth_hpm,setup_slack_ns,0.496327
 silkmoth_hpm,synth_cells,73438
 silkmoth_hpm,timed_endpoints,63806
 silkmoth_hpm,wire_length_um,5.02768e+06
+silkmoth_hpm-frame_tag,bench_cycles_per_footprint,1
+silkmoth_hpm-frame_tag,bench_point_stall_cycles,0
+silkmoth_hpm-frame_tag,cell_area_um2,1.09221e+06
+silkmoth_hpm-frame_tag,core_area_um2,4.3009e+06
+silkmoth_hpm-frame_tag,die_area_um2,4.38858e+06
+silkmoth_hpm-frame_tag,excepted_endpoints,624
+silkmoth_hpm-frame_tag,exceptions,8
+silkmoth_hpm-frame_tag,hold_slack_ns,0.059949
+silkmoth_hpm-frame_tag,max_delays_ns,12.5
+silkmoth_hpm-frame_tag,period_ns,12.5
+silkmoth_hpm-frame_tag,power_mw,144.882
+silkmoth_hpm-frame_tag,setup_slack_ns,0.504301
+silkmoth_hpm-frame_tag,synth_cells,73289
+silkmoth_hpm-frame_tag,timed_endpoints,63814
+silkmoth_hpm-frame_tag,wire_length_um,5.0409e+06
