@@ -64,10 +64,11 @@ five faults of the tag logic), and ``make eco_signoff``'s own checks on the
 ECO layout. Its figures are in the README's table for release 1.1 and in
 runs/r74_frame_tag_eco.rst.
 
-Not run for release 1.1: ``make eco_signoff`` from a clean checkout of the
-release commit, and ``signoff run --release`` on the ECO configuration. Both
-are open, and release 1.1 stands as signed off in the working tree only
-until they pass. The weaknesses of release 1.0 carry over, and the ECO's
+``signoff run --release`` on the ECO configuration, on r74's layout, gave
+SIGNOFF PASS, 33 checks, with the notes listed in the README. Not run for release 1.1:
+``make eco_signoff`` from a clean checkout of the release commit. It is
+open, and release 1.1 stands as signed off in the working tree until it
+passes. The weaknesses of release 1.0 carry over, and the ECO's
 router moved the wires of 153 neighbouring nets (runs/r74_frame_tag_eco.rst).
 
 Tools

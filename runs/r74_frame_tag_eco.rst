@@ -116,5 +116,6 @@ its bad input)::
     Spare tracks in the gaps: 243
     eco_signoff: 10 steps passed
 
-Not run for r74: ``make eco_signoff`` from a clean checkout, and
-``signoff run --release`` on the ECO configuration.
+``signoff run signoff/silkmoth_hpm_eco.toml --release`` on the same layout
+gave SIGNOFF PASS, 33 checks. Not run for r74: ``make eco_signoff`` from a clean
+checkout.
