@@ -36,12 +36,13 @@ max = 0
 
 # The ECO routes 37 nets (four counter outputs, 32 crossing nets and the tie
 # net that lost the tag flops). The router also moves wires of neighbouring
-# nets where the new wires and cells take their tracks. The bound was set
-# from a first trial on the final database (597 nets, most of them SRAM pin
-# nets); the ECO as built routes 190 again.
+# nets where the new wires and cells take their tracks. Two trials on the
+# final database routed release 1.0's SRAM pin nets again (597 and 485 nets),
+# and the bound must refuse that, so it is 250 against the 190 of the ECO as
+# built.
 [[goal]]
 figure = "nets_rerouted"
-max = 650
+max = 250
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
