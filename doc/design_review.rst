@@ -84,7 +84,7 @@ Release 1.1
 The frame tag change of release 1.1 was read against the plan's section on
 it and against release 1.0 as built. The tag's behaviour held in the cases
 worked through, and three cases concern how the change is built. The state
-is that on the first ECO sign-off run (r74, see runs/).
+is that of release 1.1's run of record, r75 (Layout runs).
 
 === ============================================ ======== ============================================== ========================================== ========
 ID  Failing case                                 Severity Fix                                            Covered by                                 State

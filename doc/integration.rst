@@ -515,6 +515,6 @@ chip's floorplan and pin routing stay as they are. The views of release
 1.1 are written by ``make eco_signoff`` into ``build/eco/handoff``, with the
 same files as release 1.0's. Its 32 repeaters sit in the west column and in
 the strip between macro rows 1 and 2, outside the gaps and the keep-out.
-The figures above are release 1.0's (r73); the ECO moved the worst setup
+The figures above are release 1.0's (r73). The ECO moved the worst setup
 slack from +0.496 to +0.504 ns and left the hold slack and power as they
-were (r74).
+were (r74, and r75 from a clean checkout).

@@ -814,7 +814,9 @@ The ECO has its own sign-off configuration,
 starts ``[frozen]`` from release 1.0's final DEF and holds the ports, the
 clock tree, the placement of every cell, the pins, their order and the
 outline. Its own goals bound the cells added (40), moved (0) and resized (0)
-and the nets routed again. Equivalence compares the ECO netlist with the
+and the nets routed again (250). The last bound sits above the ECO's own 37
+nets and the neighbours that the router moves, and below the 485 to 597
+nets of a route that takes release 1.0's SRAM pin nets up again. Equivalence compares the ECO netlist with the
 synthesized patched RTL, and the bench, coverage and mutants run on the
 patched RTL. Five faults of the new logic (the tag stuck at 0, bit 3
 inverted, bits [4:1] of the count, the count plus one, bits 1 and 0

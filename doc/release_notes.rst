@@ -9,16 +9,15 @@ on release 1.0's routed database.
 Releases
 --------
 
-======== ===================== ====================== =========================================
-Release  Commit                Run                    Sign-off
-======== ===================== ====================== =========================================
-1.0      eaf35cc               r73, ``make signoff``  SIGNOFF PASS (30 checks) and every own
-                                from a clean checkout   check passing; ``signoff run --release``
-                                                       on r69's layout, SIGNOFF PASS (31 checks)
-1.1      the commit that adds  r74, ``make            see `Release 1.1`_
-         r74's record          eco_signoff`` on the
-                               release 1.0 build
-======== ===================== ====================== =========================================
+======== ======= ============================== ==============================================
+Release  Commit  Run                            Sign-off
+======== ======= ============================== ==============================================
+1.0      eaf35cc r73, ``make signoff`` from a   SIGNOFF PASS (30 checks) and every own check
+                 clean checkout                 passing. At commit 3844fba, r76 gave the same.
+1.1      3844fba r75, ``make eco_signoff`` from SIGNOFF PASS (32 checks) and every own check
+                 a clean checkout               passing. ``signoff run --release`` at the same
+                                                commit: SIGNOFF PASS (33 checks), nothing open.
+======== ======= ============================== ==============================================
 
 Release 1.0
 -----------
@@ -32,6 +31,12 @@ tt_025C_1v80 and ff_n40C_1v95, the func and shift SDC, the rule set-up
 script and the rule check report. The map words of release 1.0 have 0 in
 bits [31:28]. What each view holds and what the chip must provide is given
 in Silkmoth-HPM integration notes.
+
+Release 1.1 leaves release 1.0's sources, constraints, flow scripts and
+sign-off configuration as they were. At release 1.1's commit, ``make
+signoff`` (r76, in the clone of r75 with the layout already built) gave
+SIGNOFF PASS with 31 checks (the lock check included) and all 14 own-check
+steps passing, with r73's figures.
 
 What was run for release 1.0 is listed in the README (Status and Targets),
 and its open weaknesses under "Open items and known weaknesses". Metal
@@ -56,20 +61,23 @@ patched RTL, runs the ECO stage, runs the sign-off command on
 writes release 1.1's views into ``build/eco/handoff`` (the same kinds as
 release 1.0's).
 
-What was run for release 1.1 (r74, in the working tree on r73's build):
-the ECO stage, the whole sign-off of the ECO configuration (SIGNOFF PASS,
-32 checks, among them frozen, equivalence with the synthesized patched RTL,
-the RTL-to-netlist check, bench on both netlists, coverage, mutants and the
-five faults of the tag logic), and ``make eco_signoff``'s own checks on the
-ECO layout. Its figures are in the README's table for release 1.1 and in
-runs/r74_frame_tag_eco.rst.
+r75 is that target from a clean checkout of commit 3844fba into an empty
+build folder, 47 minutes at 8 threads. It gave SIGNOFF PASS with 32 checks
+(among them frozen against release 1.0's layout, equivalence with the
+synthesized patched RTL, the RTL-to-netlist check, the bench on both
+netlists, coverage, mutants, the five faults of the tag logic, the goals and
+the record) and all ten own-check steps passing, each refusing its bad
+input. ``signoff run signoff/silkmoth_hpm_eco.toml --release`` then gave
+SIGNOFF PASS with 33 checks, the lock check included, and nothing open. The
+layout of r75 is byte for byte that of r74, the first ECO run, made in the
+working tree. Its figures are in the README's table for release 1.1 and in
+the run records (Layout runs, r74 and r75).
 
-``signoff run --release`` on the ECO configuration, on r74's layout, gave
-SIGNOFF PASS, 33 checks, with the notes listed in the README. Not run for release 1.1:
-``make eco_signoff`` from a clean checkout of the release commit. It is
-open, and release 1.1 stands as signed off in the working tree until it
-passes. The weaknesses of release 1.0 carry over, and the ECO's
-router moved the wires of 153 neighbouring nets (runs/r74_frame_tag_eco.rst).
+Not run or not covered for release 1.1: metal density, 2,914 of 46,316
+RTL-to-netlist compare points rest on random cycles, and equivalence
+compares with ``scan_en`` low only (the scan flush covers the chains). The
+router moved the wires of 153 neighbouring nets besides the ECO's own 37.
+The weaknesses of release 1.0 carry over.
 
 Tools
 -----

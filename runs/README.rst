@@ -108,6 +108,9 @@ r71 n5      make signoff from a clean checkout       droute 0.61    0      -0.00
 r72 n5      clock-net diodes moved beside drivers    droute 0.61    0      ..      ..     0.26 ..         0     ..              59.4%
 r73 n5      make signoff from a clean checkout       droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
 r74 n5      frame tag ECO on r73 (release 1.1)       eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+r75 n5      make eco_signoff from a clean checkout   eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+r76 n5      make signoff (release 1.0) in r75's      droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
+            clone
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -170,7 +173,15 @@ The runs that decided something have a record of their own in this folder:
 * Clock net layers (r59 to r62)
 * Channel demand (r63)
 * Capture registers at their pins (r65)
-* cfg_clk window, supply sources and the route stage's start (r67 to r73) r74 is the frame tag ECO of release 1.1 on r73's routed
-database, in the working tree at commit de3062c with the ECO stage
-as committed after it, and is release 1.1's run of record (its record gives
-its figures).
+* cfg_clk window, supply sources and the route stage's start (r67 to r73)
+* Frame tag ECO (r74)
+* Release runs from a clean checkout (r75, r76)
+
+r74 is the frame tag ECO of release 1.1 on r73's routed database, in the
+working tree at commit de3062c with the ECO stage as committed after it.
+r75 is ``make eco_signoff`` from a clean checkout of commit 3844fba into an
+empty build folder, and is release 1.1's run of record. It rebuilt release
+1.0's layout with the same final DEF as r73 and the ECO with the same final
+DEF as r74. r76 is release 1.0's ``make signoff`` in the same clone after
+r75, so its layout flow was already built. The record of each gives its
+figures.

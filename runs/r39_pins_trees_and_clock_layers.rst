@@ -1,5 +1,5 @@
 SRAM pins, clock trees and clock layers (r39 to r44)
-===================================================
+====================================================
 
 The whole sign-off of r38 left four layout faults: the met3 access of the
 SRAM pins beside reserved tracks (an LVS fault and 87 met3 DRC markers),

@@ -75,20 +75,20 @@ Results
     PASS  faults       5 of 5 items passed, 33 s
     SIGNOFF PASS silkmoth_hpm-frame_tag: 32 passed; not applicable: levels, record
 
-=============================== ================ ================
-Figure                          r73 (release 1.0) r74 (release 1.1)
-=============================== ================ ================
-Setup slack, ss                 +0.496 ns        +0.504 ns
-Hold slack, ff                  +0.060 ns        +0.060 ns
-Power                           144.9 mW         144.9 mW
-Cells added, moved, resized     ..               32, 0, 0
-Nets routed again               ..               190
-Crossing setup slack, ss        ..               +5.46 ns
-Crossing hold slack, ff         ..               +1.53 ns
-Map port setup slack, ss        ..               +4.52 ns
-Mutants caught                  30/30, 17/20     30/30, 17/20
-Faults of the tag logic         ..               5 of 5 caught
-=============================== ================ ================
+=============================== ================== ================
+Figure                          r73 (release 1.0)  r74 (release 1.1)
+=============================== ================== ================
+Setup slack, ss                 +0.496 ns          +0.504 ns
+Hold slack, ff                  +0.060 ns          +0.060 ns
+Power                           144.9 mW           144.9 mW
+Cells added, moved, resized     ..                 32, 0, 0
+Nets routed again               ..                 190
+Crossing setup slack, ss        ..                 +5.46 ns
+Crossing hold slack, ff         ..                 +1.52 ns
+Map port setup slack, ss        ..                 +4.52 ns
+Mutants caught                  30/30, 17/20       30/30, 17/20
+Faults of the tag logic         ..                 5 of 5 caught
+=============================== ================== ================
 
 The crossing and map port slacks are those of the ECO stage's own timing
 on extracted wires with the typical extraction rules
