@@ -77,7 +77,10 @@ Not run or not covered for release 1.1: metal density, 2,914 of 46,316
 RTL-to-netlist compare points rest on random cycles, and equivalence
 compares with ``scan_en`` low only (the scan flush covers the chains). The
 router moved the wires of 153 neighbouring nets besides the ECO's own 37.
-The weaknesses of release 1.0 carry over.
+The weaknesses of release 1.0 carry over. After the release, other draws
+of the mutant check (r77) caught 23 to 27 of 30 mutants over all modules,
+and two of four draws on release 1.1 missed the 85% bar, so the bench of
+both releases is weaker than its default draw shows (README, Open items).
 
 Tools
 -----

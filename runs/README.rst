@@ -176,6 +176,7 @@ The runs that decided something have a record of their own in this folder:
 * cfg_clk window, supply sources and the route stage's start (r67 to r73)
 * Frame tag ECO (r74)
 * Release runs from a clean checkout (r75, r76)
+* Review draws of the mutant check (r77)
 
 r74 is the frame tag ECO of release 1.1 on r73's routed database, in the
 working tree at commit de3062c with the ECO stage as committed after it.
@@ -185,3 +186,5 @@ empty build folder, and is release 1.1's run of record. It rebuilt release
 DEF as r74. r76 is release 1.0's ``make signoff`` in the same clone after
 r75, so its layout flow was already built. The record of each gives its
 figures.
+r77 is not a layout run. It drew other mutants for the sign-off's mutant
+check on r75's build and has no row in the table.
