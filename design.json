@@ -83,7 +83,8 @@
       "+test=markers",
       "+test=overflow",
       "+test=hazards",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=terrain"
     ]
   },
   "spec": "doc/plan.rst",

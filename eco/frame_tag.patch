@@ -1,8 +1,7 @@
 diff --git a/model/hpm_model.py b/model/hpm_model.py
-index f8f24be..15fd69f 100644
 --- a/model/hpm_model.py
 +++ b/model/hpm_model.py
-@@ -11,6 +11,8 @@ FOOT = 4
+@@ -11,6 +11,8 @@
  STEPS_X = GRID_X - FOOT + 1
  STEPS_Y = GRID_Y - FOOT + 1
  NODATA_WORD = 0x80000000
@@ -11,7 +10,7 @@ index f8f24be..15fd69f 100644
  
  RECIP_SEED = [int((2**16 / (1 + (2 * i + 1) / 128)) + 0.5) for i in range(64)]
  
-@@ -257,8 +259,32 @@ def serpentine():
+@@ -257,8 +259,32 @@
              yield px, py
  
  
@@ -46,7 +45,7 @@ index f8f24be..15fd69f 100644
  
  
  # Whole frame
-@@ -270,7 +296,7 @@ class FrameResult:
+@@ -270,7 +296,7 @@
      grid: Grid
  
  
@@ -55,17 +54,16 @@ index f8f24be..15fd69f 100644
      """Map words of one complete frame; points run from pt_first to pt_last."""
      grid = Grid()
      inv = cell_inverse(s)
-@@ -283,4 +309,4 @@ def run_frame(points, s, levels=PROB_LEVELS):
+@@ -283,4 +309,4 @@
              continue
          scatter(grid, cell[0], cell[1], w, wz, povf)
      normalize(grid, s)
 -    return FrameResult(evaluate(grid, s, levels), dropped, grid)
 +    return FrameResult(evaluate(grid, s, levels, tag), dropped, grid)
 diff --git a/rtl/hpm_evaluate.sv b/rtl/hpm_evaluate.sv
-index 1a4f571..3241f74 100644
 --- a/rtl/hpm_evaluate.sv
 +++ b/rtl/hpm_evaluate.sv
-@@ -23,6 +23,7 @@ module hpm_evaluate (
+@@ -23,6 +23,7 @@
    input  logic [3:0][15:0] mean1,
    output logic             map_valid,
    input  logic             map_ready,
@@ -73,7 +71,7 @@ index 1a4f571..3241f74 100644
    output logic [31:0]      map_data,
    output logic             map_last
  );
-@@ -256,6 +257,7 @@ module hpm_evaluate (
+@@ -256,6 +257,7 @@
      .slope_level(passed_count(slope_pass)),
      .map_valid(map_valid),
      .map_ready(map_ready),
@@ -82,7 +80,6 @@ index 1a4f571..3241f74 100644
      .map_last(map_last),
      .done(done)
 diff --git a/rtl/hpm_map_buffer.sv b/rtl/hpm_map_buffer.sv
-index 5433383..c1b00ee 100644
 --- a/rtl/hpm_map_buffer.sv
 +++ b/rtl/hpm_map_buffer.sv
 @@ -1,7 +1,9 @@
@@ -96,7 +93,7 @@ index 5433383..c1b00ee 100644
  module hpm_map_buffer #(
    parameter int DEPTH = 32,
    parameter int LEVEL_BITS = 4
-@@ -18,6 +20,7 @@ module hpm_map_buffer #(
+@@ -18,6 +20,7 @@
    input  logic [LEVEL_BITS-1:0] slope_level,
    output logic        map_valid,
    input  logic        map_ready,
@@ -104,7 +101,7 @@ index 5433383..c1b00ee 100644
    output logic [31:0] map_data,
    output logic        map_last,
    output logic        done
-@@ -108,7 +111,7 @@ module hpm_map_buffer #(
+@@ -108,7 +111,7 @@
  
    always_ff @(posedge clk) begin
      if (move) begin
@@ -114,10 +111,9 @@ index 5433383..c1b00ee 100644
    end
  
 diff --git a/rtl/silkmoth_hpm.sv b/rtl/silkmoth_hpm.sv
-index d050aa6..112c4d8 100644
 --- a/rtl/silkmoth_hpm.sv
 +++ b/rtl/silkmoth_hpm.sv
-@@ -414,6 +414,7 @@ module silkmoth_hpm (
+@@ -414,6 +414,7 @@
      .mean1(evaluate_mean1),
      .map_valid(map_valid),
      .map_ready(map_ready),
@@ -126,10 +122,9 @@ index d050aa6..112c4d8 100644
      .map_last(map_last)
    );
 diff --git a/tb/silkmoth_hpm_tb.sv b/tb/silkmoth_hpm_tb.sv
-index 6847d71..2d803f6 100644
 --- a/tb/silkmoth_hpm_tb.sv
 +++ b/tb/silkmoth_hpm_tb.sv
-@@ -491,6 +491,26 @@ module silkmoth_hpm_tb;
+@@ -491,6 +491,26 @@
    logic [31:0] map_data_held;
    logic map_last_held;
  
@@ -156,7 +151,7 @@ index 6847d71..2d803f6 100644
    initial begin
      ready_mode = READY_ALWAYS;
      ready_percent = 100;
-@@ -538,6 +558,10 @@ module silkmoth_hpm_tb;
+@@ -538,6 +558,10 @@
  
    always @(posedge core_clk) begin
      core_cycle++;
@@ -167,7 +162,7 @@ index 6847d71..2d803f6 100644
      if (core_checks) begin
        if (!core_rst_n && core_low_edges >= 3 && map_valid) begin
          fail("map_valid still high 3 core_clk cycles after core_rst_n fell");
-@@ -570,6 +594,35 @@ module silkmoth_hpm_tb;
+@@ -570,6 +594,35 @@
        if (core_rst_n && core_high_edges >= 1 && map_valid && map_ready) begin
          map_got.push_back({map_last, map_data});
          map_cycle.push_back(core_cycle);
@@ -203,7 +198,7 @@ index 6847d71..2d803f6 100644
          if (map_last && wait_map) begin
            wait_map = 1'b0;
            hold_closed($realtime + CLEAR_CYCLES * core_period);
-@@ -812,17 +865,29 @@ module silkmoth_hpm_tb;
+@@ -812,17 +865,29 @@
        return 32'(px) | (32'(py) << 8) | (32'(top) << 16) | (32'(top) << 20) | (32'd1 << 24);
      endfunction
  
@@ -235,7 +230,7 @@ index 6847d71..2d803f6 100644
          expected[int'(entry[43:32])] = {int'(entry[43:32]) == MAP_WORDS - 1, entry[31:0]};
        end
      endtask
-@@ -1217,31 +1282,42 @@ module silkmoth_hpm_tb;
+@@ -1217,31 +1282,42 @@
      static task automatic expect_map(int frame, string what, bit check_drops, output bit alternate_used);
        int mismatches;
        logic [31:0] drops;
@@ -281,7 +276,7 @@ index 6847d71..2d803f6 100644
          end
        end
        if (mismatches != 0) begin
-@@ -1423,7 +1499,7 @@ module silkmoth_hpm_tb;
+@@ -1423,7 +1499,7 @@
        wait_core_released();
        ready_mode = READY_ALWAYS;
        received = map_got.size() - map_seen;
@@ -290,7 +285,7 @@ index 6847d71..2d803f6 100644
        if (received >= MAP_WORDS) begin
          fail("whole map sent despite core_rst_n");
        end else if (compare_words(map_seen, received, 1'b1) != 0) begin
-@@ -1612,6 +1688,35 @@ module silkmoth_hpm_tb;
+@@ -1612,6 +1688,35 @@
                           abandoned_count));
          end
  
@@ -327,10 +322,9 @@ index 6847d71..2d803f6 100644
          for (int offset = 0; offset < 8; offset++) begin
            queue_frame(x);
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 2933ccd..288920f 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -36,6 +36,7 @@ class Frame:
+@@ -36,6 +36,7 @@
      words: list = field(default_factory=list)
      alternate_words: list = field(default_factory=list)
      dropped: int = 0
@@ -338,7 +332,7 @@ index 2933ccd..288920f 100644
  
  
  # Fields
-@@ -190,7 +191,7 @@ def stream(frame):
+@@ -190,7 +191,7 @@
  
  def evaluate(frame):
      if frame.has_map:
@@ -347,7 +341,7 @@ index 2933ccd..288920f 100644
          frame.words = result.words
          frame.dropped = min(result.dropped, 0xFFFF)
          if frame.alternate is not None:
-@@ -212,7 +213,35 @@ def tag_word(tag):
+@@ -212,7 +213,35 @@
  
  def sparse(words):
      assert len(words) == MAP_WORDS
@@ -384,7 +378,7 @@ index 2933ccd..288920f 100644
  
  
  def write_run(name, frames, folder):
-@@ -234,12 +263,12 @@ def write_run(name, frames, folder):
+@@ -234,12 +263,12 @@
              if words:
                  map_lines.extend(sparse(words))
              entries += [start, len(map_lines) - start]
@@ -399,7 +393,7 @@ index 2933ccd..288920f 100644
          row += [0] * (FRAME_WORDS - len(row))
          assert len(row) == FRAME_WORDS
          table.append(row)
-@@ -811,6 +840,20 @@ RUNS = {
+@@ -971,6 +1000,21 @@
  }
  
  
@@ -414,13 +408,14 @@ index 2933ccd..288920f 100644
 +    "markers": "MK0 MK3 MK6 MK7 MKA MK3",
 +    "overflow": "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8 OV9 OVA OVB",
 +    "hazards": "HZ0 HZ1 HZ2 HZ3 HZ4",
++    "terrain": "TR0 TR1 TR2 TR3 TR4",
 +}
 +
 +
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
-@@ -821,7 +864,7 @@ def main():
+@@ -981,7 +1025,7 @@
      folder.mkdir(parents=True, exist_ok=True)
      for name in args.runs:
          rng = random.Random(f"{args.seed}-{name}")
@@ -430,10 +425,9 @@ index 2933ccd..288920f 100644
          points = sum(row[2] + row[8] for row in table)
          print(f"{name}: {len(frames)} frames, {points} points")
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 8e06b04..4f458c4 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -260,3 +260,47 @@ def test_reciprocal_within_one_unit_random():
+@@ -260,3 +260,47 @@
          assert n == d.bit_length() - 1
          m = (d << 17) >> n
          assert abs(y - 2**33 / m) <= 1.0

@@ -8,8 +8,8 @@ module silkmoth_hpm_tb;
   localparam int HEADER_WORDS = 24;
   localparam int FRAME_WORDS = 24;
   localparam int TABLE_SIZE = 2048;
-  localparam int POINT_LINES = 8192;
-  localparam int MAP_LINES = 8192;
+  localparam int POINT_LINES = 16384;
+  localparam int MAP_LINES = 16384;
   // hpm_clock_gate instances of the RTL (eight point-FIFO entries, propagate,
   // bin, normalize and evaluate) and SRAM macros (two in each of four banks)
   localparam int CLOCK_GATES = 12;
@@ -2039,6 +2039,108 @@ module silkmoth_hpm_tb;
       if (kept == 0 || kept == 6) begin
         fail("the commit race did not reach the cycle in which pt_first is accepted");
       end
+
+      // Second write offered while a write response waits
+      // The block takes one write at a time, so the second one must wait
+      // until the first response has been taken.
+      write_reg(ROCK_HEIGHT, 32'h0000_1357);
+      write_reg(SLOPE_LIMIT, 32'h0000_2468);
+      axi_master.awvalid = 1'b1;
+      axi_master.awaddr = ROCK_HEIGHT;
+      axi_master.wvalid = 1'b1;
+      axi_master.wdata = 32'h0000_9ABC;
+      axi_master.wstrb = 4'hF;
+      axi_master.bready = 1'b0;
+      for (int guard = 0; guard < 10 && !axi_awready; guard++) cfg_cycles(1);
+      if (!axi_awready) fail("first of two writes not accepted");
+      axi_master.awaddr = SLOPE_LIMIT;
+      axi_master.wdata = 32'h0000_5AC3;
+      for (int held = 0; held < 12; held++) begin
+        cfg_cycles(1);
+        if (!axi_bvalid) fail("first write response fell while bready was low");
+        if (axi_awready || axi_wready) fail("second write accepted while the first response waited");
+      end
+      axi_master.bready = 1'b1;
+      begin
+        int responses;
+        bit second_taken;
+        responses = 0;
+        second_taken = 1'b0;
+        for (int guard = 0; guard < 20 && responses < 2; guard++) begin
+          cfg_cycles(1);
+          if (axi_awready && axi_wready) begin
+            axi_master.awvalid = 1'b0;
+            axi_master.wvalid = 1'b0;
+            second_taken = 1'b1;
+          end
+          if (axi_bvalid && axi_bready) begin
+            responses++;
+            if (axi_bresp !== OKAY) fail($sformatf("write response %0d answered %b", responses, axi_bresp));
+          end
+        end
+        if (responses != 2 || !second_taken) fail("second write lost behind a waiting response");
+      end
+      axi_idle();
+      cfg_cycles(1);
+      expect_reg(ROCK_HEIGHT, 32'h0000_9ABC, "first of two writes");
+      expect_reg(SLOPE_LIMIT, 32'h0000_5AC3, "second write after a waiting response");
+
+      // Address and data lines without a valid
+      // Nothing may be written while awvalid and wvalid are low, whatever
+      // the address, data and strobe lines carry.
+      s.origin_x = 32'h0000_8A51;
+      s.origin_y = 32'h0000_7F0E;
+      s.cell_size = 32'h0000_00B3;
+      s.ref_z = 32'h0000_C1D2;
+      s.var_floor = 32'h00A5_3C96;
+      s.weight_shift = 32'h0000_0013;
+      s.rock_height = 32'h0000_0E71;
+      s.slope_limit = 32'h0000_3B2A;
+      write_settings(s);
+      for (int a = 0; a < 256; a += 4) begin
+        axi_master.awaddr = 8'(a);
+        axi_master.wdata = ~(32'h0101_0101 * a) ^ 32'h5A5A_A5A5;
+        axi_master.wstrb = 4'hF;
+        axi_master.araddr = 8'(a ^ 8'h24);
+        cfg_cycles(1);
+      end
+      axi_idle();
+      expect_settings(s, "address and data lines without a valid");
+      expect_reg(CTRL, 32'h1, "ENABLE with idle write lines");
+
+      // Read of every address
+      // Only the word addresses up to CONFIG are mapped. The others answer
+      // SLVERR and, having no bits, read as 0.
+      for (int a = 0; a < 256; a++) begin
+        address = 8'(a);
+        axi_read(address, data, response);
+        if (a % 4 == 0 && address <= CONFIG) begin
+          if (response !== OKAY) fail($sformatf("read of %h answered %b", address, response));
+          if ((data & ~read_mask(address)) !== 32'h0) fail($sformatf("read of %h returned %h with reserved bits set", address, data));
+        end else begin
+          if (response !== SLVERR) fail($sformatf("read of %h answered %b, expected SLVERR", address, response));
+          if (data !== 32'h0) fail($sformatf("read of unmapped %h returned %h", address, data));
+        end
+      end
+      expect_settings(s, "settings after reads of every address");
+
+      // Settings without a commit leave the next frame alone
+      // Every setting is written with a value that changes the frame's map,
+      // first without a commit, then with one while the frame runs, and the
+      // frame after it must take them.
+      frame = frame_of("AXP");
+      use_settings(frame_settings(frame), "AXP");
+      s = frame_settings(frame_of("AXQ"));
+      write_settings(s);
+      expect_settings(s, "settings written without a commit");
+      expect_reg(STATUS, 32'h0, "COMMIT_PENDING without a commit", 32'h200);
+      run_frame(frame, "frame after settings without a commit");
+      queue_frame(frame);
+      wait_sent(40, 20000, "AXP");
+      commit(1'b1);
+      expect_frame(frame, "frame running while its successor's settings were committed");
+      wait_commit_taken("commit of AXQ");
+      run_frame(frame_of("AXQ"), "frame on the committed settings");
       expect_counters("end of run");
       expect_no_words("end of run");
     endtask
@@ -2344,6 +2446,7 @@ module silkmoth_hpm_tb;
       "overflow": Steps::run_frames("overflow", "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8 OV9 OVA OVB");
       "hazards": Steps::run_frames("hazards", "HZ0 HZ1 HZ2 HZ3 HZ4");
       "test_mode": Steps::test_test_mode();
+      "terrain": Steps::run_frames("terrain", "TR0 TR1 TR2 TR3 TR4");
       default: fail($sformatf("no run named %s", test_name));
     endcase
     Steps::finish_run();

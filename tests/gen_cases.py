@@ -358,7 +358,41 @@ def run_axi(rng):
     terrain = Terrain(base=s5.ref_z / 256, tilt_x=0.12, rocks=rocky(s5, 3, rng, (1, 1, 6, 5)))
     for k in range(6):
         frames.append(patch_frame(f"AR{k}", rng, s5, 2, 2, 8, 6, terrain=terrain, alternate=s6))
+
+    # One stream under two sets of settings that differ in every field, each
+    # of which changes the map on its own
+    frames += settings_pair(rng)
     return frames
+
+
+SETTINGS_P = model.Settings(origin_x=-1280, origin_y=-768, cell_size=0x60, ref_z=20000,
+                            var_floor=0x300, weight_shift=9, rock_height=0x30, slope_limit=0x14)
+SETTINGS_Q = model.Settings(origin_x=-1400, origin_y=-900, cell_size=0x68, ref_z=-20000,
+                            var_floor=0x9000, weight_shift=17, rock_height=0x50, slope_limit=0x0C)
+
+
+def settings_pair(rng):
+    """Frames AXP and AXQ: one stream on SETTINGS_P and on SETTINGS_Q."""
+    s = SETTINGS_P
+    terrain = Terrain(base=s.ref_z / 256 + 0.1, tilt_x=0.15, tilt_y=-0.08,
+                      crater=(s.origin_x / 256 + 4.0, s.origin_y / 256 + 3.0, 1.5, 0.4),
+                      rocks=rocky(s, 6, rng, (0.5, 0.5, 9.0, 6.0)))
+    size = s.cell_size / 256
+    points = []
+    for iy in range(18):
+        for ix in range(26):
+            for k, variance in enumerate((0x100, 0x2000, 0x20000)):
+                x = s.origin_x / 256 + (ix + rng.uniform(0.1, 0.9)) * size
+                y = s.origin_y / 256 + (iy + rng.uniform(0.1, 0.9)) * size
+                z = terrain.height(x, y) + rng.gauss(0.0, 0.01 * (k + 1))
+                points.append(raw_point(metres(x), metres(y), metres(z), 32768, 0, 0, variance))
+    points = mark(points)
+    base = model.run_frame(points, SETTINGS_P).words
+    for name in vars(SETTINGS_P):
+        one = replace(SETTINGS_P, **{name: getattr(SETTINGS_Q, name)})
+        changed = sum(a != b for a, b in zip(base, model.run_frame(points, one).words))
+        assert changed >= 20, (name, changed)
+    return [Frame("AXP", SETTINGS_P, points), Frame("AXQ", SETTINGS_Q, points)]
 
 
 def run_backpressure(rng):
@@ -798,6 +832,131 @@ def run_hazards(rng):
     return frames
 
 
+# Terrain blocks
+# Each 4 x 4 block of cells holds one plane and one raised cell, a point
+# per cell as in the boundary blocks. The plane's gradient and the raise are
+# chosen so that the slope and rock margins fall near a level boundary in
+# units of their own sigma, over the whole range of slopes and variances.
+
+LEVERAGE = {18: 23 / 80, 10: 15 / 80, 2: 7 / 80}  # by u^2 + v^2: corner, edge, inside
+BOUNDARY_SIGMAS = (-0.674, 0.0, 0.674)
+
+
+def margin_variance(variances, place):
+    t0 = tu = tv = tuu = tvv = tuv = 0
+    for (i, j), s in variances.items():
+        u, v = 2 * i - 3, 2 * j - 3
+        t0 += s
+        tu += u * s
+        tv += v * s
+        tuu += u * u * s
+        tvv += v * v * s
+        tuv += u * v * s
+    u, v = 2 * place[0] - 3, 2 * place[1] - 3
+    return (80 * (70 - 2 * u * u - 2 * v * v) * variances[place] + 25 * t0 + u * u * tuu + v * v * tvv
+            + 10 * u * tu + 10 * v * tv + 2 * u * v * tuv), (tuu, tvv, tuv)
+
+
+def sigmas_target(rng):
+    if rng.random() < 0.15:
+        return rng.uniform(-4.0, 4.0)
+    return rng.choice(BOUNDARY_SIGMAS) + rng.uniform(-0.15, 0.15)
+
+
+def terrain_block(rng, settings, scale_bits, noise=0):
+    """Heights (1/256 m) and variances of one block."""
+    scale = 2 ** rng.uniform(*scale_bits)
+    variances = {(i, j): clamp(round(scale * 2 ** rng.uniform(-1.0, 1.0)), 1, 2**20 - 2)
+                 for i in range(FOOT) for j in range(FOOT)}
+
+    # Gradient: any direction, along an axis or level
+    pick = rng.random()
+    if pick < 0.05:
+        angle = None
+    elif pick < 0.25:
+        angle = rng.choice((0.0, 0.5, 1.0, 1.5)) * math.pi
+    else:
+        angle = rng.uniform(0.0, 2 * math.pi)
+    gx = gy = 0.0
+    if angle is not None:
+        tuu, tvv, tuv = margin_variance(variances, (0, 0))[1]
+        hu = round(40000 * math.cos(angle))
+        hv = round(40000 * math.sin(angle))
+        vg = model.slope_terms(hu, hv, tuu, tvv, tuv)[1]
+        magnitude = max(0.0, settings.slope_limit + sigmas_target(rng) * math.sqrt(max(vg, 1)) / 640)
+        gx = magnitude * math.cos(angle)
+        gy = magnitude * math.sin(angle)
+
+    # Raised cell
+    place = (rng.randrange(FOOT), rng.randrange(FOOT))
+    u, v = 2 * place[0] - 3, 2 * place[1] - 3
+    variance = margin_variance(variances, place)[0]
+    margin = sigmas_target(rng) * math.sqrt(variance) / 16
+    raise_by = (margin + 80 * settings.rock_height) / (80 * (1 - LEVERAGE[u * u + v * v]))
+
+    # The plane under the raised cell is tilted back by the raise's own
+    # share of the gradient sums.
+    plane_x = gx - raise_by * u / 40
+    plane_y = gy - raise_by * v / 40
+    base = -1.5 * (plane_x + plane_y)
+    heights = {}
+    for (i, j) in variances:
+        z = base + plane_x * i + plane_y * j + (raise_by if (i, j) == place else 0)
+        z += rng.randint(-noise, noise)
+        heights[i, j] = round(z)
+
+    # The slope's sigma is a fraction of a height step, so the gradient sums
+    # are set exactly: two inside cells move Hu and Hv by any pair of equal
+    # parity, which is the parity that Hu + Hv always has.
+    target_u = round(40 * gx)
+    target_v = round(40 * gy)
+    target_v += (target_u + target_v) % 2
+    hu = sum((2 * i - 3) * h for (i, j), h in heights.items())
+    hv = sum((2 * j - 3) * h for (i, j), h in heights.items())
+    both = (target_u - hu + target_v - hv) // 2
+    heights[2, 2] += both
+    heights[2, 1] += target_u - hu - both
+    for cell in heights:
+        heights[cell] = clamp(heights[cell], -32000, 32000)
+    return heights, variances
+
+
+def terrain_frame(tag, rng, settings, scale_bits, noise=0):
+    points = []
+    for b in range(8):
+        for a in range(16):
+            heights, variances = terrain_block(rng, settings, scale_bits, noise)
+            for (i, j), z in heights.items():
+                points.append(variance_point(settings, 4 * a + i, 4 * b + j, z + settings.ref_z, variances[i, j]))
+    return Frame(tag, settings, mark(points))
+
+
+def run_terrain(rng):
+    frames = []
+    gentle = replace(EXACT, weight_shift=4, rock_height=0x20, slope_limit=0x10)
+    frames.append(terrain_frame("TR0", rng, gentle, (1, 16)))
+    steep = replace(EXACT, ref_z=-3000, weight_shift=10, rock_height=0x100, slope_limit=0x300)
+    frames.append(terrain_frame("TR1", rng, steep, (6, 17.5)))
+    cliff = replace(EXACT, weight_shift=10, rock_height=0x200, slope_limit=0x1400)
+    frames.append(terrain_frame("TR2", rng, cliff, (8, 17.5)))
+    tiny = replace(EXACT, ref_z=2000, rock_height=0x08, slope_limit=0x02)
+    frames.append(terrain_frame("TR3", rng, tiny, (0, 6)))
+
+    # Rock height just above 2**18 / 80, so that flat cells have margins
+    # just below -2**18, beyond the clamp
+    deep = replace(EXACT, weight_shift=10, rock_height=0xCCD, slope_limit=0x40)
+    points = []
+    for b in range(8):
+        for a in range(16):
+            scale = 2 ** rng.uniform(4, 17.5)
+            for i in range(FOOT):
+                for j in range(FOOT):
+                    variance = clamp(round(scale * 2 ** rng.uniform(-1.0, 1.0)), 1, 2**20 - 2)
+                    points.append(variance_point(deep, 4 * a + i, 4 * b + j, rng.randint(-3, 3), variance))
+    frames.append(Frame("TR4", deep, mark(points)))
+    return frames
+
+
 RUNS = {
     "workload": run_workload,
     "reset_alone": run_reset_alone,
@@ -808,6 +967,7 @@ RUNS = {
     "markers": run_markers,
     "overflow": run_overflow,
     "hazards": run_hazards,
+    "terrain": run_terrain,
 }
 
 
