@@ -569,7 +569,9 @@ reset_alone      each reset alone in mid-traffic, with a transfer in the first
 reset_min        every reset at its minimum length, alone and together, from a
                  random start and at each offset of a transfer between clocks
 axi              register accesses that meet, strobes, errors, back-pressure,
-                 commit and ENABLE cases
+                 commit and ENABLE cases, a second write while a response
+                 waits, a read of every address, settings that act only at
+                 COMMIT
 backpressure     random map back-pressure and point gaps
 out_of_grid      points and a last point outside the grid, DROP_COUNT
 markers          stray points, a pt_first inside a frame, a missing pt_last
@@ -579,6 +581,9 @@ hazards          rocks near level boundaries at corners, edges and inside,
 test_mode        test_mode high while idle, in the clear, with points and with
                  map words flowing: every gated clock runs with its clock, no
                  SRAM port is selected, and frames after the resets are exact
+terrain          planes and raised cells over the whole range of slopes,
+                 variances and margins near each level boundary and the
+                 margin clamp
 ================ ==============================================================
 
 Five checks of our own judge the routed block and its views, each with a
@@ -732,6 +737,29 @@ V18 Four-state reset run       make             the kit's cell models in four st
                                                 STATUS read; make reset_x_check_fails must
                                                 refuse a copy with axi_bvalid's register cut
                                                 from its reset
+V19 Settings act only at       axi              AXP's settings committed, then every setting
+    COMMIT                                      written with AXQ's values and no commit: the
+                                                next frame must give AXP's map; AXQ's
+                                                settings committed while that frame runs: it
+                                                still gives AXP's map, and the frame after it
+                                                AXQ's. The generator asserts that each
+                                                setting alone changes at least 20 words
+V20 One write at a time,       axi              a second write offered while the first
+    every address                               response waits on bready low: awready and
+                                                wready stay low and bvalid holds for 12
+                                                cycles, then both land with OKAY; address and
+                                                data lines swept with no valid write nothing;
+                                                a read of each of the 256 byte addresses gives
+                                                OKAY with no reserved bit on a mapped word and
+                                                SLVERR and 0 elsewhere
+V21 Slopes, variances and      terrain          TR0 to TR3 hold 128 blocks of 4 x 4 cells,
+    margins over their range                    each a plane with one raised cell, under
+                                                slope limits from 0x02 to 0x1400, with cell
+                                                variances from about 1 to 2^19, every
+                                                direction and sign, slope and rock margins
+                                                near each level boundary, and flat cells just
+                                                past the -2^18 margin clamp (TR4), every
+                                                word compared with the model
 === ========================== ================ ==============================================
 
 Release 1.1: frame tag

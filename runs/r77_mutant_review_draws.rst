@@ -47,6 +47,64 @@ The survivors fall into four groups:
   evaluate clock gate's test pin held high.
 
 Each survivor, with its file, line and change, is listed in the check's
-``mutants/mutants.csv`` of these runs. The review draws were not run on
-coverage, gates or any other check. Not done in r77: a better test for each
-survivor.
+``mutants/mutants.csv`` of these runs.
+
+Better tests
+------------
+
+The bench then got new checks, written from Silkmoth-HPM interface and the
+plan's arithmetic (plan, Verification, V19 to V21). The axi run now offers a
+second write while the first response waits on bready low, sweeps the
+address and data lines with no valid, reads every address, and runs one
+point stream under two sets of settings that differ in every field (AXP and
+AXQ) to show that a setting acts only at COMMIT. A new run, terrain, sends
+five frames of planes with raised cells whose slope and rock margins sit
+near each level boundary over slope limits from 0x02 to 0x1400 and cell
+variances from about 1 to 2^19, and flat cells just past the margin clamp.
+The bench's RTL runs take 7 to 10 s in all, against 40 s.
+
+=========================== ========== ================ ================
+Configuration and seed      Before     After, all       After, control
+=========================== ========== ================ ================
+release 1.0, default        30, 17     30 of 30         17 of 20
+release 1.0, seed 2         26, 19     27 of 30         20 of 20
+release 1.0, seed 3         25, 16     25 of 30 (fail)  19 of 20
+release 1.0, seed 4         23, 18     23 of 30 (fail)  18 of 20
+release 1.0, seed 5         27, 16     29 of 30         17 of 20
+release 1.1, seed 2         26, 19     27 of 30         20 of 20
+release 1.1, seed 3         25, 16     25 of 30 (fail)  19 of 20
+release 1.1, seed 4         23, 18     23 of 30 (fail)  18 of 20
+release 1.1, seed 5         27, 16     29 of 30         17 of 20
+=========================== ========== ================ ================
+
+"Before" gives all and control caught of 30 and 20. Seed 5's before figure
+comes from release 1.1's draw, and seed 4's was run on both with the same
+result. The new checks caught eight of the survivors listed above: the
+second write (regs line 105), the write decode of SLOPE_LIMIT, COMMIT for
+VAR_FLOOR and ``copy_now`` for VAR_FLOOR, the read decode near CONFIG, the
+margin clamp bit, and two bits of the slope sums. Seeds 3 and 4 still miss
+the 85% bar.
+
+Still surviving, with what we found for each:
+
+- Not seen at the ports with four levels: the ``ROOT_LIMIT`` constant bit
+  (511 becomes 383, and the largest level multiple, 15, lies below both),
+  bit 4 of the margin clamp constant (the root saturates either way) and bit
+  2 of the bin divider's step (four more leading-zero steps give the same
+  inverse). These are our reading of the RTL, not a proof.
+- Not reached in a short run: bit 11 of the frame counter (2,048 frames) and
+  the evaluate clock gate's test pin held high (the gate is only forced open).
+- Not reached yet, and needing tests: the slope unit's ``u_major[1]``,
+  ``hv[19]``, a bit of the weighted products, the reciprocal's mantissa,
+  offset table and correction bits, the square root's remainder and pending
+  words, ``copy_now`` for CELL_SIZE (it shows only if a commit lands in the
+  divide of about 25 cycles), the point FIFO's hold term, the map buffer's
+  credit bit 4, evaluate's start condition, the core resets of
+  ``bin.valid`` and of the footprint walk, and out-of-grid points into
+  bank 1. A frame with ``Tuu`` much larger than ``Tvv`` and the slope limit
+  between them is the next test for ``u_major``.
+
+With the new checks, the sign-off's gate simulation (``--only gatesim``:
+every bench run on the synthesized and the final netlist of r75's build)
+passed 24 of 24 for release 1.0 and for release 1.1. CI passed at the
+bench's commit. Not run with them: the rest of the whole sign-off.
