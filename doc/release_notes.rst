@@ -82,7 +82,9 @@ of the mutant check (r77) caught 23 to 27 of 30 mutants over all modules,
 and two of four draws on release 1.1 missed the 85% bar, so the bench of
 both releases is weaker than its default draw shows (README, Open items).
 The bench has since gained checks that catch eight of those survivors.
-Both releases were signed off with the bench as it stood at 3844fba.
+Both releases were signed off with the bench as it stood at 3844fba. With
+the new checks, release 1.0's ``make signoff`` passed again (r78), and
+release 1.1's whole sign-off was not run.
 
 Tools
 -----

@@ -111,6 +111,7 @@ r74 n5      frame tag ECO on r73 (release 1.1)       eco    ..      ..     ..   
 r75 n5      make eco_signoff from a clean checkout   eco    ..      ..     ..      ..     ..   ..         0     ..              ..
 r76 n5      make signoff (release 1.0) in r75's      droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
             clone
+r78 n5      make signoff (release 1.0), new bench    droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -187,4 +188,6 @@ DEF as r74. r76 is release 1.0's ``make signoff`` in the same clone after
 r75, so its layout flow was already built. The record of each gives its
 figures.
 r77 is not a layout run. It drew other mutants for the sign-off's mutant
-check on r75's build and has no row in the table.
+check on r75's build and has no row in the table. r78 is release 1.0's
+``make signoff`` at commit 7413585 with the bench's new checks, on r75's
+layout in the working tree, and its record is that of r77.

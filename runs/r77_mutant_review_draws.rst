@@ -107,4 +107,8 @@ Still surviving, with what we found for each:
 With the new checks, the sign-off's gate simulation (``--only gatesim``:
 every bench run on the synthesized and the final netlist of r75's build)
 passed 24 of 24 for release 1.0 and for release 1.1. CI passed at the
-bench's commit. Not run with them: the rest of the whole sign-off.
+bench's commit. r78 then ran release 1.0's ``make signoff`` at commit
+7413585 on r75's layout, with the new checks: SIGNOFF PASS with 31 checks
+(bench 17 of 17, gate simulation 24 of 24, mutants 30 of 30 and 17 of 20,
+record 17 of 17) and all 14 own-check steps passing, in 32 minutes. Not run
+with the new checks: the whole sign-off of release 1.1.
