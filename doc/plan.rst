@@ -573,7 +573,8 @@ axi              register accesses that meet, strobes, errors, back-pressure,
                  waits, a read of every address, settings that act only at
                  COMMIT
 backpressure     random map back-pressure and point gaps
-out_of_grid      points and a last point outside the grid, DROP_COUNT
+out_of_grid      points and a last point outside the grid, DROP_COUNT, and
+                 points beyond every edge of a full grid
 markers          stray points, a pt_first inside a frame, a missing pt_last
 overflow         sums driven past overflow, the variance floor, large heights
 hazards          rocks near level boundaries at corners, edges and inside,
@@ -583,7 +584,8 @@ test_mode        test_mode high while idle, in the clear, with points and with
                  SRAM port is selected, and frames after the resets are exact
 terrain          planes and raised cells over the whole range of slopes,
                  variances and margins near each level boundary and the
-                 margin clamp
+                 margin clamp; slopes at the rounding steps of the square
+                 root and of Vg, level ground and Hv at 2^19
 ================ ==============================================================
 
 Five checks of our own judge the routed block and its views, each with a
@@ -702,12 +704,15 @@ V13 Meet: w1c of ABORTED in    axi              a w1c beside a read of STATUS at
 V14 Meet: two points on one    workload         hits on one cell 1 to 4 points apart, sent in
     cell in consecutive cycles                  consecutive pt_clk cycles, with every map word
                                                 checked against the model
-V15 Throughput workload, and   workload         full-rate frames with map_ready high; every
-    activity for power                          run fails on pt_ready low inside a frame. The
-                                                figures point_stall_cycles and
-                                                cycles_per_footprint are sign-off goals (at
-                                                most 0 and 1.01), and sign-off's power takes
-                                                this run's activity on the final netlist
+V15 Throughput workload, and   workload, every  full-rate frames with map_ready high; every
+    activity for power         run              run fails on pt_ready low inside a frame, and
+                                                on a map that takes more than 1,769 cycles
+                                                from its first word to its last with
+                                                map_ready high all the while. The figures
+                                                point_stall_cycles and cycles_per_footprint
+                                                are sign-off goals (at most 0 and 1.01), and
+                                                sign-off's power takes this run's activity on
+                                                the final netlist
 V16 Test mode                  test_mode        test_mode high (scan_en low) for 48 or 64
                                                 core_clk cycles, idle with every enable low,
                                                 in the grid clear, with points flowing and
@@ -760,6 +765,23 @@ V21 Slopes, variances and      terrain          TR0 to TR3 hold 128 blocks of 4 
                                                 near each level boundary, and flat cells just
                                                 past the -2^18 margin clamp (TR4), every
                                                 word compared with the model
+V22 Rounding steps of the      terrain          TR5 (slope limit 100): for each radicand bit
+    slope                                       k from 0 to 19, a gradient whose G plus or
+                                                minus 2^k crosses a square, with the margin
+                                                at -1 or 0 or the slope variance between the
+                                                margin's level and the next; slope variances
+                                                on the last value at either side of a level
+                                                boundary with G over 22 of the 64 seed
+                                                indices, and with (Q >> 12) yg within 2^11
+                                                of its rounding step. TR6: level ground with
+                                                Tuu and Tvv on either side of a boundary, in
+                                                both orientations. TR7: Hv at 2^19 with Hu
+                                                negative and Tuv far from 0. The generator
+                                                asserts that each block sits on its boundary
+V23 Points outside a full      out_of_grid      OG7 has a point in every cell and 48 points
+    grid                                        beyond the east, north and west edges, with
+                                                indices of every bank's parity; each would
+                                                move a mean if it were scattered
 === ========================== ================ ==============================================
 
 Release 1.1: frame tag

@@ -404,11 +404,11 @@ diff --git a/tests/gen_cases.py b/tests/gen_cases.py
 +    "reset_min": "MIN0",
 +    "axi": "AX0 AX1 AX2 AX3 AX4 AX5 AX6 AX7 AXC",
 +    "backpressure": "BP0 BP1 BP2",
-+    "out_of_grid": "OG0 OG1 OG2 OG3 OG4 OG5 OG6",
++    "out_of_grid": "OG0 OG1 OG2 OG3 OG4 OG5 OG6 OG7",
 +    "markers": "MK0 MK3 MK6 MK7 MKA MK3",
 +    "overflow": "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8 OV9 OVA OVB",
 +    "hazards": "HZ0 HZ1 HZ2 HZ3 HZ4",
-+    "terrain": "TR0 TR1 TR2 TR3 TR4",
++    "terrain": "TR0 TR1 TR2 TR3 TR4 TR5 TR6 TR7",
 +}
 +
 +

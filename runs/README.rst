@@ -178,6 +178,7 @@ The runs that decided something have a record of their own in this folder:
 * Frame tag ECO (r74)
 * Release runs from a clean checkout (r75, r76)
 * Review draws of the mutant check (r77)
+* Tests for the survivors of the review draws (r79)
 
 r74 is the frame tag ECO of release 1.1 on r73's routed database, in the
 working tree at commit de3062c with the ECO stage as committed after it.
@@ -190,4 +191,6 @@ figures.
 r77 is not a layout run. It drew other mutants for the sign-off's mutant
 check on r75's build and has no row in the table. r78 is release 1.0's
 ``make signoff`` at commit 7413585 with the bench's new checks, on r75's
-layout in the working tree, and its record is that of r77.
+layout in the working tree, and its record is that of r77. r79 is not a
+layout run either: it ran the mutant check's draws again after the bench's
+next tests.

@@ -485,6 +485,8 @@ module silkmoth_hpm_tb;
   bit last_held;
   logic [32:0] map_got [$];
   longint map_cycle [$];
+  longint map_ready_low [$];
+  longint ready_low_cycles;
   int map_seen;
   longint core_cycle;
   logic map_waiting;
@@ -499,6 +501,7 @@ module silkmoth_hpm_tb;
     last_held = 1'b0;
     map_seen = 0;
     core_cycle = 0;
+    ready_low_cycles = 0;
     map_waiting = 1'b0;
     map_data_held = '0;
     map_last_held = 1'b0;
@@ -564,6 +567,9 @@ module silkmoth_hpm_tb;
         end
       end
       map_waiting = core_rst_n && map_valid && !map_ready;
+      if (!map_ready) begin
+        ready_low_cycles++;
+      end
       map_data_held = map_data;
       map_last_held = map_last;
 
@@ -575,6 +581,13 @@ module silkmoth_hpm_tb;
           hold_closed($realtime + CLEAR_CYCLES * core_period);
         end
       end
+    end
+  end
+
+  // Cycles with map_ready low so far, at each word taken
+  always @(posedge core_clk) begin
+    if (core_checks && core_rst_n && core_high_edges >= 1 && map_valid && map_ready) begin
+      map_ready_low.push_back(ready_low_cycles);
     end
   end
 
@@ -1250,6 +1263,14 @@ module silkmoth_hpm_tb;
       if ($test$plusargs("dump_words")) for (int k = 0; k < MAP_WORDS; k++) $display("DUMP %0d %h %h", k, map_got[map_seen + k][31:0], expected[k][31:0]);
       end
       footprint_cycles = real'(map_cycle[map_seen + MAP_WORDS - 1] - map_cycle[map_seen] + 1) / MAP_WORDS;
+
+      // With map_ready held high from the first word to the last, one word
+      // must leave in every cycle.
+      if (map_ready_low[map_seen + MAP_WORDS - 1] == map_ready_low[map_seen]
+          && map_cycle[map_seen + MAP_WORDS - 1] - map_cycle[map_seen] + 1 != MAP_WORDS) begin
+        fail($sformatf("%s: with map_ready held high the %0d map words took %0d cycles", what, MAP_WORDS,
+                       map_cycle[map_seen + MAP_WORDS - 1] - map_cycle[map_seen] + 1));
+      end
       map_seen += MAP_WORDS;
       expected_frames++;
     endtask
@@ -2441,12 +2462,12 @@ module silkmoth_hpm_tb;
       "reset_min": Steps::test_reset_min();
       "axi": Steps::test_axi();
       "backpressure": Steps::test_backpressure();
-      "out_of_grid": Steps::run_frames("out_of_grid", "OG0 OG1 OG2 OG3 OG4 OG5 OG6");
+      "out_of_grid": Steps::run_frames("out_of_grid", "OG0 OG1 OG2 OG3 OG4 OG5 OG6 OG7");
       "markers": Steps::test_markers();
       "overflow": Steps::run_frames("overflow", "OV0 OV1 OV2 OV3 OV4 OV5 OV6 OV7 OV8 OV9 OVA OVB");
       "hazards": Steps::run_frames("hazards", "HZ0 HZ1 HZ2 HZ3 HZ4");
       "test_mode": Steps::test_test_mode();
-      "terrain": Steps::run_frames("terrain", "TR0 TR1 TR2 TR3 TR4");
+      "terrain": Steps::run_frames("terrain", "TR0 TR1 TR2 TR3 TR4 TR5 TR6 TR7");
       default: fail($sformatf("no run named %s", test_name));
     endcase
     Steps::finish_run();

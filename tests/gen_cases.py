@@ -448,6 +448,27 @@ def run_out_of_grid(rng):
     points = [lidar_point((37 * ix + d) / 256, (37 * iy + d) / 256, 0.01 * (ix + iy))
               for ix in range(0, 64, 3) for iy in range(0, 32, 3) for d in (-1, 0, 1, 36)]
     frames.append(Frame("OG6", odd, mark(points)))
+
+    # Every cell holds a point, and points beyond each edge have every
+    # bank's parity, so that a point scattered from outside would move a
+    # cell's mean
+    full = scan_patch(Terrain(base=0.0, rocks=[]), rng, settings, range(64), range(32), per_cell=1)
+    beyond = []
+    for k in range(48):
+        ix, iy = rng.randrange(64), rng.randrange(32)
+        fx, fy = rng.uniform(0.2, 0.8), rng.uniform(0.2, 0.8)
+        side = k % 4
+        if side == 0:
+            x, y = cell_centre(settings, 64 + ix, iy, fx, fy)
+        elif side == 1:
+            x, y = cell_centre(settings, ix, 32 + iy, fx, fy)
+        elif side == 2:
+            x, y = cell_centre(settings, 64 + ix, 32 + iy, fx, fy)
+        else:
+            x, y = cell_centre(settings, ix - 64, iy, fx, fy)
+        beyond.append(lidar_point(x, y, 6.0))
+    mixed = full[:1000] + beyond + full[1000:]
+    frames.append(Frame("OG7", settings, mark(mixed)))
     return frames
 
 
@@ -931,6 +952,315 @@ def terrain_frame(tag, rng, settings, scale_bits, noise=0):
     return Frame(tag, settings, mark(points))
 
 
+# Slope arithmetic blocks
+# With WEIGHT_SHIFT 8 a lone point's cell takes a variance within a unit of
+# its pointing variance word from 256 up, so the variance sums can be set to
+# the unit. The gradient sums are set exactly as in the terrain blocks.
+
+ARITHMETIC = replace(EXACT, weight_shift=8)
+SQUARE_LIMIT = 100  # 40 x 100 = 4000, a gradient length with its leading one at bit 11
+_realized = {}
+
+
+def realized_cell(settings, z, word):
+    """Mean and variance of a cell that holds one variance point."""
+    key = (settings.weight_shift, settings.ref_z, z, word)
+    if key not in _realized:
+        w, wz, povf = model.propagate(variance_point(settings, 0, 0, z, word), settings)
+        grid = model.Grid()
+        model.scatter(grid, 0, 0, w, wz, povf)
+        variance, mean = model.normalize_cell(grid.weight[0][0], grid.height[0][0], settings)
+        assert variance != model.NODATA_WORD
+        _realized[key] = (model.signed(mean, 16), variance)
+    return _realized[key]
+
+
+def block_sums(settings, heights, words):
+    hu = hv = tuu = tvv = tuv = 0
+    for (i, j), word in words.items():
+        mean, variance = realized_cell(settings, heights.get((i, j), 0), word)
+        u, v = 2 * i - 3, 2 * j - 3
+        hu += u * mean
+        hv += v * mean
+        tuu += u * u * variance
+        tvv += v * v * variance
+        tuv += u * v * variance
+    return hu, hv, tuu, tvv, tuv
+
+
+def fit_heights(settings, words, hu, hv):
+    """Heights whose cell means give exactly the gradient sums hu and hv."""
+    assert (hu + hv) % 2 == 0
+    heights = {(i, j): round((hu * (2 * i - 3) + hv * (2 * j - 3)) / 80) for (i, j) in words}
+    # A mean can skip a value, so the inside cells that take the rest
+    # change from one try to the next.
+    for attempt in range(24):
+        got_u, got_v = block_sums(settings, heights, words)[:2]
+        miss_u, miss_v = hu - got_u, hv - got_v
+        if miss_u == 0 and miss_v == 0:
+            return heights
+        if attempt % 2 == 0:
+            heights[2, 2] += (miss_u + miss_v) // 2
+            heights[2, 1] += (miss_u - miss_v) // 2
+        else:
+            heights[1, 1] -= (miss_u + miss_v) // 2
+            heights[1, 2] += (miss_v - miss_u) // 2
+    raise ValueError(f"no heights for gradient sums {hu}, {hv}")
+
+
+def slope_variance(settings, hu, hv, words):
+    tuu, tvv, tuv = block_sums(settings, {}, words)[2:]
+    return model.slope_terms(hu, hv, tuu, tvv, tuv)[1]
+
+
+def slope_edges(margin):
+    """Slope variances at a level boundary for a margin: the last one on each side.
+
+    Each comes as (variance, raise, shift), where raise tells whether a
+    variance one higher crosses the boundary (True) or one lower does
+    (False), and the level compares the variance shifted right by shift.
+    """
+    k, z = boundaries()
+    edges = []
+    for e in range(0, 28, 2):
+        dn = min((16 * abs(margin)) >> (e // 2), 1023)
+        if margin >= 0:
+            vn = (32 * dn * dn) // 15
+        else:
+            vn = -(-32 * dn * dn // 15)
+        if vn >= 2**16 or (e > 0 and vn < 2**14):
+            continue
+        if margin >= 0:
+            edges += [((vn + 1) << e) - 1, True, e], [(vn + 1) << e, False, e]
+        else:
+            edges += [(vn << e) - 1, True, e], [vn << e, False, e]
+        break
+    for variance, up, _ in edges:
+        nearby = variance + 1 if up else variance - 1
+        assert model.level(margin, variance, k, z, PROB_LEVELS) != model.level(margin, nearby, k, z, PROB_LEVELS)
+    return [tuple(edge) for edge in edges]
+
+
+def tune_variance(settings, rng, hu, hv, target, top=False, shift=0):
+    """Pointing variance words of a block whose slope variance is target.
+
+    The variance is taken shifted right by shift, as the level compares it.
+    The variance of one cell is the last to move, so the words give the
+    lowest slope variance that meets target, or with top the highest.
+    """
+    shape = {(i, j): 2 ** rng.uniform(-0.25, 0.25) for i in range(FOOT) for j in range(FOOT)}
+    goal = ((target >> shift) + 1 if top else target >> shift) << shift
+
+    def words_at(scale):
+        return {cell: clamp(round(scale * factor), 256, 2**20 - 2) for cell, factor in shape.items()}
+
+    low, high = 256, 2**20 - 2
+    if slope_variance(settings, hu, hv, words_at(high)) < goal:
+        return None
+    while high - low > 1:
+        middle = (low + high) // 2
+        if slope_variance(settings, hu, hv, words_at(middle)) >= goal:
+            high = middle
+        else:
+            low = middle
+    words = words_at(low)
+
+    # The last step uses the cells whose variance moves Vg least.
+    a, b = abs(hu), abs(hv)
+    same = (hu >= 0) == (hv >= 0)
+
+    def weight(cell):
+        u, v = 2 * cell[0] - 3, 2 * cell[1] - 3
+        return (a * u + (b if same else -b) * v) ** 2
+
+    for cell in sorted(words, key=weight):
+        low, high = words[cell], 2**20 - 2
+        trial = dict(words)
+        trial[cell] = high
+        if slope_variance(settings, hu, hv, trial) < goal:
+            continue
+        while high - low > 1:
+            middle = (low + high) // 2
+            trial[cell] = middle
+            if slope_variance(settings, hu, hv, trial) >= goal:
+                high = middle
+            else:
+                low = middle
+        trial[cell] = high - 1 if top else high
+        if slope_variance(settings, hu, hv, trial) >> shift == target >> shift:
+            return trial
+    return None
+
+
+def gradient_pairs(low, high):
+    """Gradient sums (a, b), a >= b >= 0 and of one parity, with low <= a*a + b*b < high."""
+    pairs = []
+    for a in range(math.isqrt(low // 2), 4096):
+        if a * a >= high:
+            break
+        floor = math.isqrt(max(low - a * a, 0))
+        for b in range(floor, a + 1):
+            g = a * a + b * b
+            if g >= high:
+                break
+            if g >= low and (a + b) % 2 == 0 and a >= 2048:
+                pairs.append((a, b))
+    return pairs
+
+
+def oriented(rng, a, b):
+    """The pair in a random octant."""
+    if rng.random() < 0.5:
+        a, b = b, a
+    return a * rng.choice((1, -1)), b * rng.choice((1, -1))
+
+
+def root_blocks(rng, settings):
+    """Gradients whose G sits just beside a square, for each radicand bit k.
+
+    Either G + 2**k reaches the next square with bit k clear, or G - 2**k
+    falls below its own square with bit k set. The slope margin is then -1
+    or 0, or a few units either way with the slope variance on the level
+    boundary between that margin and the next.
+    """
+    limit = 40 * settings.slope_limit
+    k_levels, z_levels = boundaries()
+    blocks = []
+    for k in range(20):
+        for up in (True, False):
+            offsets = [-1 if up else 0] + list(range(6, 10)) + list(range(-11, -7))
+            for root in [limit + offset for offset in offsets]:
+                if up:
+                    low, high = (root + 1) ** 2 - 2**k, (root + 1) ** 2
+                    fits = [(a, b) for a, b in gradient_pairs(low, high) if not (a * a + b * b) >> k & 1]
+                else:
+                    low, high = root * root, root * root + 2**k
+                    fits = [(a, b) for a, b in gradient_pairs(low, high) if (a * a + b * b) >> k & 1]
+                if not fits:
+                    continue
+                hu, hv = oriented(rng, *rng.choice(fits))
+                margin = root - limit
+                other = margin + 1 if up else margin - 1
+                if min(margin, other) == -1 and max(margin, other) == 0:
+                    words = {(i, j): rng.randint(300, 3000) for i in range(FOOT) for j in range(FOOT)}
+                else:
+                    split = [v for v in range(2**14, 2**16)
+                             if model.level(margin, v, k_levels, z_levels, PROB_LEVELS)
+                             != model.level(other, v, k_levels, z_levels, PROB_LEVELS)]
+                    if not split:
+                        continue
+                    words = tune_variance(settings, rng, hu, hv, split[len(split) // 2])
+                    if words is None:
+                        continue
+                blocks.append((fit_heights(settings, words, hu, hv), words))
+                break
+    return blocks
+
+
+def edge_block(rng, settings, hu, hv, edge):
+    variance, top, shift = edge
+    words = tune_variance(settings, rng, hu, hv, variance, top, shift)
+    if words is None:
+        return None
+    return fit_heights(settings, words, hu, hv), words
+
+
+def reciprocal_blocks(rng, settings, count):
+    """Slope variances on a level boundary with G spread over the reciprocal's input range.
+
+    The margin follows from G, so the variance is set to the last value on
+    each side of the boundary for that margin.
+    """
+    limit = 40 * settings.slope_limit
+    blocks = []
+    for step in range(count):
+        root = round(limit * 0.93 * (1.07 / 0.93) ** ((step + rng.random()) / count))
+        pairs = gradient_pairs(root * root, (root + 1) ** 2)
+        for edge in slope_edges(root - limit):
+            for _ in range(6):
+                hu, hv = oriented(rng, *rng.choice(pairs))
+                block = edge_block(rng, settings, hu, hv, edge)
+                if block:
+                    blocks.append(block)
+                    break
+    return blocks
+
+
+def rounding_blocks(rng, settings, count):
+    """Slope variances on a level boundary with (Q >> 12) * yg just beside its rounding step.
+
+    The small margins keep the variance below 2**16, so that Vg is compared
+    to the unit.
+    """
+    limit = 40 * settings.slope_limit
+    blocks = []
+    tries = 0
+    while len(blocks) < count and tries < 4000:
+        tries += 1
+        margin = rng.choice((7, 8, 9, 10, -7, -8, -9, -10))
+        variance, up, _ = rng.choice(slope_edges(margin))
+        pairs = gradient_pairs((limit + margin) ** 2, (limit + margin + 1) ** 2)
+        hu, hv = oriented(rng, *rng.choice(pairs))
+        words = tune_variance(settings, rng, hu, hv, variance, up)
+        if words is None:
+            continue
+        tuu, tvv, tuv = block_sums(settings, {}, words)[2:]
+        a, b = abs(hu), abs(hv)
+        same = (hu >= 0) == (hv >= 0) or hu == 0 or hv == 0
+        q = ((a * a) >> 8) * tuu + ((b * b) >> 8) * tvv + 2 * (1 if same else -1) * ((a * b) >> 8) * tuv
+        yg, ng = model.recip((a * a + b * b) >> 8)
+        step = 2 ** (4 + ng)
+        rest = ((q >> 12) * yg) % step
+        if (up and rest >= step - 2**11) or (not up and rest < 2**11):
+            blocks.append((fit_heights(settings, words, hu, hv), words))
+    return blocks
+
+
+def level_ground_blocks(rng, settings, count):
+    """Level blocks whose Tuu and Tvv lie on either side of a level boundary.
+
+    Variance x in the outer columns and y in the inner ones give
+    Tuu = 72 x + 8 y and Tvv = 40 (x + y), and every other block is turned
+    a quarter so that Tvv is the larger.
+    """
+    edge = slope_edges(-40 * settings.slope_limit)[1][0]
+    blocks = []
+    for n in range(count):
+        ratio = rng.uniform(1.05, 1.25)
+        outer = (ratio - 1 / (5 * ratio)) * edge / 64
+        inner = edge / (40 * ratio) - outer
+        words = {(i, j): round(outer if i in (0, 3) else inner) for i in range(FOOT) for j in range(FOOT)}
+        if n % 2:
+            words = {(j, i): word for (i, j), word in words.items()}
+        heights = {cell: 0 for cell in words}
+        tuu, tvv = block_sums(settings, heights, words)[2:4]
+        assert min(tuu, tvv) < edge <= max(tuu, tvv)
+        blocks.append((heights, words))
+    return blocks
+
+
+def sign_blocks(rng, settings, hv_values):
+    """Gradients with Hv at a power of two and Hu of the other sign, with Tuv far from 0."""
+    blocks = []
+    for hv in hv_values:
+        hu = -(hv // 4 + 2 * rng.randint(0, 64))
+        words = {(i, j): 4000 for i in range(FOOT) for j in range(FOOT)}
+        for corner in ((0, 0), (3, 3)):
+            words[corner] = rng.randint(400000, 900000)
+        blocks.append((fit_heights(settings, words, hu, hv), words))
+    return blocks
+
+
+def block_frame(tag, settings, blocks):
+    sites = [(4 * a, 4 * b) for b in range(8) for a in range(16)]
+    assert len(blocks) <= len(sites)
+    points = []
+    for (x0, y0), (heights, words) in zip(sites, blocks):
+        for (i, j), word in words.items():
+            points.append(variance_point(settings, x0 + i, y0 + j, heights[i, j] + settings.ref_z, word))
+    return Frame(tag, settings, mark(points))
+
+
 def run_terrain(rng):
     frames = []
     gentle = replace(EXACT, weight_shift=4, rock_height=0x20, slope_limit=0x10)
@@ -954,6 +1284,28 @@ def run_terrain(rng):
                     variance = clamp(round(scale * 2 ** rng.uniform(-1.0, 1.0)), 1, 2**20 - 2)
                     points.append(variance_point(deep, 4 * a + i, 4 * b + j, rng.randint(-3, 3), variance))
     frames.append(Frame("TR4", deep, mark(points)))
+
+    # Slope arithmetic: G beside a square for each radicand bit, and slope
+    # variances on a level boundary over the reciprocal's input range and
+    # beside the rounding step of Vg
+    arithmetic = replace(ARITHMETIC, slope_limit=SQUARE_LIMIT)
+    blocks = root_blocks(rng, arithmetic)
+    blocks += reciprocal_blocks(rng, arithmetic, 20)
+    blocks += rounding_blocks(rng, arithmetic, 128 - len(blocks))
+    frames.append(block_frame("TR5", arithmetic, blocks))
+
+    # Level ground with Tuu and Tvv on either side of a level boundary
+    level = replace(ARITHMETIC, slope_limit=4)
+    frames.append(block_frame("TR6", level, level_ground_blocks(rng, level, 16)))
+
+    # Hv at 2**19 with Hu negative, and the slope limit that puts the first
+    # block's margin a tenth above the top boundary
+    signs = sign_blocks(rng, ARITHMETIC, [2**19] * 4)
+    hu, hv, tuu, tvv, tuv = block_sums(ARITHMETIC, *signs[0])
+    g, vg = model.slope_terms(hu, hv, tuu, tvv, tuv)
+    sigmas = 1.1 * math.sqrt(boundaries()[0][-1] / 32)
+    steep = replace(ARITHMETIC, slope_limit=round((g - sigmas * math.sqrt(vg) / 16) / 40))
+    frames.append(block_frame("TR7", steep, signs))
     return frames
 
 
