@@ -154,6 +154,7 @@ include tools/xcheck.mk
 include flow/handoff.mk
 include scripts/abstract.mk
 include eco/eco.mk
+include eco/spare.mk
 
 # Spare tracks in the gaps
 # Free met2 and met4 tracks in gaps 1 and 2 at the middle of each macro row
@@ -254,8 +255,12 @@ ci_eco: eco_sources
 	python3 -m pytest -q $(ECO_SOURCES)/tests
 	signoff run signoff/silkmoth_hpm_eco.toml --only lock,design,bench --out $(CI_DIR)/eco
 
-CI_STEPS = ci_model ci_generated ci_function ci_eco ci_place equiv ci_early
-.PHONY: ci ci_model ci_generated ci_function ci_eco ci_early
+# Release 1.2: the configuration, its locked limits and its sources
+ci_spare: eco_sources
+	signoff run signoff/silkmoth_hpm_spare.toml --only lock,design --out $(CI_DIR)/spare
+
+CI_STEPS = ci_model ci_generated ci_function ci_eco ci_spare ci_place equiv ci_early
+.PHONY: ci ci_model ci_generated ci_function ci_eco ci_spare ci_early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

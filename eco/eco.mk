@@ -53,8 +53,13 @@ $(ECO_ROUTE_TCL): $(RELEASE_DB) eco/crossing_tracks.py
 	  --report $(ECO_DIR)/crossing_tracks.rpt --route-tcl $@
 
 # Layout change
-$(ECO_DB): $(RELEASE_DB) $(ECO_ROUTE_TCL) eco/frame_tag.tcl flow/eco_corners.tcl flow/kit_padding.tcl \
+# The stage reruns when the content of its scripts, the crossing's route or
+# release 1.0's layout changes, not on a newer date.
+FRAME_TAG_SCRIPTS = eco/frame_tag.tcl eco/place_cells.tcl flow/eco_corners.tcl flow/kit_padding.tcl \
   flow/macro_pin_access.tcl flow/check_reserved_tracks.tcl
+$(STAMPS)/frame_tag.sum: $(STAMPS)/route.sum $(ECO_ROUTE_TCL) FORCE
+	$(call content_stamp,$(FRAME_TAG_SCRIPTS),$(FRAME_TAG_SCRIPTS) $(ECO_ROUTE_TCL) $(STAMPS)/route.sum)
+$(ECO_DB): $(STAMPS)/frame_tag.sum $(RELEASE_DB)
 	mkdir -p $(ECO_DIR)/route $(ECO_DIR)/final
 	ECO_START_DB=$(ECO_START_DB) ECO_DIR=$(ECO_DIR) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
 	  $(call pnr_run,eco/frame_tag.tcl,$(ECO_DIR)/frame_tag.log) > /dev/null \

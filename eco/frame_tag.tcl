@@ -72,108 +72,8 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 puts "eco: tag flops [lmap load $loads {$load getName}] ([[[lindex $loads 0] getMaster] getName]), data tied by [dict keys $tie_nets]"
 
 # Rows, cells and blockages
-# A site is free for a new cell when no cell or only filler covers it. A new
-# cell also keeps one free site on each side, which meets the padding of
-# every padded and kit-padded neighbour.
-set filler_pattern $::env(FILL_CELLS)
-set rows {}
-set row_sites {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMax]]
-  dict set row_sites [$box yMin] [[$row getSite] getWidth]
-}
-set occupied {}
-set fillers {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set y [$box yMin]
-  if {![dict exists $row_sites $y]} {
-    continue
-  }
-  if {[string match $filler_pattern [[$inst getMaster] getName]]} {
-    dict lappend fillers $y [list [$box xMin] [$box xMax] $inst]
-  } else {
-    dict lappend occupied $y [list [$box xMin] [$box xMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  dict for {y site} $row_sites {
-    if {$y < [$box yMax] && $y + [[[lindex [$block getRows] 0] getSite] getHeight] > [$box yMin]} {
-      dict lappend occupied $y [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-
-proc span_free {y low high} {
-  if {![dict exists $::occupied $y]} {
-    return 1
-  }
-  foreach interval [dict get $::occupied $y] {
-    if {[lindex $interval 0] < $high && [lindex $interval 1] > $low} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Nearest legal place to a point, searched over the rows within reach
-proc legal_place {master x y reach} {
-  set width [$master getWidth]
-  set best {}
-  foreach row $::rows {
-    lassign $row row_y row_low row_high orient site
-    set dy [expr {abs($row_y - $y)}]
-    if {$dy > $reach} {
-      continue
-    }
-    set start [expr {$row_low + round(double($x - $row_low) / $site) * $site}]
-    for {set step 0} {$step * $site <= $reach} {incr step} {
-      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-        set low [expr {$candidate - $site}]
-        set high [expr {$candidate + $width + $site}]
-        if {$low < $row_low || $high > $row_high} {
-          continue
-        }
-        set cost [expr {abs($candidate - $x) + $dy}]
-        if {[llength $best] && $cost >= [lindex $best 0]} {
-          continue
-        }
-        if {[span_free $row_y $low $high]} {
-          set best [list $cost $candidate $row_y $orient]
-        }
-      }
-      if {[llength $best] && $step * $site > [lindex $best 0]} {
-        break
-      }
-    }
-  }
-  if {![llength $best]} {
-    error "eco: no free place for [$master getName] within [expr {$reach / $::dbu}] um of ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
-  }
-  return [lrange $best 1 end]
-}
-
-# Filler under a new cell
-proc clear_fillers {y low high} {
-  set removed {}
-  set kept {}
-  if {![dict exists $::fillers $y]} {
-    return {}
-  }
-  foreach filler [dict get $::fillers $y] {
-    lassign $filler filler_low filler_high inst
-    if {$filler_low < $high && $filler_high > $low} {
-      lappend removed [$inst getName]
-      odb::dbInst_destroy $inst
-    } else {
-      lappend kept $filler
-    }
-  }
-  dict set ::fillers $y $kept
-  return $removed
-}
+source eco/place_cells.tcl
+read_sites $::env(FILL_CELLS)
 
 # Repeater places along the route
 # The first repeater of a bit stands beside its counter flop, and the others
@@ -218,15 +118,11 @@ for {set bit 0} {$bit < $bits} {incr bit} {
     } else {
       set target [point_along [expr {$stage * $spacing}]]
     }
-    lassign [legal_place $repeater {*}$target $reach] x y orient
-    set width [$repeater getWidth]
-    lappend removed_fillers {*}[clear_fillers $y [expr {$x - [dict get $row_sites $y]}] [expr {$x + $width + [dict get $row_sites $y]}]]
-    dict lappend occupied $y [list $x [expr {$x + $width}]]
     set name "frame_tag_repeater_${bit}_$stage"
-    set inst [odb::dbInst_create $block $repeater $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    lassign [place_cell $repeater $name {*}$target $reach] inst removed
+    lappend removed_fillers {*}$removed
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
     [$inst findITerm A] connect $net
     set net [odb::dbNet_create $block "frame_tag_${bit}_$stage"]
     [$inst findITerm X] connect $net
