@@ -396,6 +396,40 @@ Row   Gap   x (um)                 Layer  Blocked  Used  Spare
 The fewest are the 4 spare met4 tracks beside row 2 in gap 2, out of 243
 spare tracks in all.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 carries groups of unused cells for fixes in metal and vias
+alone. The hand-off views of release 1.2 include ``silkmoth_hpm_spares.csv``,
+which lists every spare with its cell, its place (lower left, um), its group
+and, for a flop, the clock leaf net that its clock pin is on, the clock
+behind it, whether a clock gate lies on that path (``gated`` or ``free``) and
+the length of its clock stub. Names follow ``spare_<group>_<cell>_<index>``.
+Every input of a group, the flops' D, SCD and SCE included, is tied low by
+the group's conb_1 through the net ``spare_<group>_tie``, and every output
+is open.
+
+A metal-only fix uses a group as follows:
+
+* Take each input that the fix needs off the tie net, by cutting the tie's
+  wire to that pin, and route the new net to it. The other inputs stay on
+  the tie.
+* A flop that the fix uses keeps its clock. Pick one whose clock and gate
+  (the spare list's ``clock`` and ``gated`` columns) match the logic that it
+  joins. Link it into the nearest chain of its clock: cut the link between
+  two neighbouring flops of that chain, join the earlier flop's Q to the
+  spare's SCD and the spare's Q to the later flop's SCD. Join its SCE to the
+  nearest ``scan_en`` leaf net. The scan flush must then be run with the new
+  chain order.
+* Route the changed nets with every other wire held, as the release 1.2
+  stage does (``eco/route_held.tcl`` in a session from the DEF, then
+  ``eco/merge_routes.py``), so that no SRAM pin net is routed again.
+
+The base layers stay as they are: no cell is added, moved or resized.
+Held met1 left no way into an sdfxtp_2's pins near some anchors in the
+strips, so some groups have no flops; the nearest flops of another group
+are then farther off, as the reach report of the release 1.2 run shows.
+
 SRAM timing
 -----------
 

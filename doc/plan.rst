@@ -906,3 +906,111 @@ Scan shift through the tag flops                 ``make eco_scan_check`` on the 
 
 A tag loaded only with a map's first word cannot be told apart at the ports,
 since the count never changes within a map, so no test is asked to catch it.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.1 has no spare cells, so any later fix needs new base layers.
+Release 1.2 is release 1.1's routed block with groups of unused cells spread
+over the standard-cell area, so that a later functional fix can be made in
+metal and vias alone. Nothing else changes: no port, register, function or
+budget, and no cell of release 1.1 moves or changes size.
+
+Groups
+~~~~~~
+
+A full group holds two inv_2, two nand2_2, two nor2_2, one xor2_1, one
+a21oi_2, one o21ai_2, one mux2_2, one buf_4 and two sdfxtp_2, with a conb_1
+whose low output ties every input of the group, the flops' D, SCD and SCE
+included. The outputs stay open. The mix makes one register bit with a load
+enable, or two plain bits, a small compare or count, or a repeater. A small
+group (buf_4, two inv_2, one nand2_2 and the tie) stands beside each cluster
+of SRAM address pins in the gaps and the east margin. Every spare is named
+``spare_<group>_<cell>_<index>``, for example ``spare_017_sdfxtp_2_1``, so
+that scripts and the sign-off's ``except`` list find them by pattern.
+
+The group takes xor2_1 where the first draft had xor2_2. The xor2_2 layout
+draws its B input and an inner net on met1 across two of the row's met1
+tracks, and release 1.1's routed met1 crosses those tracks at every one of
+the 36,808 places where the cell would fit, so no xor2_2 can stand under the
+held wiring. xor2_1 has the same function and pins and is drawn on li1.
+
+The spare flops are scan flops, so that a fix which uses one keeps the
+block's full scan: it links the flop into the nearest chain of its clock and
+joins SCE to the nearest ``scan_en`` leaf net, both in metal. Each spare
+flop's clock pin is joined, when it is placed, to the nearest leaf net of the
+clock whose registers fill its bin, because a register pin that no clock
+reaches fails the sign-off's timing set-up checks. Leaf nets that clock an
+SRAM are never used, since those pins are balanced with their capture
+registers. The flops take one site of padding on each side, as the padding
+rule asks.
+
+Where the groups stand
+~~~~~~~~~~~~~~~~~~~~~~
+
+A grid of 175 um bins is laid over the core. Each bin that holds logic
+cells outside the gaps gets a group at the free sites nearest its centre of
+logic, and the control unit, the register file and the map buffer get one
+more group in each bin where they have 60 cells or more, because fixes to
+the interfaces and the frame control are the likeliest. Each macro edge that
+faces a gap or the east margin gets a small group beside its address pins,
+where the soft blockages are free for spares. The reach of a logic cell is
+the Manhattan distance from its centre to the nearest spare cell, the wire a
+fix needs, and it is aimed at 150 um at most. On a square grid the corner of
+a bin lies 175 um from the bin's centre, so the grid alone cannot meet the
+aim. Where a cell still lies past the aim, the stage adds a group at the
+mean of the far cells within the aim of the farthest one, and repeats until
+none is left.
+
+A group is placed in the window nearest its anchor, within 80 um, in which
+all of its cells fit within 10 um of the window's centre, or failing that 15,
+20 or 30 um, largest cells first. A cell needs free sites for its width and
+one site on each side, two for a padded cell, and a way into each of its
+input pins past the held metal: a met1 landing over the pin clear of other
+met1 that either goes up to met2 where met2 is clear or runs along its met1
+track. A cell with met1 of its own (the flops) also needs that met1 clear of
+the held wiring. In the strips, release 1.1's met1 leaves few such places for
+an sdfxtp_2, and where a group finds none within 30 um of its anchor, its
+flops are left out and listed. No spare stands within 10 um of the frame tag
+crossing's wiring: its repeaters drive 400 um each, the slew at the next
+repeater sits at the SDC's 0.5 ns limit at ss, and a group beside one wire
+in the first build added enough load to pass it (0.5002 ns).
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The stage (``eco/spare_cells.tcl``) reads release 1.1's final database,
+which make builds first if it is missing. It shares the frame tag ECO's
+placement code (``eco/place_cells.tcl``): filler is taken from each spare's
+sites and the sites on either side, no cell of release 1.1 moves, and the
+rows are filled again. Release 1.1's routed database holds the drawn SRAM
+pin access shapes, which the router takes for faults, so the tie nets and
+the clock leaf nets that gained a flop are routed in a session of their own
+from the placed DEF (``eco/route_held.tcl``), with every other net turned
+into special wiring with its shapes as they are. That wiring is fixed metal
+to the router and is never routed again. The routed nets' wiring is then
+merged into the placed DEF (``eco/merge_routes.py``), and every other line
+stays as release 1.1 wrote it. A leaf net keeps its wiring and gains a stub
+to its new flop. Where the router finds no way into a spare's pin, or leaves
+a violation on a spare's net, the group's box is marked and the groups are
+placed again, up to six times (``eco/shut_in.py``).
+
+Release 1.2 has its own sign-off configuration,
+``signoff/silkmoth_hpm_spare.toml``, with the same locked limits. Its
+``[frozen]`` table starts from release 1.1's final DEF and keeps the ports,
+the logic, the clock tree, the placement, the pins, their order and the
+outline, with ``spare_*`` under ``except``. Its goals bound the cells added
+by the count that the stage prints, the cells moved and resized at 0, and
+the nets routed again just above the new and touched nets, so that a route
+that takes the SRAM pin nets up again fails. Equivalence is with release
+1.1's synthesized patched RTL, and the bench is release 1.1's, with
+coverage, mutants and faults. ``make spare_signoff`` builds release 1.0,
+release 1.1 and release 1.2, runs that configuration and every own check on
+the new layout (scan flush, four-state reset, skew with SRAM read hold and
+the ``cfg_clk`` window, the three rules, the final floorplan check, the
+abstract check, the comparison of the LEF with release 1.1's, the spare
+tracks and the reach), and writes the views with the spare list.
+``scripts/spare_reach.py`` reports the reach by floorplan region with the
+count of each spare kind, checks the layout against the spare list and
+checks every spare input's tie, and must refuse a layout with a group
+removed and one with a spare input left open.

@@ -27,6 +27,8 @@ export SPARE_WINDOW_REACH ?= 10 15 20 30
 export SPARE_WINDOW_STEP ?= 4
 export SPARE_WINDOW_SHIFT ?= 80
 export SPARE_UNIT_MIN_CELLS ?= 60
+export SPARE_KEEP_AWAY ?= 10
+export SPARE_KEEP_AWAY_NETS ?= frame_tag_*
 
 .PHONY: spare_layout
 

@@ -235,6 +235,25 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 read_sites $::env(FILL_CELLS) free
 read_metal {met1 met2}
 read_shut_in $::env(SPARE_SHUT_IN)
+
+# Keep away from the frame tag crossing
+# Release 1.1's crossing repeaters drive 400 um of wire each, and at ss the
+# slew at the next repeater sits at the SDC's 0.5 ns limit. A spare group
+# beside one of those wires added enough load to pass it (0.5002 ns), so no
+# spare stands within the keep-away distance of their wiring.
+set keep_away [expr {round($::env(SPARE_KEEP_AWAY) * $dbu)}]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {![string match $::env(SPARE_KEEP_AWAY_NETS) [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    lappend ::shut_boxes [list [expr {[$shape xMin] - $keep_away}] [expr {[$shape yMin] - $keep_away}] \
+      [expr {[$shape xMax] + $keep_away}] [expr {[$shape yMax] + $keep_away}]]
+  }
+}
 set routed_outputs {LO}
 set padded [concat [lmap pattern $::env(PADDED_CELLS) {string cat $prefix $pattern}] [list ${prefix}conb_1]]
 proc padded {name} {

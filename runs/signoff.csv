@@ -29,3 +29,18 @@ silkmoth_hpm-frame_tag,setup_slack_ns,0.504301
 silkmoth_hpm-frame_tag,synth_cells,73289
 silkmoth_hpm-frame_tag,timed_endpoints,63814
 silkmoth_hpm-frame_tag,wire_length_um,5.0409e+06
+silkmoth_hpm-spare,bench_cycles_per_footprint,1
+silkmoth_hpm-spare,bench_point_stall_cycles,0
+silkmoth_hpm-spare,cell_area_um2,1.10898e+06
+silkmoth_hpm-spare,core_area_um2,4.3009e+06
+silkmoth_hpm-spare,die_area_um2,4.38858e+06
+silkmoth_hpm-spare,excepted_endpoints,624
+silkmoth_hpm-spare,exceptions,8
+silkmoth_hpm-spare,hold_slack_ns,0.059943
+silkmoth_hpm-spare,max_delays_ns,12.5
+silkmoth_hpm-spare,period_ns,12.5
+silkmoth_hpm-spare,power_mw,145.176
+silkmoth_hpm-spare,setup_slack_ns,0.497696
+silkmoth_hpm-spare,synth_cells,73289
+silkmoth_hpm-spare,timed_endpoints,63814
+silkmoth_hpm-spare,wire_length_um,5.05565e+06
