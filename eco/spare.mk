@@ -192,3 +192,13 @@ spare_signoff: $(SPARE_GDS) $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v eco_handoff
 	done; \
 	if [ -n "$$failed" ]; then echo "spare_signoff: failed:$$failed"; exit 1; fi; \
 	echo "spare_signoff: $(words $(SPARE_SIGNOFF_STEPS)) steps passed"
+
+# Picture of release 1.2
+# doc/spare_layout.png is drawn by `make spare_picture` from release 1.2's
+# final DEF: the cells by unit as in the README's picture, the spare cells
+# in black.
+SPARE_PNG ?= doc/spare_layout.png
+.PHONY: spare_picture
+spare_picture: $(SPARE_DEF) flow/unit_picture.py
+	PICTURE_DEF=$(SPARE_DEF) PICTURE_LEFS="$(CELL_LEF) $(MACRO_LEF)" PICTURE_PNG=$(SPARE_PNG) \
+	  PICTURE_WIDTH=800 $(PYTHON_EXE) flow/unit_picture.py

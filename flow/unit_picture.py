@@ -26,6 +26,7 @@ UNIT_COLOURS = [
     ("bank[1]", "#ff7fbf", "bank 1"),
     ("bank[2]", "#5e2a84", "bank 2"),
     ("bank[3]", "#a6d854", "bank 3"),
+    ("spare", "#000000", "spare cells"),
 ]
 SPARE_COLOURS = ["#6b6b00", "#00876c", "#a0522d", "#7f3fbf"]
 SPARE_MIN_CELLS = 100
@@ -129,6 +130,8 @@ for section, text in def_statements(os.environ["PICTURE_DEF"]):
             continue
         unit = UNIT.match(name)
         unit = unit.group(1).replace("\\", "") if unit else ""
+        if name.startswith("spare_"):
+            unit = "spare"
         units.setdefault(unit, []).append(box)
     elif section == "PINS":
         words = text.split()
