@@ -107,3 +107,59 @@ The tag's own cases, each with the bench run that covers it, are listed in
 the plan's section on release 1.1. Filler is not removed by the ECO, since
 it starts from the routed database before the last stage fills the rows,
 and the last stage's steps then run as in release 1.0.
+
+Release 1.2
+-----------
+
+The plan's section on release 1.2 was read against the requirements, the
+whole plan and the design as built (the frame tag ECO script, the floorplan
+check, the SRAM and cell views). The tie nets' load (26 pins, about 0.1 pF)
+held. These cases concern how the change is built. The state is that of
+release 1.2's run of record (Layout runs, r81).
+
+=== ============================================ ======== ============================================== ========================================== ========
+ID  Failing case                                 Severity Fix                                            Covered by                                 State
+=== ============================================ ======== ============================================== ========================================== ========
+F1  Routing on release 1.1's final database      high     The tie nets and the leaf nets that gain a     Sign-off's routing, frozen and DRC         closed
+    routes the SRAM pin nets again, since the             flop are routed in a session from the DEF      checks; nets_rerouted (270 against a
+    router takes the drawn pin access shapes              with every other net held as special wiring,   bound of 300); eco/merge_routes.py keeps
+    for faults (450 nets on release 1.0, one              and their wiring is merged into the placed     every other line of the placed DEF
+    left open at its pin)                                 DEF
+F2  Spare flops with the clock pin tied low fail high     Each spare flop's clock pin joins the nearest  Sign-off's constrained, clocks and slack   closed
+    the timing set-up checks (about 200 clock             leaf net of its bin's clock; spare flops are   checks; make spare_skew at ss, tt and ff
+    pins that no clock reaches)                           under the clock tree's except
+F3  A fix that uses a plain spare flop leaves    high     The spare flops are sdfxtp_2 with D, SCD and   make spare_rules (rule 2 on the scan       closed
+    one flop outside every chain                          SCE tied low and one site of padding on each   spares' padding); the scan flush of a
+                                                          side; a fix links one into a chain by metal    later fix
+F4  The address drivers in the soft-blocked      high     A small group beside each cluster of address   make spare_reach: gap 1 worst 111 to       closed
+    gaps are out of reach (151 to 186 um), and            pins in the gaps and the east margin (13),     141 um, gap 2 worst 110 to 122 um, east
+    the shared placement code takes soft                  with soft blockages free for spares            margin 96 to 104 um
+    blockages as taken
+F5  The count is about 110 groups, not 60        high     The goals follow the count that the stage      Goal cells_added (the stage's count) and   closed
+                                                          prints; groups are added where the reach       the reach report (154 groups in r81)
+                                                          passes the aim
+F6  xor2_2 draws two met1 tracks across the      medium   The groups take xor2_1 (same function and      The stage's placement; sign-off's DRC      open
+    cell, and release 1.1's held met1 crosses             pins, drawn on li1)                            and LVS; listed in the README
+    them at every one of 36,808 places where it
+    fits
+F7  In the strips, held met1 leaves no way into  medium   The flops of such a group are left out and     make spare_reach (nearest spare flop by    open
+    an sdfxtp_2's pins near many anchors                  listed (103 flops; 49 full groups have         region, worst 592 um)
+                                                          none); the other cells keep the reach
+=== ============================================ ======== ============================================== ========================================== ========
+
+Cases worked through on release 1.2, each with the run that covers it:
+
+========================================================== ============================================
+Case                                                       Run
+========================================================== ============================================
+Sign-off's timing set-up checks with the spare flops       Sign-off of release 1.2 (constrained,
+clocked (F2)                                               clocks, exceptions, slack)
+The three rules on the scan spares' padding (F3)           make spare_rules
+The reach in gap 1 and beside each weight macro's address  make spare_reach (gap 1 rows 1 to 3, the
+pins (F4)                                                  small groups beside each macro edge)
+Hold at the fast corner on the leaf nets that gained a     The stage's leaf_hold_fast report and
+spare flop                                                 sign-off's slack at ff_n40C_1v95
+Test mode and scan shift with spare flops on gated leaves  Sign-off's gate simulation (test_mode run
+                                                           on the final netlist), make spare_scan_check
+The four-state run with the spare flops starting unknown   make spare_reset_x
+========================================================== ============================================

@@ -4,7 +4,8 @@ Silkmoth-HPM release notes
 Silkmoth-HPM is released as one flat block, ``silkmoth_hpm``, in sky130
 (sky130_fd_sc_hd) at 80 MHz with eight SRAM macros. Release 1.0 is the
 signed-off block. Release 1.1 adds the frame tag to the map words as an ECO
-on release 1.0's routed database.
+on release 1.0's routed database. Release 1.2 adds spare cell groups to
+release 1.1's routed block for later fixes in metal alone.
 
 Releases
 --------
@@ -17,6 +18,9 @@ Release  Commit  Run                            Sign-off
 1.1      3844fba r75, ``make eco_signoff`` from SIGNOFF PASS (32 checks) and every own check
                  a clean checkout               passing. ``signoff run --release`` at the same
                                                 commit: SIGNOFF PASS (33 checks), nothing open.
+1.2      793a706 r81, ``make spare_signoff``    SIGNOFF PASS (33 checks) under the release
+                 with ``--release`` from a      bars, lock included and nothing open, and
+                 clean checkout                 every own check passing.
 ======== ======= ============================== ==============================================
 
 Release 1.0
@@ -85,6 +89,44 @@ The bench has since gained checks that catch eight of those survivors.
 Both releases were signed off with the bench as it stood at 3844fba. With
 the new checks, release 1.0's ``make signoff`` passed again (r78), and
 release 1.1's whole sign-off was not run.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed block with 154 spare groups, 1,888
+cells, for fixes in metal and vias alone. The function, ports, registers
+and budgets are release 1.1's, and no cell of release 1.1 moves or changes
+size. The groups, where they stand and how the ECO is made are given in the
+plan's section on release 1.2, and how a fix uses a group in the
+integration notes.
+
+``make spare_signoff`` builds release 1.0 and release 1.1 if they are
+missing, runs the spare stage, the sign-off command on
+``signoff/silkmoth_hpm_spare.toml`` and every own check on the new layout,
+and writes release 1.2's views into ``build/spare/handoff``: the same kinds
+as release 1.0's, and the spare list ``silkmoth_hpm_spares.csv`` (instance,
+cell, place, group, and for each flop its clock leaf net, clock, whether it
+is gated, and its clock stub).
+
+r81 is that target with ``SIGNOFF_FLAGS=--release`` from a clean checkout
+of commit 793a706 beside the locked limits, into an empty build folder, 67
+minutes at 8 threads. It rebuilt release 1.0 and release 1.1 with the same
+final DEFs as r73 and r75, and gave SIGNOFF PASS with 33 checks judged
+under the release bars (among them lock, frozen against release 1.1's
+layout, equivalence with release 1.1's synthesized patched RTL, the bench
+on both netlists, coverage, mutants, the five faults of the tag logic, the
+goals and the record) with nothing open, and all 12 own-check steps
+passing, each refusing its bad input. Its figures are in the README's table
+for release 1.2 and in the run record (Layout runs, r80 to r84).
+
+Not run or not covered for release 1.2: metal density, the RTL-to-netlist
+compare points that rest on random cycles, and equivalence with ``scan_en``
+high (the scan flush covers the chains). The spare cells are not exercised
+by any test, since their outputs are open. Open: the groups take xor2_1 for
+xor2_2, and 49 full groups have no flops, because release 1.1's held met1 leaves
+no way into those cells' pins there (worst distance to a spare flop 592 um). Both stand in signoff/pending as
+the project's own rows.
+The weaknesses of releases 1.0 and 1.1 carry over.
 
 Tools
 -----
