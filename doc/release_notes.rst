@@ -88,7 +88,7 @@ both releases is weaker than its default draw shows (README, Open items).
 The bench has since gained checks that catch eight of those survivors.
 Both releases were signed off with the bench as it stood at 3844fba. With
 the new checks, release 1.0's ``make signoff`` passed again (r78), and
-release 1.1's whole sign-off was not run.
+release 1.1's whole sign-off passed at release 1.2's commit (r84).
 
 Release 1.2
 -----------
@@ -127,6 +127,13 @@ xor2_2, and 49 full groups have no flops, because release 1.1's held met1 leaves
 no way into those cells' pins there (worst distance to a spare flop 592 um). Both stand in signoff/pending as
 the project's own rows.
 The weaknesses of releases 1.0 and 1.1 carry over.
+
+At release 1.2's commit, in r81's clone, release 1.0's ``make signoff``
+(r83) gave SIGNOFF PASS with 31 checks and all 14 own-check steps passing,
+and release 1.1's ``make eco_signoff`` (r84) SIGNOFF PASS with 33 checks
+and all 10 steps passing, with the same figures as r73 and r75. r84 is
+release 1.1's first whole sign-off with the bench's later tests (runs r77
+and r79).
 
 Tools
 -----

@@ -112,6 +112,10 @@ r75 n5      make eco_signoff from a clean checkout   eco    ..      ..     ..   
 r76 n5      make signoff (release 1.0) in r75's      droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
             clone
 r78 n5      make signoff (release 1.0), new bench    droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
+r80 n5      spare groups on r75 (trials, working)    eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+r81 n5      make spare_signoff from a clean checkout eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+r83 n5      make signoff (release 1.0) in r81's      droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
+r84 n5      make eco_signoff (release 1.1) in r81's  eco    ..      ..     ..      ..     ..   ..         0     ..              ..
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -179,6 +183,7 @@ The runs that decided something have a record of their own in this folder:
 * Release runs from a clean checkout (r75, r76)
 * Review draws of the mutant check (r77)
 * Tests for the survivors of the review draws (r79)
+* Spare cell groups on release 1.1 (r80 to r84)
 
 r74 is the frame tag ECO of release 1.1 on r73's routed database, in the
 working tree at commit de3062c with the ECO stage as committed after it.
@@ -193,4 +198,10 @@ check on r75's build and has no row in the table. r78 is release 1.0's
 ``make signoff`` at commit 7413585 with the bench's new checks, on r75's
 layout in the working tree, and its record is that of r77. r79 is not a
 layout run either: it ran the mutant check's draws again after the bench's
-next tests.
+next tests. r80 is the spare stage's development in the working tree on
+r75's release 1.1. r81 is ``make spare_signoff`` with ``--release`` from a
+clean checkout of commit 793a706 and is release 1.2's run of record. r82 was
+not used, since r81's sign-off step already ran under the release bars. r83
+and r84 are release 1.0's ``make signoff`` and release 1.1's ``make
+eco_signoff`` in the same clone after r81. Their records are in
+r80_spare_cells.rst.

@@ -124,3 +124,37 @@ Not covered: the spare cells are exercised by no test, since their outputs
 are open; their tie and clock are judged by the reach check, equivalence,
 LVS and timing. Metal density was not run. A fix in the strips that needs a
 flop must reach a group up to 592 um away.
+
+Review draws on release 1.2
+---------------------------
+
+``signoff run signoff/silkmoth_hpm_spare.toml --only design,bench,mutants
+--seed N`` on r81's build, with the bench of run r79:
+
+====== =============== ===============
+Seed   All modules     Control
+====== =============== ===============
+2      29 of 30        20 of 20
+3      26 of 30        19 of 20
+4      28 of 30        18 of 20
+5      30 of 30        17 of 20
+====== =============== ===============
+
+These equal release 1.1's figures in run r79, as expected, since release 1.2
+has release 1.1's sources. r81's own draw caught 30 of 30 and 17 of 20.
+
+Releases 1.0 and 1.1 at the release commit
+------------------------------------------
+
+r83 is release 1.0's ``make signoff`` in r81's clone at commit 793a706,
+after r81, so its layout was already built: SIGNOFF PASS with 31 checks
+(lock and record included, gate simulation 24 of 24 with the r79 tests)
+and all 14 own-check steps passing, in 36 minutes, with r73's figures
+(setup +0.496 ns, hold +0.060 ns).
+
+r84 is release 1.1's ``make eco_signoff`` in the same clone after r83:
+SIGNOFF PASS with 33 checks (lock and record included, gate simulation 24
+of 24 with the r79 tests) and all 10 own-check steps passing, in 34
+minutes, with r75's figures (setup +0.504 ns, hold +0.060 ns, 144.9 mW).
+This is release 1.1's first whole sign-off with the bench's r77 and r79
+tests.
