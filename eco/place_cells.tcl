@@ -184,15 +184,6 @@ proc pins_clear {master x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set height [$master getHeight]
   set spacing [expr {round(0.14 * $dbu)}]
-  set pitch [expr {round(0.34 * $dbu)}]
-  set offset [expr {round(0.17 * $dbu)}]
-  set half [expr {round(0.085 * $dbu)}]
-  set pad_x [expr {round(0.145 * $dbu) + $spacing}]
-  set pad_y [expr {round(0.115 * $dbu) + $spacing}]
-  set up_x [expr {round(0.13 * $dbu) + $spacing}]
-  set up_y [expr {round(0.16 * $dbu) + $spacing}]
-  set run [expr {round(1.5 * $dbu)}]
-  set wire_y [expr {round(0.07 * $dbu) + $spacing}]
 
   # Own met1
   set own {}
@@ -222,47 +213,59 @@ proc pins_clear {master x y orient} {
     if {[$mterm getIoType] ne "INPUT" && !([info exists ::routed_outputs] && [$mterm getName] in $::routed_outputs)} {
       continue
     }
-    set reached 0
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [[$box getTechLayer] getName]
-        if {$reached || $layer ni {li1 met1}} {
-          continue
-        }
-        lassign [place_box $box $x $y $height $orient] x0 y0 x1 y1
-        if {$x1 - $x0 < 2 * $half || $y1 - $y0 < 2 * $half} {
-          continue
-        }
-        set xs [list [expr {($x0 + $x1) / 2}] [expr {$x0 + $half}] [expr {$x1 - $half}]]
-        for {set tx [expr {$offset + (($x0 + $half - $offset + $pitch - 1) / $pitch) * $pitch}]} {$tx <= $x1 - $half} {incr tx $pitch} {
-          lappend xs $tx
-        }
-        set ys [list [expr {($y0 + $y1) / 2}] [expr {$y0 + $half}] [expr {$y1 - $half}]]
-        for {set ty [expr {$offset + (($y0 + $half - $offset + $pitch - 1) / $pitch) * $pitch}]} {$ty <= $y1 - $half} {incr ty $pitch} {
-          lappend ys $ty
-        }
-        foreach ty $ys {
-          foreach tx $xs {
-            if {$reached} {
-              continue
-            }
-            if {$layer eq "li1" && ![metal_clear met1 [expr {$tx - $pad_x}] [expr {$ty - $pad_y}] [expr {$tx + $pad_x}] [expr {$ty + $pad_y}]]
-                && ![metal_clear met1 [expr {$tx - $pad_y}] [expr {$ty - $pad_x}] [expr {$tx + $pad_y}] [expr {$ty + $pad_x}]]} {
-              continue
-            }
-            if {[metal_clear met2 [expr {$tx - $up_x}] [expr {$ty - $up_y}] [expr {$tx + $up_x}] [expr {$ty + $up_y}]]
-                || ($layer eq "li1" && [metal_clear met1 [expr {$tx - $run}] [expr {$ty - $wire_y}] [expr {$tx + $run}] [expr {$ty + $wire_y}]])} {
-              set reached 1
-            }
-          }
-        }
-      }
-    }
-    if {!$reached} {
+    if {![pin_reachable $mterm $x $y $orient]} {
       return 0
     }
   }
   return 1
+}
+
+proc pin_reachable {mterm x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set height [[$mterm getMaster] getHeight]
+  set spacing [expr {round(0.14 * $dbu)}]
+  set pitch [expr {round(0.34 * $dbu)}]
+  set offset [expr {round(0.17 * $dbu)}]
+  set half [expr {round(0.085 * $dbu)}]
+  set pad_x [expr {round(0.145 * $dbu) + $spacing}]
+  set pad_y [expr {round(0.115 * $dbu) + $spacing}]
+  set up_x [expr {round(0.13 * $dbu) + $spacing}]
+  set up_y [expr {round(0.16 * $dbu) + $spacing}]
+  set run [expr {round(1.5 * $dbu)}]
+  set wire_y [expr {round(0.07 * $dbu) + $spacing}]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {li1 met1}} {
+        continue
+      }
+      lassign [place_box $box $x $y $height $orient] x0 y0 x1 y1
+      if {$x1 - $x0 < 2 * $half || $y1 - $y0 < 2 * $half} {
+        continue
+      }
+      set xs [list [expr {($x0 + $x1) / 2}] [expr {$x0 + $half}] [expr {$x1 - $half}]]
+      for {set tx [expr {$offset + (($x0 + $half - $offset + $pitch - 1) / $pitch) * $pitch}]} {$tx <= $x1 - $half} {incr tx $pitch} {
+        lappend xs $tx
+      }
+      set ys [list [expr {($y0 + $y1) / 2}] [expr {$y0 + $half}] [expr {$y1 - $half}]]
+      for {set ty [expr {$offset + (($y0 + $half - $offset + $pitch - 1) / $pitch) * $pitch}]} {$ty <= $y1 - $half} {incr ty $pitch} {
+        lappend ys $ty
+      }
+      foreach ty $ys {
+        foreach tx $xs {
+          if {$layer eq "li1" && ![metal_clear met1 [expr {$tx - $pad_x}] [expr {$ty - $pad_y}] [expr {$tx + $pad_x}] [expr {$ty + $pad_y}]]
+              && ![metal_clear met1 [expr {$tx - $pad_y}] [expr {$ty - $pad_x}] [expr {$tx + $pad_y}] [expr {$ty + $pad_x}]]} {
+            continue
+          }
+          if {[metal_clear met2 [expr {$tx - $up_x}] [expr {$ty - $up_y}] [expr {$tx + $up_x}] [expr {$ty + $up_y}]]
+              || ($layer eq "li1" && [metal_clear met1 [expr {$tx - $run}] [expr {$ty - $wire_y}] [expr {$tx + $run}] [expr {$ty + $wire_y}]])} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Cells of a row never overlap, so with their spans sorted only the last

@@ -11,6 +11,13 @@ source $::env(RULE_DIR)/routing_layers.tcl
 set reports $::env(HELD_DIR)
 lassign $::env(SIGNAL_LAYERS) lowest_layer highest_layer
 
+# A metal-only revision keeps the upper masks, so its nets are held to a
+# lower layer range in both routers.
+if {[info exists ::env(HELD_LAYERS)] && $::env(HELD_LAYERS) ne ""} {
+  lassign $::env(HELD_LAYERS) lowest_layer highest_layer
+  set_routing_layers -signal $lowest_layer-$highest_layer
+}
+
 set block [ord::get_db_block]
 set channel [open $::env(HELD_NETS)]
 set route_names [split [string trim [read $channel]] "\n"]
@@ -60,6 +67,34 @@ foreach net [$block getNets] {
   incr held
 }
 puts "eco: $held nets held as special wiring ($shapes_held shapes), [dict size $to_route] nets to route"
+
+# Keep-away boxes
+# Each line names a layer and a box in database units that the new wires
+# should avoid. The global router is given no capacity there, and the
+# detailed router follows its guides. Held metal inside a box stays legal,
+# which a routing blockage would not allow.
+if {[info exists ::env(HELD_KEEP_AWAY)] && $::env(HELD_KEEP_AWAY) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set keep_away 0
+  set channel [open $::env(HELD_KEEP_AWAY)]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 0} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "eco: keep-away line not understood: $line"
+    }
+    lassign $line layer_name x0 y0 x1 y1
+    if {[[ord::get_db_tech] findLayer $layer_name] eq "NULL"} {
+      error "eco: keep-away layer $layer_name is not in the technology"
+    }
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]
+    set_global_routing_region_adjustment $box -layer $layer_name -adjustment 1.0
+    incr keep_away
+  }
+  close $channel
+  puts "eco: $keep_away keep-away boxes"
+}
 
 # Routing
 global_route -allow_congestion -verbose
