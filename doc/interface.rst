@@ -98,6 +98,7 @@ py               [12:8]     footprint y index, 0 to 28
 rock level       [19:16]    0 to PROB_LEVELS - 1
 slope level      [23:20]    0 to PROB_LEVELS - 1
 no-data          [24]       a cell of the footprint is empty or flagged
+safe             [25]       both levels are 0 and no-data is 0 (release 1.3)
 frame tag        [31:28]    ``FRAME_COUNT[3:0]`` while the map is sent
                             (release 1.1)
 ================ ========== ==================================================
@@ -113,6 +114,18 @@ abandoned frame sends no map and leaves the tag as it was. For example, the
 17th map after a core reset carries 0 again. Release 1.0 has 0 in bits
 [31:28]. The tag is the only change of release 1.1: no port, register,
 clock or reset length changes.
+
+The safe bit lets the landing-site selector pick candidate footprints
+without decoding the levels. It is 1 exactly when the rock level and the
+slope level are both 0 and every cell of the footprint has data. A
+footprint with no data carries the top level (``PROB_LEVELS - 1``) in both
+fields, so its safe bit is always 0. The bit is loaded with the rest of the
+word, so a word that waits on ``map_ready`` keeps it. For example, with the
+frame tag 5, the footprint (12, 3) with both levels 0 gives
+``0x5200_030C``, and the same footprint with a slope level of 1 gives
+``0x5010_030C``. Releases 1.0 to 1.2 have 0 in bit 25. The safe bit is the
+only change of release 1.3: no port, register, clock, budget or reset length
+changes.
 
 AXI4-Lite
 ---------
