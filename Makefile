@@ -155,6 +155,8 @@ include flow/handoff.mk
 include scripts/abstract.mk
 include eco/eco.mk
 include eco/spare.mk
+include scripts/gds_layers.mk
+include eco/safe.mk
 
 # Spare tracks in the gaps
 # Free met2 and met4 tracks in gaps 1 and 2 at the middle of each macro row
@@ -181,24 +183,36 @@ check_floorplan_final: $(call STAGE_DB,route)
 # The sign-off command judges the routed block, and our own scripts cover the
 # targets that it does not measure, each with its refusal of a bad input.
 # Every step runs, and the target fails if any of them failed. A whole run of
-# the command takes about an hour and up to 30 GB: run nothing heavy beside
-# it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# the command takes about half an hour and up to 30 GB: run nothing heavy
+# beside it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# base_signoff signs off release 1.0; eco_signoff, spare_signoff and
+# safe_signoff sign off releases 1.1 to 1.3, and make signoff runs all four.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff_run scan_check reset_x_check reset_x_check_fails check_skew check_skew_fails \
   check_rules check_rules_fails check_floorplan_final spare_tracks route_overflow handoff check_abstract \
   check_abstract_fails
-.PHONY: signoff signoff_run check_floorplan_final
+RELEASE_SIGNOFFS = base_signoff eco_signoff spare_signoff safe_signoff
+.PHONY: signoff base_signoff signoff_run check_floorplan_final
 signoff_run: $(FINAL_GDS) $(BUILT_POWER_SOURCES)
 	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full $(SIGNOFF_FLAGS)
 
-signoff: $(FINAL_GDS)
+base_signoff: $(FINAL_GDS)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "base_signoff: failed:$$failed"; exit 1; fi; \
+	echo "base_signoff: $(words $(SIGNOFF_STEPS)) steps passed"
+
+signoff:
+	@failed=""; \
+	for release in $(RELEASE_SIGNOFFS); do \
+	  echo "=== $$release"; \
+	  $(MAKE) --no-print-directory $$release || failed="$$failed $$release"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
+	echo "signoff: $(words $(RELEASE_SIGNOFFS)) releases signed off"
 
 # Floorplan check
 CHECK_DEF ?= $(FLOW_BUILD)/place/$(DESIGN_NAME).def
@@ -259,8 +273,14 @@ ci_eco: eco_sources
 ci_spare: eco_sources
 	signoff run signoff/silkmoth_hpm_spare.toml --only lock,design --out $(CI_DIR)/spare
 
-CI_STEPS = ci_model ci_generated ci_function ci_eco ci_spare ci_place equiv ci_early
-.PHONY: ci ci_model ci_generated ci_function ci_eco ci_spare ci_early
+# Release 1.3: its source copy's model tests, and its configuration, sources
+# and bench
+ci_safe: safe_sources
+	python3 -m pytest -q $(SAFE_SOURCES)/tests
+	signoff run signoff/silkmoth_hpm_safe.toml --only lock,design,bench --out $(CI_DIR)/safe
+
+CI_STEPS = ci_model ci_generated ci_function ci_eco ci_spare ci_safe ci_place equiv ci_early
+.PHONY: ci ci_model ci_generated ci_function ci_eco ci_spare ci_safe ci_early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

@@ -16,6 +16,7 @@ parser.add_argument("--macro-lef", required=True)
 parser.add_argument("--macro", required=True)
 parser.add_argument("--spare-list", required=True)
 parser.add_argument("--aim", type=float, default=150.0)
+parser.add_argument("--in-use", help="spares that a fix uses (instance,cell,net), left out of the reach")
 parser.add_argument("--not-logic", nargs="+", default=["sky130_fd_sc_hd__fill_*", "sky130_fd_sc_hd__tapvpwrvgnd_1",
                                                         "sky130_fd_sc_hd__diode_2"])
 parser.add_argument("--out", required=True)
@@ -154,6 +155,15 @@ for name in spares:
 for name in start:
     if name.startswith("spare_"):
         failures.append(f"{name} is already in the start layout")
+in_use = {}
+if args.in_use:
+    with open(args.in_use) as handle:
+        in_use = {row["instance"]: row["net"] for row in csv.DictReader(handle)}
+    if not in_use:
+        stop(f"{args.in_use} lists no spare in use")
+    for name in in_use:
+        if name not in spares:
+            failures.append(f"{name} is in use but not in the layout")
 
 # Ties and clocks
 # Every input of a spare, the flops' scan pins included, must be on its
@@ -169,7 +179,12 @@ for entry in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section(final_text, "NETS", a
             net_pins[net].append((instance, pin))
 del final_text
 checked_pins = 0
+for name, net in in_use.items():
+    if name not in [instance for instance, _ in net_pins.get(net, [])]:
+        failures.append(f"{name} is in use but has no pin on {net}")
 for name, (master, *_rest) in spares.items():
+    if name in in_use:
+        continue
     group = name.split("_")[1]
     tie_cell = [other for other in spares if other.startswith(f"spare_{group}_conb_1_")]
     tie_net = pin_net.get((tie_cell[0], "LO")) if tie_cell else None
@@ -191,7 +206,8 @@ for name, (master, *_rest) in spares.items():
 # Reach
 logic = [(name, x + w / 2, y + h / 2) for name, (master, x, y, w, h) in start.items()
          if master != args.macro and not not_logic(master)]
-spare_points = numpy.array([(x + w / 2, y + h / 2) for _, x, y, w, h in spares.values()] or [(1e9, 1e9)])
+free = {name: value for name, value in spares.items() if name not in in_use}
+spare_points = numpy.array([(x + w / 2, y + h / 2) for _, x, y, w, h in free.values()] or [(1e9, 1e9)])
 points = numpy.array([(x, y) for _, x, y in logic])
 nearest = numpy.full(len(points), numpy.inf)
 for chunk in range(0, len(spare_points), 64):
@@ -209,7 +225,7 @@ def nearest_of(targets):
     return found
 
 
-flop_points = numpy.array([(x + w / 2, y + h / 2) for master, x, y, w, h in spares.values() if "sdf" in master]
+flop_points = numpy.array([(x + w / 2, y + h / 2) for master, x, y, w, h in free.values() if "sdf" in master]
                           or [(1e9, 1e9)])
 nearest_flop = nearest_of(flop_points)
 by_region = defaultdict(list)
@@ -229,6 +245,7 @@ lines += [f"{kind:34} {count:6d}" for kind, count in sorted(kinds.items())]
 lines += [
     "",
     f"Spare inputs checked: {checked_pins}, each on its group's tie net or, for a flop's clock, on its listed clock net",
+    f"Spares in use: {len(in_use)}, each on the net that its fix gives and left out of the reach below",
     "",
     f"Reach: Manhattan distance from each logic cell's centre to the nearest spare cell's centre, aim {args.aim:.0f} um",
     "",
