@@ -29,6 +29,21 @@ silkmoth_hpm-frame_tag,setup_slack_ns,0.504301
 silkmoth_hpm-frame_tag,synth_cells,73289
 silkmoth_hpm-frame_tag,timed_endpoints,63814
 silkmoth_hpm-frame_tag,wire_length_um,5.0409e+06
+silkmoth_hpm-safe,bench_cycles_per_footprint,1
+silkmoth_hpm-safe,bench_point_stall_cycles,0
+silkmoth_hpm-safe,cell_area_um2,1.1084e+06
+silkmoth_hpm-safe,core_area_um2,4.3009e+06
+silkmoth_hpm-safe,die_area_um2,4.38858e+06
+silkmoth_hpm-safe,excepted_endpoints,624
+silkmoth_hpm-safe,exceptions,8
+silkmoth_hpm-safe,hold_slack_ns,0.059943
+silkmoth_hpm-safe,max_delays_ns,12.5
+silkmoth_hpm-safe,period_ns,12.5
+silkmoth_hpm-safe,power_mw,145.164
+silkmoth_hpm-safe,setup_slack_ns,0.498085
+silkmoth_hpm-safe,synth_cells,74126
+silkmoth_hpm-safe,timed_endpoints,63816
+silkmoth_hpm-safe,wire_length_um,5.0557e+06
 silkmoth_hpm-spare,bench_cycles_per_footprint,1
 silkmoth_hpm-spare,bench_point_stall_cycles,0
 silkmoth_hpm-spare,cell_area_um2,1.10898e+06

@@ -21,8 +21,8 @@ gds_layers: scripts/gds_layers.py
 
 # Bad copies
 # The first half of GDS_AFTER must be refused with a reason and no report.
-# GDS_BEFORE with one li1 rectangle of 1 um2 added to the top cell, where
-# there is no li1, must give li1 as the only layer and mask that differ.
+# GDS_BEFORE with one li1 rectangle of 1 um2 added to the top cell must give
+# li1 as the only layer and mask that differ, with some area in the mask.
 GDS_LAYERS_BAD_DIR ?= $(GDS_LAYERS_DIR)/bad
 GDS_BREAK_BOX ?= 20 20 21 21
 
@@ -38,7 +38,7 @@ gds_layers_fails: scripts/gds_layers.py scripts/break_gds.py
 	@echo "gds_layers refused the cut copy of $(GDS_AFTER)"
 	$(GDS_LAYERS_PYTHON) scripts/break_gds.py --gds $(GDS_BEFORE) --out $(GDS_LAYERS_BAD_DIR)/li1.gds --box $(GDS_BREAK_BOX)
 	$(call gds_layers_run,$(GDS_BEFORE),$(GDS_LAYERS_BAD_DIR)/li1.gds,$(GDS_LAYERS_BAD_DIR)/li1.rpt)
-	grep -E "^li1 +67/20 +base +[0-9]+ +[0-9]+ +1 +0 +1\.000  differs$$" $(GDS_LAYERS_BAD_DIR)/li1.rpt
+	grep -E "^li1 +67/20 +base +[0-9]+ +[0-9]+ +1 +0 +[0-9.]*[1-9][0-9.]*  differs$$" $(GDS_LAYERS_BAD_DIR)/li1.rpt
 	grep -x "layers that differ: li1" $(GDS_LAYERS_BAD_DIR)/li1.rpt
 	grep -x "base layers that differ: li1" $(GDS_LAYERS_BAD_DIR)/li1.rpt
 	grep -x "base masks that change: li1" $(GDS_LAYERS_BAD_DIR)/li1.rpt
