@@ -163,3 +163,65 @@ Test mode and scan shift with spare flops on gated leaves  Sign-off's gate simul
                                                            on the final netlist), make spare_scan_check
 The four-state run with the spare flops starting unknown   make spare_reset_x
 ========================================================== ============================================
+
+Release 1.3
+-----------
+
+The plan's section on release 1.3 was read against the requirements, the
+whole plan and the design as built (the map buffer, the frame tag patch,
+the spare stage, the configurations and run records of releases 1.1 and
+1.2). The safe bit's behaviour held: the map_data flops share one data
+enable, so a NOR of the level flops' data nets loads on the same edge as
+the levels and holds while ``map_ready`` is low, and a no-data footprint
+carries level 3 in both fields, so its safe bit is 0. These cases concern
+how the change is built. The state is that of release 1.3's run of record
+(Layout runs, r87).
+
+=== ============================================ ======== ============================================== ========================================== ========
+ID  Failing case                                 Severity Fix                                            Covered by                                 State
+=== ============================================ ======== ============================================== ========================================== ========
+G1  The crossing's slew needs about 28 spliced   high     Every crossing pin's slew at ss is listed from The crossing list and the split test       open
+    buffers, not a few: each 400 um segment on            the sign-off runs of releases 1.2 and 1.3;     (make safe_crossing_slews); sign-off's
+    buf_4 sits near 0.5 ns at ss, and the                 the crossing is spliced only if every segment  electrical check on release 1.3
+    groups beside the strip hold few buf_4                above 0.45 ns has a free spare buf_4 that
+                                                          can split it; new wires keep 10 um from the
+                                                          crossing outside the map buffer
+G2  No spare output was ever checked for a way   high     eco/spare_outputs.tcl reads release 1.2 and    The output column of the spare list;       closed
+    out; a group chosen by distance alone has             writes the output column for every spare;      sign-off's routing check and
+    about a 0.3 chance that all four outputs              the group is chosen from it                    nets_rerouted on release 1.3
+    can be reached
+G3  The branches on the level data nets have no  medium   The drivers' slew is read on extracted wires   The stage's level_budget and               closed
+    slew budget: each driver was sized for one            before the change and on estimated wires       changed_slews reports; sign-off's
+    flop pin, and no cell may be resized                  after it, and again on extracted wires after   electrical and slack checks
+                                                          routing, against an aim of 0.45 ns
+G4  Patching the shared source copy breaks the   medium   Release 1.3 has its own copy, design file and  make signoff (every release against its    closed
+    earlier releases' sign-off, and an                    synthesis; the tag faults are written again    own sources); the faults check of
+    inherited fault whose text the new patch              against it, with seven faults of the safe bit  release 1.3 (12 faults)
+    rewrites changes nothing
+=== ============================================ ======== ============================================== ========================================== ========
+
+Minor findings: the upper level bits' flops hold ties, so four gates of one
+group make the bit (confirmed by the stage from the netlist); the GDS
+comparison lists the masks that change and does not repeat sign-off's
+base-layer check, with li1 and below as base and mcon a via; the west
+column's vertical leg of the crossing may run on met4, which matters only
+if it is spliced.
+
+Cases worked through on release 1.3, each with the run that covers it:
+
+========================================================== ============================================
+Case                                                       Run
+========================================================== ============================================
+Setup of the safe path at ss and hold at ff                The stage's safe_setup_slow and
+                                                           safe_hold_fast reports; sign-off's slack
+The safe bit with map_ready low for several cycles         Bench runs backpressure and reset_alone
+                                                           (held words of both kinds), on the RTL and
+                                                           both netlists
+The safe bit across core_rst_n, with a safe and an unsafe  Bench run reset_alone (two cut maps)
+word waiting
+Scan shift and test mode with the changed data pin         make safe_scan_check; the test_mode run of
+                                                           sign-off's gate simulation
+Every other input of the used group still tied             The stage's own check and make safe_reach
+                                                           (every spare input not in use on its tie)
+The four-state run                                         make safe_reset_x
+========================================================== ============================================

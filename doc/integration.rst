@@ -396,8 +396,8 @@ Row   Gap   x (um)                 Layer  Blocked  Used  Spare
 The fewest are the 4 spare met4 tracks beside row 2 in gap 2, out of 243
 spare tracks in all.
 
-Spare cells (release 1.2)
--------------------------
+Spare cells (releases 1.2 and 1.3)
+----------------------------------
 
 Release 1.2 carries groups of unused cells for fixes in metal and vias
 alone. The hand-off views of release 1.2 include ``silkmoth_hpm_spares.csv``,
@@ -429,6 +429,16 @@ The base layers stay as they are: no cell is added, moved or resized.
 Held met1 left no way into an sdfxtp_2's pins near some anchors in the
 strips, so some groups have no flops; the nearest flops of another group
 are then farther off, as the reach report of the release 1.2 run shows.
+
+Release 1.3 uses four spares of group 087 for the safe bit. Its spare
+list gains two columns: ``output_reachable`` names the outputs of each spare
+that a route can reach past release 1.2's met1 and met2 (``none`` where it
+cannot), and ``in_use_on_net`` gives the net that a spare in use now drives.
+Its ``silkmoth_hpm_changes.txt`` lists every pin whose net changed, the nets
+added and the nets routed again. Release 1.3's views are written into
+``build/safe/handoff`` and keep release 1.2's outline, pins and abstract.
+The masks that change from release 1.2 are mcon, via, via2, met1, met2 and
+met3.
 
 SRAM timing
 -----------

@@ -1014,3 +1014,109 @@ tracks and the reach), and writes the views with the spare list.
 count of each spare kind, checks the layout against the spare list and
 checks every spare input's tie, and must refuse a layout with a group
 removed and one with a spare input left open.
+
+Release 1.3: the safe bit
+-------------------------
+
+Release 1.3 is the first revision made in metal and vias alone, on release
+1.2's layout and its spare cells. Bit 25 of each map word, safe, is 1 when
+every cell of the footprint has data and both levels are 0 (see
+:doc:`interface`, Map stream). A footprint with no data already carries the
+top level in both fields, so safe is the NOR of the two level fields as the
+map buffer loads them. No port, register, clock, budget or reset length
+changes, and bits [27:26] stay 0.
+
+The gates
+~~~~~~~~~
+
+Bit 25's flop (``evaluate.buffer.map_data[25]``) has been in the map
+buffer's output register since release 1.0, loaded under the same enable as
+the other bits, with its data pin on a tie. With ``PROB_LEVELS`` at 4 the
+levels are 0 to 3, so the flops of bits 18, 19, 22 and 23 hold ties as
+well, and the data nets of bits 16, 17, 20 and 21 decide the bit. Those
+nets carry the next state of each level flop, so a NOR of them loads on the
+same edge as the levels and holds while ``map_ready`` is low. One spare
+group gives the four gates:
+
+================== ========================== =========================
+Spare              Inputs                     Output
+================== ========================== =========================
+nor2_2             data nets of bits 16, 17   ``safe_rock_zero``
+nor2_2             data nets of bits 20, 21   ``safe_slope_zero``
+nand2_2            the two nets above         ``safe_unsafe``
+inv_2              ``safe_unsafe``            ``safe_bit``, to bit 25's D
+================== ========================== =========================
+
+No flop is used, so the scan chains and the clock trees stay as they are.
+The stage (``eco/safe_bit.tcl``) first confirms the ties on bits 18, 19,
+22, 23 and 25 from the netlist and stops if one is missing.
+
+Choosing the group
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 checked a way into every spare input, but not out of the
+outputs. ``eco/spare_outputs.tcl`` reads release 1.2's database, changes
+nothing, and writes the spare list with a column that names each spare's
+outputs that can be reached past the held met1 and met2 (the test of the
+inputs in ``eco/place_cells.tcl``, with the spare tie nets' own wires left
+out, since a fix routes the tie of the group it uses again). A group serves
+when two nor2, one nand2 and one inv have reachable outputs, and the groups
+are ranked by the wire that the change adds.
+
+Each level data net drives one flop pin, and its driver (an a22o_1, an
+o2bb2a_1 and a nor2_1) was sized for that. No cell may be resized, so the
+stage reads each driver's slew at ss on extracted wires before the change,
+and again with the group's inputs on wires estimated from placement, and
+refuses a group that takes a driver past 0.45 ns (the SDC's 0.5 ns less a
+margin). After routing, the final session measures every changed net again
+on extracted wires. A group that cannot be routed or passes the aim is left
+out and the next one tried, up to three times. If no group serves, the
+change needs a base layer, and the stage stops and says so.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The used inputs are cut off their group's tie net, bit 25's data pin off
+its tie, and the new nets are made. The nets routed again are the four new
+nets, the four level data nets that gain a pin, and the two ties that lose
+pins, since their old wires end on those pins. They are routed in a session
+from the DEF with every other wire held as special wiring
+(``eco/route_held.tcl``, shared with release 1.2), held to met1 to met3, so
+that met4, met5, via3 and via4, where the straps, the clock trunks and most
+long buses run, keep their masks. No neighbour is routed again. Nothing is
+placed, moved, resized, removed or filled again.
+
+The frame tag crossing's last segments end on flops among the level flops,
+so new wires cannot keep 10 um from every crossing wire. The global router
+is given no capacity within 10 um of every crossing wire on met1 to met3,
+except within 30 um of a pin of a routed net, and the detailed router
+follows its guides.
+
+Release 1.3's sources are a copy with release 1.1's patch and then
+``eco/safe_bit.patch`` applied (RTL, model, case generator and bench), with
+its own design file and synthesis, so that releases 1.1 and 1.2 keep
+signing off against their own sources. Its configuration,
+``signoff/silkmoth_hpm_safe.toml``, keeps the ports, the base layers (the
+same cells in the same places, fill included), the placement, the clock
+tree, the pins, their order and the outline of release 1.2's final layout,
+and lists met4, met5, via3 and via4 under ``layers``. Its goals hold cells
+added, removed, moved and resized at 0 and the nets routed again at 11,
+one above the ten that the stage routes. Equivalence is with release 1.3's
+synthesis, the bench with coverage and mutants is release 1.3's, and the
+faults are release 1.1's five tag faults written again against the copy
+and six faults of the safe bit. ``scripts/gds_layers.py`` compares the two
+releases' GDS layer by layer and lists the masks that change.
+
+The frame tag crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's crossing sits near the 0.5 ns slew limit at ss. Its segments
+are about 400 um of met3 on buf_4, and at ss a buf_4 reaches 0.5 ns at
+about 114 fF, so every segment is near the limit. ``make
+safe_crossing_slews`` lists the slew of every crossing pin from the sign-off
+runs' extraction of releases 1.2 and 1.3, and ``scripts/crossing_spares.py``
+asks whether each segment above 0.45 ns could be split by a free spare
+buf_4 of its own, with each half no longer than the segment scaled by 0.45
+over its slew. Only if every such segment can be split is the crossing
+spliced. Otherwise it is left as it is and its margin goes to the next
+revision that changes base layers, with repeaters about 300 um apart.

@@ -116,6 +116,10 @@ r80 n5      spare groups on r75 (trials, working)    eco    ..      ..     ..   
 r81 n5      make spare_signoff from a clean checkout eco    ..      ..     ..      ..     ..   ..         0     ..              ..
 r83 n5      make signoff (release 1.0) in r81's      droute 0.61    0      -0.00   -0.00  0.26 13% 2,488  0     ..              59.4%
 r84 n5      make eco_signoff (release 1.1) in r81's  eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+r85 n5      safe bit on r81's release 1.2 (trials)   eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+r86 n5      make safe_signoff (release 1.3, working) eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+r87 n5      make signoff, all four releases, from a  eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+            clean checkout
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -184,6 +188,7 @@ The runs that decided something have a record of their own in this folder:
 * Review draws of the mutant check (r77)
 * Tests for the survivors of the review draws (r79)
 * Spare cell groups on release 1.1 (r80 to r84)
+* Safe bit in metal on release 1.2 (r85 to r87)
 
 r74 is the frame tag ECO of release 1.1 on r73's routed database, in the
 working tree at commit de3062c with the ECO stage as committed after it.
@@ -205,3 +210,9 @@ not used, since r81's sign-off step already ran under the release bars. r83
 and r84 are release 1.0's ``make signoff`` and release 1.1's ``make
 eco_signoff`` in the same clone after r81. Their records are in
 r80_spare_cells.rst.
+r85 is the safe bit stage's development on r81's release 1.2 in a scratch
+folder, and r86 ``make safe_signoff`` in the working tree on release 1.2
+rebuilt at commit 0159289 (byte for byte r81's DEF), with the same final DEF
+as r85. r87 is ``make signoff`` with ``--release`` from a clean checkout,
+which builds and signs off releases 1.0 to 1.3, and is release 1.3's run of
+record. Their record is r85_safe_bit.rst.
