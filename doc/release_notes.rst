@@ -5,7 +5,9 @@ Silkmoth-HPM is released as one flat block, ``silkmoth_hpm``, in sky130
 (sky130_fd_sc_hd) at 80 MHz with eight SRAM macros. Release 1.0 is the
 signed-off block. Release 1.1 adds the frame tag to the map words as an ECO
 on release 1.0's routed database. Release 1.2 adds spare cell groups to
-release 1.1's routed block for later fixes in metal alone.
+release 1.1's routed block for later fixes in metal alone, and release 1.3
+adds the safe bit to the map words with four of those spares, in metal and
+vias only.
 
 Releases
 --------
@@ -21,6 +23,10 @@ Release  Commit  Run                            Sign-off
 1.2      793a706 r81, ``make spare_signoff``    SIGNOFF PASS (33 checks) under the release
                  with ``--release`` from a      bars, lock included and nothing open, and
                  clean checkout                 every own check passing.
+1.3      3685965 r87, ``make signoff`` with     SIGNOFF PASS (33 checks) under the release
+                 ``--release`` from a clean     bars, nothing open, and every own check
+                 checkout                       passing; releases 1.0 to 1.2 again in the
+                                                same run.
 ======== ======= ============================== ==============================================
 
 Release 1.0
@@ -134,6 +140,47 @@ and release 1.1's ``make eco_signoff`` (r84) SIGNOFF PASS with 33 checks
 and all 10 steps passing, with the same figures as r73 and r75. r84 is
 release 1.1's first whole sign-off with the bench's later tests (runs r77
 and r79).
+
+Release 1.3
+-----------
+
+Release 1.3 sets bit 25 of every map word, safe, when both levels are 0 and
+every cell of the footprint has data (interface, Map stream). It is release
+1.2's layout with spare group 087's two nor2_2, nand2_2 and inv_2 wired from
+the data nets of map bits 16, 17, 20 and 21 to the data pin of bit 25's
+flop, which held a tie since release 1.0. No cell is added, removed, moved
+or resized, no flop is used, and the scan chains and clock trees are
+release 1.2's. The design is given in the plan's section on release 1.3.
+
+The masks that change are mcon, via, via2, met1, met2 and met3
+(``make safe_masks``): every other layer, li1 and below, met4, met5, via3
+and via4 included, is release 1.2's, as sign-off's frozen check also holds.
+Ten nets are routed again: the four new nets, the four level data nets that
+gained a spare input and the two ties that lost pins. ``make safe_signoff``
+writes the views into ``build/safe/handoff``, release 1.2's kinds with the
+spare list marking the spares in use and the change list
+(``silkmoth_hpm_changes.txt``).
+
+r87 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 3685965 beside the locked limits, into an empty build folder. It
+rebuilt and signed off all four releases, each against its own sources and
+configuration, with every own check. Release 1.3 gave SIGNOFF PASS with 33 checks
+(among them lock, frozen against release 1.2's final DEF with the base
+layers and met4, met5, via3 and via4 unchanged, equivalence with release
+1.3's synthesis, the bench on both netlists, coverage, mutants, twelve
+faults of the tag and safe logic, the goals with 10 nets routed again and
+the record) and all 16 own-check steps passing. Releases 1.0, 1.1 and 1.2
+gave SIGNOFF PASS with 31, 33 and 33 checks and 14, 10 and 12 steps, with
+the same final DEFs as r73, r75 and r81. The figures are in the README's
+table for release 1.3 and in the run record (Layout runs, r85 to r87).
+
+Not run or not covered for release 1.3: metal density, the RTL-to-netlist
+compare points that rest on random cycles, and equivalence with ``scan_en``
+high (the scan flush covers the chains). Open: the frame tag crossing keeps
+its margin (worst pin ``frame_tag_repeater_3_5/A``, 0.4990 ns at ss, 21 of 64 pins above 0.45 ns), since
+free spare buf_4 cells could split only 9 of the 11 segments above 0.45 ns.
+It is left to the next revision that changes base layers. The weaknesses of
+releases 1.0 to 1.2 carry over.
 
 Tools
 -----
