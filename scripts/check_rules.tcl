@@ -891,9 +891,7 @@ foreach bterm [$block getBTerms] {
 set master_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK"} {
-    continue
-  }
+  set kind [expr {[$master getType] eq "BLOCK" ? "sram" : "cell"}]
   if {![dict exists $master_boxes $master]} {
     set boxes {}
     foreach mterm [$master getMTerms] {
@@ -909,7 +907,7 @@ foreach inst [$block getInsts] {
     dict set master_boxes $master $boxes
   }
   foreach box [dict get $master_boxes $master] {
-    lappend layer_shapes [list cell [$inst getName] {*}[placed_box [$inst getTransform] $box]]
+    lappend layer_shapes [list $kind [$inst getName] {*}[placed_box [$inst getTransform] $box]]
   }
 }
 
@@ -932,14 +930,19 @@ proc inside_outline {box} {
 }
 
 # Shapes on the tracks
+# Every shape on a track is a fault, the SRAMs' own pins and obstructions
+# included. A track that carries any shape is a used track, and the rule
+# counts used tracks.
 set used_tracks {}
+set track_faults {}
 set outside_faults {}
 set inside_count {}
 set near_count 0
 foreach shape $layer_shapes {
   lassign $shape kind name x0 y0 x1 y1
   foreach track [tracks_near $x0 $x1 0] {
-    dict set used_tracks $track 1
+    dict lappend used_tracks $track $kind
+    lappend track_faults [list $kind $name $track $y0 $y1]
     set clipped [list [expr {max($x0, $track - $half)}] $y0 [expr {min($x1, $track + $half)}] $y1]
     if {[inside_outline $clipped]} {
       dict incr inside_count $kind
@@ -950,6 +953,12 @@ foreach shape $layer_shapes {
   if {[llength [tracks_near $x0 $x1 $spacing]] > [llength [tracks_near $x0 $x1 0]] &&
       ![inside_outline [list $x0 $y0 $x1 $y1]]} {
     incr near_count
+  }
+}
+set sram_tracks 0
+foreach track [dict keys $used_tracks] {
+  if {"sram" in [dict get $used_tracks $track]} {
+    incr sram_tracks
   }
 }
 
@@ -1011,15 +1020,6 @@ foreach track $tracks {
     continue
   }
   set band [list [expr {$track - $half}] [$die yMin] [expr {$track + $half}] [$die yMax]]
-  set crossed 0
-  foreach outline $outlines {
-    if {[overlaps $outline $band]} {
-      set crossed 1
-    }
-  }
-  if {$crossed} {
-    continue
-  }
   set mark ""
   foreach keepout $keepouts {
     if {[overlaps $keepout $band]} {
@@ -1030,8 +1030,8 @@ foreach track $tracks {
   lappend free "[um $track]$mark"
 }
 
-set tracks_verdict [expr {[llength $outside_faults] == 0 && [llength $setup_faults] == 0 && [llength $layer_shapes] > 0 ? "PASS" : "FAIL"}]
-dict set verdicts 3 [list $tracks_verdict [expr {[llength $outside_faults] + [llength $setup_faults]}] "reserved $reserved_layer tracks free of block shapes outside the SRAMs"]
+set tracks_verdict [expr {[dict size $used_tracks] == 0 && [llength $setup_faults] == 0 && [llength $layer_shapes] > 0 ? "PASS" : "FAIL"}]
+dict set verdicts 3 [list $tracks_verdict [expr {[dict size $used_tracks] + [llength $setup_faults]}] "reserved $reserved_layer tracks that carry a block shape"]
 proc kinds {counts} {
   if {[dict size $counts] == 0} {
     return 0
@@ -1048,6 +1048,10 @@ set outside_kinds {}
 foreach fault $outside_faults {
   dict incr outside_kinds [lindex $fault 0]
 }
+set track_kinds {}
+foreach fault $track_faults {
+  dict incr track_kinds [lindex $fault 0]
+}
 
 # Rule 3 report
 add_line "Rule 3: one $reserved_layer_rule track in $reserved_every is reserved for chip routing and carries no block shape"
@@ -1055,15 +1059,18 @@ add_line
 add_line "Reading. The reserved tracks are those of the rule set-up (reserved_tracks.tcl),"
 add_line "x = [um $offset] + [um $pitch] k um from the die's origin, each as wide as a wire"
 add_line "([um [expr {2 * $half}]] um). The set-up is checked against the rule and the block's"
-add_line "$reserved_layer track grid. Every $reserved_layer shape of the block counts: wires, vias and"
-add_line "special wires of every net, power straps included, the block's pins and the"
-add_line "cells' own metal. A shape whose part on a track lies outside every SRAM"
-add_line "outline breaks the rule. Inside an outline the chip cannot route $reserved_layer"
-add_line "anyway, so shapes there are figures only."
+add_line "$reserved_layer track grid. Every $reserved_layer shape of the block counts over the whole"
+add_line "block: wires, vias and special wires of every net, power straps included, the"
+add_line "block's pins, the cells' own metal and the SRAMs' pins and obstructions. A"
+add_line "track that carries any shape breaks the rule, and the fault count is the"
+add_line "number of such tracks."
 add_line
 add_line [format "  %-44s %d, x = %s to %s um" "Reserved tracks across the die" [llength $tracks] [um [lindex $tracks 0]] [um [lindex $tracks end]]]
 add_line [format "  %-44s %d" "Block shapes on $reserved_layer checked" [llength $layer_shapes]]
-add_line [format "  %-44s %s" "Shapes on a track outside the outlines" [kinds $outside_kinds]]
+add_line [format "  %-44s %d" "Tracks that carry a block shape" [dict size $used_tracks]]
+add_line [format "  %-44s %d" "Tracks that carry an SRAM shape" $sram_tracks]
+add_line [format "  %-44s %s" "Shapes on a track, by kind" [kinds $track_kinds]]
+add_line [format "  %-44s %s" "Shapes on a track outside the SRAM outlines" [kinds $outside_kinds]]
 add_line [format "  %-44s %s" "Shapes on a track inside an SRAM outline" [kinds $inside_count]]
 add_line [format "  %-44s %d signal pins (%d names), %d supply pins" "SRAM $reserved_layer pins under a track" $macro_signal_pins [dict size $macro_pin_names] $macro_supply_pins]
 add_line [format "  %-44s %s" "Signal pins under a track, by name" [join [lsort -dictionary [dict keys $macro_pin_names]] {, }]]
@@ -1076,17 +1083,35 @@ if {[llength $layer_shapes] == 0} {
 }
 if {[llength $outside_faults]} {
   add_line
-  add_line "  Shapes on reserved tracks outside the outlines (kind, net or cell, track x, y range in um):"
+  add_line "  Shapes on reserved tracks outside the SRAM outlines (kind, net or cell, track x, y range in um):"
   foreach fault [lrange $outside_faults 0 [expr {$example_limit - 1}]] {
     lassign $fault kind name track y0 y1
     add_line "    $kind  $name  x [um $track]  y [um $y0] to [um $y1]"
   }
 }
+if {[dict size $used_tracks]} {
+  add_line
+  add_line "  Tracks that carry a block shape, by the SRAM columns they cross (x range in um, tracks):"
+  set columns {}
+  foreach outline $outlines {
+    dict set columns [list [lindex $outline 0] [lindex $outline 2]] 1
+  }
+  foreach column [lsort -integer -index 0 [dict keys $columns]] {
+    lassign $column cx0 cx1
+    set count 0
+    foreach track [dict keys $used_tracks] {
+      if {$track + $half > $cx0 && $track - $half < $cx1} {
+        incr count
+      }
+    }
+    add_line "    [um $cx0] to [um $cx1]  $count"
+  }
+}
 add_line
 add_line "Free reserved tracks: [llength $free] of [llength $tracks]"
 add_line
-add_line "These tracks carry no block shape and cross no SRAM outline over the whole"
-add_line "block height, so the chip can route them from edge to edge. The $free_keepout tracks"
+add_line "These tracks carry no block shape over the whole block height, so the chip"
+add_line "can route them from edge to edge. The $free_keepout tracks"
 add_line "marked with * cross the south-east keep-out, which the block keeps clear with"
 add_line "routing blockages rather than metal ($keepout_shapes $reserved_layer shapes of the block reach into"
 add_line "it by at most [um $keepout_depth] um along its edges). A top level that keeps its own"
