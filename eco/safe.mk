@@ -60,8 +60,8 @@ $(SAFE_OUTPUTS): $(SPARE_DB) eco/spare_outputs.tcl eco/place_cells.tcl
 # into that DEF, and the final session measures the level drivers' slew on
 # extracted wires. A group whose nets do not route, or whose drivers would
 # pass the slew aim, is left out and the next one tried, up to SAFE_TRIES.
-SAFE_SCRIPTS = eco/safe_bit.tcl eco/safe_final.tcl eco/place_cells.tcl eco/route_held.tcl flow/eco_corners.tcl \
-  flow/check_reserved_tracks.tcl
+SAFE_SCRIPTS = eco/safe_bit.tcl eco/safe_final.tcl eco/netlist_procs.tcl eco/place_cells.tcl eco/route_held.tcl \
+  flow/eco_corners.tcl flow/check_reserved_tracks.tcl
 SAFE_SKIP = $(SAFE_DIR)/groups_left_out.txt
 $(STAMPS)/safe_bit.sum: $(STAMPS)/spare_place.sum FORCE
 	$(call content_stamp,$(SAFE_SCRIPTS),$(SAFE_SCRIPTS) $(STAMPS)/spare_place.sum)

@@ -8,25 +8,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RULE_DIR)/routing_layers.tcl
+source eco/netlist_procs.tcl
 set reports $::env(SAFE_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slew_aim $::env(SAFE_SLEW_AIM)
 
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: $name is not in the layout"
-  }
-  return $inst
-}
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: [$inst getName]/$pin is not connected"
-  }
-  return [$iterm getNet]
-}
 proc tie_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne "NULL"
@@ -35,32 +22,6 @@ proc tie_net {net} {
     }
   }
   return 0
-}
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "eco: net [$net getName] has no driver"
-}
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc net_load {name} {
-  sta::redirect_string_begin
-  report_net -digits 4 $name
-  set text [sta::redirect_string_end]
-  if {![regexp {Total capacitance:\s+([0-9.]+)} $text -> load]} {
-    error "eco: no load reported for $name"
-  }
-  return [format %.1f [expr {$load * 1000}]]
-}
-proc distance {a b} {
-  lassign $a ax ay
-  lassign $b bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 # Map buffer registers
@@ -184,33 +145,15 @@ if {$group_tie eq "NULL"} {
 }
 set changed [list $old_tie $group_tie {*}$level_nets]
 foreach net $changed {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     error "eco: [$net getName] has no wiring to route again"
   }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set layers [expr {$via eq "NULL" ? [list] : [lmap box [$via getBoxes] {[$box getTechLayer] getName}]}]
-    } else {
-      set layers [[$shape getTechLayer] getName]
-    }
-    foreach layer $layers {
-      if {$layer in {met4 met5 via3 via4}} {
-        error "eco: [$net getName] has wiring on $layer, which this revision keeps"
-      }
-    }
+  set upper [upper_layers $net]
+  if {[llength $upper]} {
+    error "eco: [$net getName] has wiring on $upper, which this revision keeps"
   }
 }
 
-proc move_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
-}
 set new_nets {}
 foreach name {safe_rock_zero safe_slope_zero safe_unsafe safe_bit} {
   if {[$block findNet $name] ne "NULL"} {

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RULE_DIR)/routing_layers.tcl
+source eco/netlist_procs.tcl
 set reports $::env(SAFE_DIR)
 set block [ord::get_db_block]
 set slew_aim $::env(SAFE_SLEW_AIM)
@@ -23,26 +24,14 @@ if {$on_tracks > 0} {
 set channel [open $reports/route_nets.txt]
 set route_names [split [string trim [read $channel]] "\n"]
 close $channel
-set shape [odb::dbShape]
 foreach name $route_names {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     error "eco: $name has no wiring"
   }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set layers [expr {$via eq "NULL" ? [list] : [lmap box [$via getBoxes] {[$box getTechLayer] getName}]}]
-    } else {
-      set layers [[$shape getTechLayer] getName]
-    }
-    foreach layer $layers {
-      if {$layer in {met4 met5 via3 via4}} {
-        error "eco: $name has wiring on $layer"
-      }
-    }
+  set upper [upper_layers $net]
+  if {[llength $upper]} {
+    error "eco: $name has wiring on $upper"
   }
 }
 check_antennas -report_file $reports/antenna.rpt
