@@ -30,3 +30,10 @@ reset_x_check_fails: $(FLOW_BUILD)/route/$(DESIGN_NAME).odb
 	grep "^reset x check" $(XCHECK_DIR)/cut_reset.log
 	grep -q -E "^reset x check: FAIL, .*unknown outputs:[^,]* $(XCHECK_CUT_OUTPUT)[ ,]" $(XCHECK_DIR)/cut_reset.log
 	@echo "reset x check refused the netlist with $(XCHECK_CUT_OUTPUT) cut off from its reset"
+
+# Point FIFO reset bench
+# The FIFO and control RTL given run alone under the bench, which prints one
+# summary line and ends with an error on a failure.
+FIFO_RESET_WALL_S ?= 300
+fifo_reset_sim = timeout $(FIFO_RESET_WALL_S) $(SCAN_SIM_TOOL) sim --threads $(SCAN_SIM_THREADS) \
+  --top hpm_point_fifo_reset_tb $(1) > $(2) 2>&1
