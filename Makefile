@@ -157,6 +157,7 @@ include eco/eco.mk
 include eco/spare.mk
 include scripts/gds_layers.mk
 include eco/safe.mk
+include eco/core_reset.mk
 
 # Spare tracks in the gaps
 # Free met2 and met4 tracks in gaps 1 and 2 at the middle of each macro row
@@ -185,13 +186,14 @@ check_floorplan_final: $(call STAGE_DB,route)
 # Every step runs, and the target fails if any of them failed. A whole run of
 # the command takes about half an hour and up to 30 GB: run nothing heavy
 # beside it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# base_signoff signs off release 1.0; eco_signoff, spare_signoff and
-# safe_signoff sign off releases 1.1 to 1.3, and make signoff runs all four.
+# base_signoff signs off release 1.0; eco_signoff, spare_signoff,
+# safe_signoff and core_reset_signoff sign off releases 1.1 to 1.4, and make
+# signoff runs all five.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff_run scan_check reset_x_check reset_x_check_fails check_skew check_skew_fails \
   check_rules check_rules_fails check_floorplan_final spare_tracks route_overflow handoff check_abstract \
   check_abstract_fails
-RELEASE_SIGNOFFS = base_signoff eco_signoff spare_signoff safe_signoff
+RELEASE_SIGNOFFS = base_signoff eco_signoff spare_signoff safe_signoff core_reset_signoff
 .PHONY: signoff base_signoff signoff_run check_floorplan_final
 signoff_run: $(FINAL_GDS) $(BUILT_POWER_SOURCES)
 	signoff run signoff/silkmoth_hpm.toml --out build/signoff/full $(SIGNOFF_FLAGS)
@@ -279,8 +281,15 @@ ci_safe: safe_sources
 	python3 -m pytest -q $(SAFE_SOURCES)/tests
 	signoff run signoff/silkmoth_hpm_safe.toml --only lock,design,bench --out $(CI_DIR)/safe
 
-CI_STEPS = ci_model ci_generated ci_function ci_eco ci_spare ci_safe ci_place equiv ci_early
-.PHONY: ci ci_model ci_generated ci_function ci_eco ci_spare ci_safe ci_early
+# Release 1.4: its source copy's model tests, its configuration, sources and
+# bench, and the FIFO bench on release 1.4 and against release 1.3
+ci_core_reset: core_reset_sources safe_sources
+	python3 -m pytest -q $(CORE_RESET_SOURCES)/tests
+	signoff run signoff/silkmoth_hpm_core_reset.toml --only lock,design,bench --out $(CI_DIR)/core_reset
+	$(MAKE) --no-print-directory core_reset_fifo_bench core_reset_fifo_bench_fails
+
+CI_STEPS = ci_model ci_generated ci_function ci_eco ci_spare ci_safe ci_core_reset ci_place equiv ci_early
+.PHONY: ci ci_model ci_generated ci_function ci_eco ci_spare ci_safe ci_core_reset ci_early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

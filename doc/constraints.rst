@@ -176,9 +176,16 @@ Synchronizer first stages
   the FIFO reset handshake. A pointer changes one bit per write or pop,
   at most once in 12.5 ns. The bound keeps the skew between its bits below
   that, so two changes never arrive out of order and the synchronizer
-  reads either the old or the new value. The toggles and handshake levels
-  are held for several cycles of the sending side, so the same bound
-  serves them. Hold between asynchronous clocks has no meaning.
+  reads either the old or the new value. A toggle or handshake level is
+  held until the other side has answered, or for at least the 12 cycles
+  that control keeps between an open and the close after it. Two of them
+  can change in the same edge only at a reset: the core registers its
+  answer to the write side's reset request in the edge in which control
+  clears the toggles, or later. The bound keeps the two arrivals within one
+  ``pt_clk`` cycle of each other, and the write side stays held for two
+  ``pt_clk`` cycles after it sees the answer, so the cleared toggles reach
+  it while it is held. A core reset leaves the toggles as they are. Hold
+  between asynchronous clocks has no meaning.
 
 FIFO words
   The eight 130-bit entries are written on ``pt_clk`` through their clock

@@ -108,7 +108,8 @@ eco_skew: eco_handoff
 	$(MAKE) --no-print-directory check_skew check_skew_fails $(ECO_CHECKS)
 
 eco_rules: $(ECO_DB)
-	$(MAKE) --no-print-directory check_rules check_rules_fails $(ECO_CHECKS)
+	$(MAKE) --no-print-directory check_rules_fails $(ECO_CHECKS)
+	$(MAKE) --no-print-directory check_rules $(ECO_CHECKS)
 
 eco_floorplan: $(ECO_DB)
 	CHECK_DEF=$(ECO_DEF) CHECK_GUIDES= CHECK_STAGE=final openroad -no_splash -exit scripts/check_floorplan.tcl

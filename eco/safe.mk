@@ -143,7 +143,8 @@ safe_skew: safe_handoff
 	$(MAKE) --no-print-directory check_skew check_skew_fails $(SAFE_CHECKS)
 
 safe_rules: $(SAFE_DB)
-	$(MAKE) --no-print-directory check_rules check_rules_fails $(SAFE_CHECKS)
+	$(MAKE) --no-print-directory check_rules_fails $(SAFE_CHECKS)
+	$(MAKE) --no-print-directory check_rules $(SAFE_CHECKS)
 
 safe_floorplan: $(SAFE_DB)
 	CHECK_DEF=$(SAFE_DEF) CHECK_GUIDES= CHECK_STAGE=final openroad -no_splash -exit scripts/check_floorplan.tcl

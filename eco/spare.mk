@@ -123,7 +123,8 @@ spare_skew: spare_handoff
 	$(MAKE) --no-print-directory check_skew check_skew_fails $(SPARE_CHECKS)
 
 spare_rules: $(SPARE_DB)
-	$(MAKE) --no-print-directory check_rules check_rules_fails $(SPARE_CHECKS)
+	$(MAKE) --no-print-directory check_rules_fails $(SPARE_CHECKS)
+	$(MAKE) --no-print-directory check_rules $(SPARE_CHECKS)
 
 spare_floorplan: $(SPARE_DB)
 	CHECK_DEF=$(SPARE_DEF) CHECK_GUIDES= CHECK_STAGE=final openroad -no_splash -exit scripts/check_floorplan.tcl

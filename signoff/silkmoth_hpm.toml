@@ -42,7 +42,7 @@ reason = "Gray-coded FIFO pointers, one bit changes per write or pop"
 [[crossing]]
 scheme = "synchroniser"
 from = ["control.open_toggle", "control.close_toggle", "point_fifo.close_answer", "point_fifo.answer_idle"]
-reason = "open and close requests and their answer are toggles, and the idle flag settles one pt_clk cycle before its toggle moves"
+reason = "open and close requests and their answer are toggles, and the idle flag settles one pt_clk cycle before its toggle moves. In this release a core reset returns both toggles to 0 in the edge that raises the reset request, so the write side can see a toggle move one pt_clk cycle before its hold; release 1.4 mends it"
 
 [[crossing]]
 scheme = "synchroniser"
