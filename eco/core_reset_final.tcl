@@ -86,6 +86,32 @@ foreach net $timed_nets title {request pt_ready} {
       [format %.3f [get_property $path slack]] ns"
   }
 }
+# Crossings at a reset
+# An open can leave control one core_clk edge ahead of the reset request,
+# and the write side must see the two within one pt_clk cycle, so their
+# crossings may differ by less than 20 - 12.5 = 7.5 ns. The SDC bounds each
+# at 12.5 ns, so the stage measures them and keeps 1.5 ns of the difference
+# for the skew of the two clock trees.
+set arrivals {}
+foreach pattern {point_fifo.toggle_sync.first_stage* {point_fifo.core_reset_sync.first_stage\[1\]*}} {
+  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "direction == input"] {
+    if {![string match */D [get_full_name $pin]]} {
+      continue
+    }
+    set path [find_timing_paths -corner slow -path_delay max -to $pin]
+    set arrival [get_property $path arrival]
+    lappend arrivals $arrival
+    puts "eco: crossing [get_full_name [get_property $path startpoint]] arrives at [format %.3f $arrival] ns (slow corner)"
+  }
+}
+if {[llength $arrivals] != 3} {
+  error "eco: found [llength $arrivals] crossing pins of the toggles and the reset request, not 3"
+}
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+if {$spread > 6.0} {
+  error "eco: the toggle and request crossings differ by [format %.3f $spread] ns, over 6.0 ns"
+}
+puts "eco: toggle and request crossings within [format %.3f $spread] ns of each other, against 6.0 ns"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt

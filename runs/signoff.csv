@@ -14,6 +14,21 @@ silkmoth_hpm,setup_slack_ns,0.496327
 silkmoth_hpm,synth_cells,73438
 silkmoth_hpm,timed_endpoints,63806
 silkmoth_hpm,wire_length_um,5.02768e+06
+silkmoth_hpm-core_reset,bench_cycles_per_footprint,1
+silkmoth_hpm-core_reset,bench_point_stall_cycles,0
+silkmoth_hpm-core_reset,cell_area_um2,1.1084e+06
+silkmoth_hpm-core_reset,core_area_um2,4.3009e+06
+silkmoth_hpm-core_reset,die_area_um2,4.38858e+06
+silkmoth_hpm-core_reset,excepted_endpoints,624
+silkmoth_hpm-core_reset,exceptions,8
+silkmoth_hpm-core_reset,hold_slack_ns,0.059943
+silkmoth_hpm-core_reset,max_delays_ns,12.5
+silkmoth_hpm-core_reset,period_ns,12.5
+silkmoth_hpm-core_reset,power_mw,145.164
+silkmoth_hpm-core_reset,setup_slack_ns,0.498085
+silkmoth_hpm-core_reset,synth_cells,74344
+silkmoth_hpm-core_reset,timed_endpoints,63816
+silkmoth_hpm-core_reset,wire_length_um,5.05581e+06
 silkmoth_hpm-frame_tag,bench_cycles_per_footprint,1
 silkmoth_hpm-frame_tag,bench_point_stall_cycles,0
 silkmoth_hpm-frame_tag,cell_area_um2,1.09221e+06

@@ -191,8 +191,8 @@ name = "safe_not_held"
 build = '''sed -i "s/^    if (move) begin$/    map_data[25] <= out_safe;\n    if (move) begin/" build/core_reset/src/rtl/hpm_map_buffer.sv && grep -q "^    map_data\[25\] <= out_safe;" build/core_reset/src/rtl/hpm_map_buffer.sv'''
 fails = "bench"
 
-# pt_ready shows the registered ready in a held cycle, and the front end's
-# point is taken but not written.
+# pt_ready shows the registered ready in a held cycle, so the front end's
+# point is taken and then lost with the pointer clear.
 [[fault]]
 name = "ready_not_masked_by_hold"
 build = "sed -i \"s/assign pt_ready = ready_registered \\& ~pt_hold;/assign pt_ready = ready_registered;/\" build/core_reset/src/rtl/hpm_point_fifo.sv && grep -q '^  assign pt_ready = ready_registered;' build/core_reset/src/rtl/hpm_point_fifo.sv"
