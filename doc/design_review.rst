@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before the design work from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the plan
 added six cases (S1 to S6). After the first full pass, the R9 outcome and two
-further cases (R12, R13) came from reading its sign-off run. Each row gives
+further cases (R12, R13) came from reading its sign-off run. R11's state is
+that of the rule check as it now reads rule 3, over every block shape. Each row gives
 the failing case, its severity, what changed in the plan, the test or run
 that covers it, and its state on the run of record (r73). Bench runs are
 named by their ``+test`` argument.
@@ -44,8 +45,12 @@ R9  The gaps cannot carry the buses that cross   high     Gaps sized from a 70% 
 R10 The limits double the planned cell count     high     No change: the limit is a ceiling; the         First synthesis's count in runs/;          closed
     and leave out the skew target                         count is reported, and skew with the SRAM      ``make check_skew``
                                                           pins is measured by an own script
-R11 The reserved met4 tracks cannot be kept      medium   The rule applies outside the SRAM outlines;    ``make check_rules`` on the routed block   closed
-    free inside the macros                                pins under reserved tracks leave on met3;      and ``make check_rules_fails``
+R11 The reserved met4 tracks cannot be kept      medium   None found. The SRAM view obstructs met4 over  ``make check_rules`` (rule 3 over every    open
+    free inside the macros                                nearly its whole area, and each macro spans    block shape, the SRAMs' included) and
+                                                          148 reserved tracks, so no arrangement keeps   ``make check_rules_fails``. Listed in
+                                                          the rule. It is a listed miss: 444 of 575      signoff/pending as ``reserved_tracks``
+                                                          tracks carry SRAM shapes and 131 are free.
+                                                          Pins under reserved tracks leave on met3, and
                                                           the column offset minimizes them
 R12 The IR analysis feeds the met5 straps where  medium   Sign-off's drop analysis takes its sources at  Sign-off's ``ir`` figure with the sources  closed
     the chip cannot, along their whole length             the west and east ends of every met5 strap     of signoff/silkmoth_hpm.power.toml,
@@ -224,4 +229,54 @@ Scan shift and test mode with the changed data pin         make safe_scan_check;
 Every other input of the used group still tied             The stage's own check and make safe_reach
                                                            (every spare input not in use on its tie)
 The four-state run                                         make safe_reset_x
+========================================================== ============================================
+
+Release 1.4
+-----------
+
+The plan's section on release 1.4 was read against the requirements, the
+whole plan, the interface and the design as built (the patch, the FIFO and
+control RTL, the constraints and the stage script), with short simulations
+of the cases below. An earlier form of the clear, on an unanswered request
+only, left the toggles unknown in the four-state run, and an earlier stage
+assumed the ready register drove the port, where the layout has a repair
+buffer and an output buffer between them. Both were changed before the
+stage ran. The state is that of release 1.4's runs (Layout runs, r89).
+
+=== ============================================ ======== ============================================== ========================================== ========
+ID  Failing case                                 Severity Fix                                            Covered by                                 State
+=== ============================================ ======== ============================================== ========================================== ========
+H1  An open leaves control one core_clk edge     medium   The stage measures both crossings on the       The stage's crossing figures               open
+    ahead of the reset request. The SDC bounds            layout at ss and fails above a 6.0 ns spread,  (core_reset_final.log); the SDC's bound
+    each crossing at 12.5 ns, so with the                 leaving 1.5 ns for the clock trees. The SDC    is unchanged
+    request 10 to 12 ns slower the write side             keeps 12.5 ns, since all releases share it;
+    sees them two pt_clk edges apart, and a               tightening it waits for a revision that
+    waiting pt_first is taken at the fourth edge          changes base layers
+    after the core side entered reset and lost
+H2  From an unknown start with every reset at    low      None in release 1.4: the limit dates from      The four-state run as it stands; listed in open
+    its minimum length together, the FIFO's               release 1.0. The four-state run checks the     the README
+    reset handshake stays unknown in four-state           outputs after reset without opening the
+    simulation, so an enabled frame gives                 write side, and two-state runs from random
+    unknown outputs. Silicon and two-state runs           starts (sign-off's gate simulation) cover the
+    resolve from any start                                handshake
+=== ============================================ ======== ============================================== ========================================== ========
+
+Cases worked through on release 1.4, each with the run that covers it:
+
+========================================================== ============================================
+Case                                                       Run
+========================================================== ============================================
+A waiting pt_first across core_rst_n at 505 to 525 cycles  Bench run core_reset_offer (after
+after the last map word                                    reset_alone), on the RTL and both netlists
+The toggle change 300 ps and 1 ps ahead of the request,    make core_reset_fifo_bench, and its refusal
+and an open in the edge in which the reset falls           of release 1.3's FIFO and control
+pt_ready left unmasked                                     Fault ready_not_masked_by_hold
+A pt_rst_n alone with a toggle at 1, and an open in        Bench runs reset_alone and reset_min; the
+flight at a pt_rst_n                                       review's simulations with crossings up to
+                                                           20 ns
+A close in flight at either reset                          The review's short simulations only, not
+                                                           kept as a bench run
+The toggles from an unknown start                          make core_reset_reset_x
+Setup and hold of the rewired toggle gates and of          The stage's request and pt_ready reports;
+pt_ready's output path                                     sign-off's slack
 ========================================================== ============================================

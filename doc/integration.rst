@@ -65,8 +65,10 @@ Each view has a make target of its own, and ``make handoff`` builds them all,
 checks that none is missing or empty and lists them. A block that breaks a
 layout rule still hands over all its views, with the failed rule check report
 as ``rule_check.rpt``, so the chip team gets the verdict with them. Only a
-rule check that did not finish and wrote no report stops ``handoff``. The r73
-report passes all three rules.
+rule check that did not finish and wrote no report stops ``handoff``. The
+report passes rules 1 and 2 and fails rule 3 on every release, with 444 of
+the 575 reserved tracks taken by the SRAMs' own met4 shapes (see `Reserved
+tracks`_).
 
 ======================= =======================================================
 Target                  Writes
@@ -347,9 +349,18 @@ no chip cells there.
 Reserved tracks
 ---------------
 
+The block does not meet the rule that one met4 track in five across it is
+reserved for chip routing and carries no block shape. The SRAM view
+obstructs met4 over nearly its whole area and has met4 pins, and each of the
+three macro columns is 683 um wide, so 148 reserved tracks over each column
+carry SRAM shapes: 444 of the 575 in all. The block's own wiring keeps off
+every reserved track outside the SRAM outlines. The chip therefore gets 131
+tracks across the block, about one met4 track in 22, not one in five, and
+the rule check reports rule 3 as failed. signoff/pending lists the miss.
+
 The chip may route across the block on the reserved met4 tracks
 (x = 0.46 + 4.60 k um) that the rule check finds free over the whole block
-height. On r73 they lie in four groups, wherever no SRAM stands:
+height. On every release they lie in four groups, wherever no SRAM stands:
 
 ======================= ======
 x (um)                  Tracks
@@ -493,8 +504,10 @@ View                Read                                          Found
 ``_func.sdc``,      on ``silkmoth_hpm.v`` with the kit's cells    0 warnings from the SDC in all six sessions,
 ``_shift.sdc``      and the SRAM view of ``build/flow/rules``,    so no unmatched object; clocks 12.5, 25 and
                     one session per corner and mode               20 ns (func), 50 ns (shift)
-``rule_check.rpt``  its summary and track list                    rules 1, 2 and 3 PASS with 0 faults each;
-                                                                  131 of 575 reserved tracks free
+``rule_check.rpt``  its summary and track list                    rules 1 and 2 PASS with 0 faults; rule 3 FAIL
+                                                                  with 444 tracks that carry SRAM shapes (the
+                                                                  check as it now reads, run r88); 131 of 575
+                                                                  reserved tracks free
 =================== ============================================= ==============================================
 
 In both modes ``check_setup`` lists the three reset ports as inputs without

@@ -73,8 +73,9 @@ pointing var.    [127:104]  u24      2^-42 rad2
 ================ ========== ======== =========================================
 
 ``pt_ready`` is high only while the write side of the point FIFO is open and
-the FIFO has room. It is low from reset until the grid has been cleared, and
-from each accepted ``pt_last`` until the grid has been evaluated and cleared
+the FIFO has room. It is low from reset until the grid has been cleared (the
+edge from which it is low after ``core_rst_n`` is given in Resets), and from
+each accepted ``pt_last`` until the grid has been evaluated and cleared
 again. Once open, the block accepts a point in every ``pt_clk`` cycle until
 the frame's ``pt_last``. Points before a ``pt_first`` are accepted and
 dropped. A ``pt_first`` inside a frame is accepted and abandons the frame
@@ -133,11 +134,12 @@ AXI4-Lite
 The register file is an AXI4-Lite slave on ``cfg_clk`` with 8-bit byte
 addresses and 32-bit data, without ``prot`` signals. It takes one write and
 one read at a time. ``axi_awready`` and ``axi_wready`` rise together in the
-cycle after both ``axi_awvalid`` and ``axi_wvalid`` are high, the write takes
-effect in that cycle, and ``axi_bvalid`` follows one cycle later and holds
-until ``axi_bready``. A read is accepted (``axi_arready`` high for one cycle)
-when no read response waits, and ``axi_rvalid`` follows one cycle later and
-holds until ``axi_rready``. Byte strobes apply to every writable register.
+cycle after both ``axi_awvalid`` and ``axi_wvalid`` are high and no write
+response waits, the write takes effect in that cycle, and ``axi_bvalid``
+follows one cycle later and holds until ``axi_bready``. A read is accepted
+(``axi_arready`` high for one cycle) in the cycle after ``axi_arvalid`` is
+high and no read response waits, and ``axi_rvalid`` follows one cycle later
+and holds until ``axi_rready``. Byte strobes apply to every writable register.
 Addresses that are not in the map, or not word aligned, give ``SLVERR``
 (``2'b10``) and change nothing; all others give ``OKAY``. Reads of write-only
 or reserved bits return 0.
@@ -164,7 +166,8 @@ Offset  Name              Access Reset       Description
 0x24    SLOPE_LIMIT       rw     0x17        [15:0] u16, 1/256 m per cell
 0x28    FRAME_COUNT       ro     0x0         [15:0] maps completed, wraps
 0x2C    DROP_COUNT        ro     0x0         [15:0] points outside the grid in the last
-                                             accumulated frame, saturates
+                                             accumulated frame, saturates. An abandoned
+                                             frame leaves it as it was
 0x30    ABORT_COUNT       ro     0x0         [15:0] frames abandoned, wraps
 0x34    CONFIG            ro     ..          [4:0] PROB_LEVELS
 ======= ================= ====== =========== ================================================
@@ -185,11 +188,15 @@ Case                                           Outcome
 read and write of one register in one cycle    the read returns the value before the write
 write of a setting while a frame runs          no effect on the frame; taken by the next commit
 commit while a frame runs                      applies at the next clear
-commit while waiting for a frame, before       the write side closes, the settings are copied
-any ``pt_first``                               again and the write side reopens
-commit in the cycle in which a ``pt_first``    whichever the write side saw first decides: the
-is accepted                                    frame runs on the old settings and the commit
-                                               applies to the next one, or the reverse
+commit during a clear                          the coming frame runs on it
+commit while waiting, before any ``pt_first``  the write side closes, the settings are copied
+                                               again and the write side reopens
+commit while waiting, near a ``pt_first``      a ``pt_first`` accepted up to 14 ``core_clk``
+                                               cycles and then 4 ``pt_clk`` cycles after the
+                                               commit takes effect may still start the frame
+                                               on the old settings, and the commit then
+                                               applies to the next one. A later ``pt_first``
+                                               runs on the commit
 two commits before a clear                     the second one's values are used
 ENABLE cleared while a frame runs              the frame finishes; the block then goes idle
 ENABLE cleared while waiting for a frame       the write side closes and the block goes idle
@@ -197,26 +204,45 @@ w1c of ABORTED in the cycle an abort sets it   ABORTED stays set
 two points on one cell in consecutive cycles   both are added, in order
 ============================================== ==================================================
 
+The control unit sends a commit's close to the write side at the second
+``core_clk`` edge after the cycle in which the commit takes effect, or at the
+13th edge after it opened the write side if that is later, so 14 cycles is
+the longest. The write side takes the close by the fourth ``pt_clk`` edge
+after that, and a ``pt_first`` accepted up to that edge starts the frame.
+
 Resets
 ~~~~~~
 
 ================ ================================================================
 Reset port       Effect
 ================ ================================================================
-``core_rst_n``   ``map_valid`` and ``map_last`` fall within 3 ``core_clk``
-                 cycles of the port falling and ``pt_ready`` within 3
-                 ``pt_clk`` cycles after the core side has entered reset. The
-                 block clears the grid before it accepts another frame. The
-                 settings are not touched.
+``core_rst_n``   ``map_valid`` falls within 3 ``core_clk`` cycles of the port
+                 falling and ``map_last`` within 4. ``pt_ready`` is low from the
+                 third ``pt_clk`` edge after the third ``core_clk`` edge after
+                 the port falls until the grid has been cleared. Before that it
+                 may still be high, or be raised by an open already under way,
+                 and points taken then are lost with the reset, as is the frame
+                 that they start. The counters restart at 0, and the settings
+                 and ``STATUS.ABORTED`` are not touched.
 ``pt_rst_n``     ``pt_ready`` falls within 3 ``pt_clk`` cycles and stays low
                  until the grid has been cleared. A frame whose ``pt_last`` had
-                 not reached the control unit is abandoned; otherwise its map is
-                 completed.
+                 not reached the control unit is abandoned, and otherwise its
+                 map is completed. The map is always completed when the port
+                 falls 21 ``core_clk`` cycles or more after ``pt_last`` is
+                 accepted. While no frame has begun, the block counts nothing
+                 and sets no ``ABORTED``. If the reset reaches the control unit
+                 while the write side is open or being closed, the grid is
+                 cleared again before ``pt_ready`` rises. If the write side is
+                 closed then (during or just after a clear, or between a
+                 commit's close and the reopen), no point has reached the grid
+                 since the last clear, and ``pt_ready`` rises once the reset and
+                 any clear under way have ended.
 ``cfg_rst_n``    ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
-                 and ``axi_rvalid`` are low within 3 ``cfg_clk`` cycles, and all
-                 registers return to their reset values. The core keeps running
-                 on its shadow settings and stops after the frame in progress,
-                 since ENABLE is now clear.
+                 and ``axi_rvalid`` are low within 3 ``cfg_clk`` cycles, and the
+                 registers return to their reset values, but ``STATUS.PHASE``
+                 and the counters keep showing the core's values. The core keeps
+                 running on its shadow settings and stops after the frame in
+                 progress, since ENABLE is now clear.
 ================ ================================================================
 
 Each reset must be held low for at least 4 cycles of its own clock. A

@@ -46,6 +46,10 @@ Evaluate   one footprint per cycle in serpentine order                   1,769 c
 All cycles are ``core_clk`` cycles (12.5 ns). A frame of 10,000 points at
 50 MHz takes 200 us to arrive, against about 55 us for the other four phases,
 so the block keeps up with a front end that pauses for a clear between frames.
+At the rated clocks the first map word is offered 2,134 to 2,136 cycles after
+``pt_last`` is accepted, and ``pt_ready`` rises again 517 to 521 cycles after
+the last map word is taken, once the clear has run and the write side has
+been opened.
 
 Clocks and modes
 ----------------
@@ -66,7 +70,8 @@ register to a ``core_clk`` register has one ``core_clk`` period. Because a
 ``cfg_clk``, every signal from the core to the register file is held for at
 least two ``core_clk`` cycles or is sent as a toggle. ``pt_clk`` is
 asynchronous to both and is crossed only through the point FIFO's Gray
-pointers and two-flop synchronizers.
+pointers and two-flop synchronizers. ``pt_clk`` may stop between frames. A
+close of the write side and the resets then complete once it runs again.
 
 In the ``shift`` mode (``scan_en`` and ``test_mode`` high) every clock port
 runs at 20 MHz. ``test_mode`` forces the clock gates open and keeps the SRAM
@@ -147,11 +152,11 @@ Settings and commit
   control unit waits in accumulate and no ``pt_first`` has been accepted, the
   control unit asks the write side to close. If the write side was still in
   ``waiting``, it closes and reports it, and the control unit copies the
-  settings again, forms the reciprocal again and reopens the write side. If
-  the write side had already accepted a ``pt_first``, it reports that instead,
-  and the commit applies to the next frame. Clearing ``CTRL.ENABLE`` while the
-  block waits for a frame closes the write side in the same way and returns
-  the control unit to idle.
+  settings again, forms the reciprocal again and reopens the write side
+  (``STATUS.PHASE`` stays at accumulate). If the write side had already
+  accepted a ``pt_first``, it reports that instead, and the commit applies to
+  the next frame. Clearing ``CTRL.ENABLE`` while the block waits for a frame
+  closes the write side in the same way and returns the control unit to idle.
 
 Throughput
   Inside a frame the block accepts one point in every ``pt_clk`` cycle,
@@ -1120,3 +1125,115 @@ buf_4 of its own, with each half no longer than the segment scaled by 0.45
 over its slew. Only if every such segment can be split is the crossing
 spliced. Otherwise it is left as it is and its margin goes to the next
 revision that changes base layers, with repeaters about 300 um apart.
+
+Release 1.4: the point FIFO across a core reset
+-----------------------------------------------
+
+Release 1.4 mends the link between the control unit and the point FIFO's
+write side at a core reset, in metal and vias alone on release 1.3's
+layout. No port, register, clock, budget or reset length changes.
+
+The fault
+~~~~~~~~~
+
+Control opens and closes the write side with two toggles, and the write
+side acts on a toggle that differs from its own copy. In releases 1.0 to
+1.3 the core reset returned both toggles to 0. A toggle resting at 1 then
+moved at the same ``core_clk`` edge as the FIFO's reset request, and the
+two cross to ``pt_clk`` in separate synchronizers, so the write side could
+see the move one ``pt_clk`` edge before its hold. It opened, registered
+``pt_ready`` high, and the port showed ``pt_ready`` in the first held cycle,
+in which the FIFO writes nothing. The front end's ``pt_first`` was taken and
+lost, and the rest of that frame was dropped after the clear. The same
+happens in RTL simulation without any skew when control sends an open in
+the edge in which its reset falls and the reset returns the toggle one edge
+later.
+
+The mend
+~~~~~~~~
+
+Two changes, one in each unit:
+
+==================== ===========================================================
+Part                 Release 1.4
+==================== ===========================================================
+open and close       kept through a core reset, and cleared only while the core
+toggles              sees the write side's own reset request (``link_restart``)
+``pt_ready``         the registered ready, forced low in every cycle in which
+                     the write side is held (``pt_hold``)
+==================== ===========================================================
+
+The toggles can move under the clear only in the first edge in which the
+core sees the request, and the core registers its answer in that same edge
+or later. The write side stays held for two ``pt_clk`` cycles after it sees
+the answer. Both cross under the 12.5 ns bound of the crossings, so the
+cleared toggles reach the write side at most one ``pt_clk`` cycle after the
+answer, while it is still held, and its copies follow them without an
+event. While the request is seen, control opens nothing and the clear keeps
+both toggles at 0. In the four-state run of the final netlist the write
+side's reset request resolves while ``pt_rst_n`` is asserted, so the clear
+gives the toggles a known value there (the design review's H2 gives the
+limit of four-state simulation of the reset handshake).
+
+An open that control sent before a core reset may still open the write
+side before the hold arrives, and the hold then closes it again. The mask
+keeps ``pt_ready`` low from the hold's first cycle, so no point is taken
+that the FIFO does not write. Such an open leaves control one ``core_clk``
+edge ahead of the reset request, so the write side sees the two within one
+``pt_clk`` cycle only while their crossings differ by less than 20 - 12.5 =
+7.5 ns. The SDC bounds each crossing at 12.5 ns, so the stage measures both
+on the layout at ss and stops above 6.0 ns, which leaves 1.5 ns for the two
+clock trees.
+
+The gates
+~~~~~~~~~
+
+In the netlist each toggle's data pin is a nor2 of the core reset (active
+high) and the toggle's next value inverted, so moving that nor2's reset pin
+to the synchronized request is the whole change of the control unit, and
+it needs no gate. ``pt_ready`` leaves through an output buffer, fed from
+its register through a repair buffer. The register's output also masks the
+transfer through an and3b with the hold, an or4 of the write side's four
+reset terms. One spare pair gives the mask between the feed and the output
+buffer, so the port's own wire stays:
+
+================== ================================ ==========================
+Spare              Inputs                           Output
+================== ================================ ==========================
+inv_2              the ready feed                   ``pt_ready_feed_n``
+nor2_2             ``pt_ready_feed_n``, the hold    ``pt_ready_masked``, to the
+                                                    output buffer
+================== ================================ ==========================
+
+A nor2 with its second input left on the group's tie serves as the
+inverter where a group's inv_2 is taken. The stage (``eco/core_reset.tcl``)
+confirms each structure from the netlist first: the toggles' nor2 with one
+input an odd number of inversions from the core reset synchronizer, the
+request as the second bit of the synchronizer from the write side's
+request register, the output buffer fed from the ready register, and the
+hold's four terms. It stops if one is missing.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare outputs are listed again on release 1.3's layout with
+``eco/spare_outputs.tcl``, and the spares of release 1.3 are left out. The
+pair comes from the group that adds the least Manhattan wire from the feed
+and the hold to the output buffer. The nets routed again are the two new
+nets, the request and hold nets that gain pins, the core reset net and the
+ready feed that lose one, and the used group's tie, all on met1 to met3
+with every other wire held, as in release 1.3. The final session measures
+every changed net's slew on extracted wires against the aim of 0.45 ns and
+reports the setup and hold paths through the request and ``pt_ready``.
+
+Release 1.4's sources are a copy with the patches of releases 1.1 and 1.3
+and then ``eco/core_reset.patch`` (RTL, case generator and benches)
+applied, with its own design file and synthesis. Its configuration,
+``signoff/silkmoth_hpm_core_reset.toml``, keeps what release 1.3's keeps,
+against release 1.3's final layout, and holds the nets routed again at 8,
+one above the stage's seven. The faults are release 1.3's twelve, written
+against the copy, and one of the mask (``pt_ready`` left unmasked), which
+the bench must catch. The FIFO bench (``make core_reset_fifo_bench``) drives
+the FIFO as the control unit drives it, with the toggle changes crossing
+300 ps and 1 ps ahead of the reset request, and must refuse release 1.3's
+FIFO and control.
