@@ -407,8 +407,8 @@ Row   Gap   x (um)                 Layer  Blocked  Used  Spare
 The fewest are the 4 spare met4 tracks beside row 2 in gap 2, out of 243
 spare tracks in all.
 
-Spare cells (releases 1.2 and 1.3)
-----------------------------------
+Spare cells (releases 1.2 to 1.4)
+---------------------------------
 
 Release 1.2 carries groups of unused cells for fixes in metal and vias
 alone. The hand-off views of release 1.2 include ``silkmoth_hpm_spares.csv``,
@@ -450,6 +450,16 @@ added and the nets routed again. Release 1.3's views are written into
 ``build/safe/handoff`` and keep release 1.2's outline, pins and abstract.
 The masks that change from release 1.2 are mcon, via, via2, met1, met2 and
 met3.
+
+Release 1.4 uses group 006's inv_2 and nor2_2 for the ``pt_ready`` mask,
+so six spares are in use. Its spare list marks both releases' spares, and
+its change list gives release 1.4's pins and nets against release 1.3.
+Release 1.4's views are written into ``build/core_reset/handoff`` and keep
+release 1.3's outline, pins and abstract. The masks that change from
+release 1.3 are mcon, via, via2, met1, met2 and met3. At the port,
+``pt_ready`` now leaves through a nor2_2 of the hold and the inverted
+registered ready ahead of its output buffer, and its output path at ss has
+8.86 ns of slack against the 8 ns budget (run r89).
 
 SRAM timing
 -----------

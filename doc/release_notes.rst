@@ -2,12 +2,19 @@ Silkmoth-HPM release notes
 ==========================
 
 Silkmoth-HPM is released as one flat block, ``silkmoth_hpm``, in sky130
-(sky130_fd_sc_hd) at 80 MHz with eight SRAM macros. Release 1.0 is the
-signed-off block. Release 1.1 adds the frame tag to the map words as an ECO
-on release 1.0's routed database. Release 1.2 adds spare cell groups to
-release 1.1's routed block for later fixes in metal alone, and release 1.3
-adds the safe bit to the map words with four of those spares, in metal and
-vias only.
+(sky130_fd_sc_hd) at 80 MHz with eight SRAM macros. Release 1.1 adds the
+frame tag to the map words as an ECO on release 1.0's routed database.
+Release 1.2 adds spare cell groups to release 1.1's routed block for later
+fixes in metal alone, release 1.3 adds the safe bit to the map words with
+four of those spares, and release 1.4 mends the point FIFO across a core
+reset with two more, both in metal and vias only.
+
+No release is signed off. Our rule check reads rule 3 over every block
+shape, the SRAMs' own met4 included, and on every release 444 of the 575
+reserved met4 tracks carry SRAM shapes. The SRAM view obstructs met4 over
+nearly its whole area, so no macro arrangement meets the rule. Releases 1.0
+to 1.3 were released while the check read rule 3 outside the SRAM outlines
+only, and their sign-off rows below give that reading.
 
 Releases
 --------
@@ -27,6 +34,11 @@ Release  Commit  Run                            Sign-off
                  ``--release`` from a clean     bars, nothing open, and every own check
                  checkout                       passing; releases 1.0 to 1.2 again in the
                                                 same run.
+1.4      8e632fb r90, ``make                    SIGNOFF PASS (33 checks) under the release
+                 core_reset_signoff`` with      bars, lock and record included, and 15 of
+                 ``--release`` from a clean     16 own-check steps passing; the rule check
+                 checkout                       fails rule 3 (444 tracks), as on every
+                                                release. Not signed off.
 ======== ======= ============================== ==============================================
 
 Release 1.0
@@ -181,6 +193,50 @@ its margin (worst pin ``frame_tag_repeater_3_5/A``, 0.4990 ns at ss, 21 of 64 pi
 free spare buf_4 cells could split only 9 of the 11 segments above 0.45 ns.
 It is left to the next revision that changes base layers. The weaknesses of
 releases 1.0 to 1.2 carry over.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the point FIFO across a core reset (plan, Release 1.4).
+Control keeps the write side's toggles through a core reset and clears them
+only while the core sees the write side's own reset request, and
+``pt_ready`` is low in every cycle in which the write side is held, so no
+port takes a point while the logic behind it is in reset. It is release
+1.3's layout with the reset pins of the toggles' two nor2 gates moved to the
+synchronized request and spare group 006's inv_2 and nor2_2 masking
+``pt_ready`` between its repair buffer and its output buffer. No cell is
+added, removed, moved or resized, and seven nets are routed again on met1 to
+met3. The interface is unchanged at its ports, and its Resets section now
+gives the edges from which ``pt_ready`` is low at a core reset.
+
+The masks that change are mcon, via, via2, met1, met2 and met3 (``make
+core_reset_masks``). ``make core_reset_signoff`` writes the views into
+``build/core_reset/handoff``, release 1.3's kinds, with the spare list
+marking the six spares in use and the change list.
+
+r90 is ``make core_reset_signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit 8e632fb beside the locked limits, into an empty build
+folder (78 minutes). It rebuilt releases 1.0 to 1.3 with their recorded
+final DEFs and release 1.4 with the DEF of r89, the working-tree run. The
+sign-off gave SIGNOFF PASS with 33 checks, among them lock, frozen against
+release 1.3's final DEF with the base layers and met4, met5, via3 and via4
+unchanged, equivalence with release 1.4's synthesis, the bench on the RTL
+and both netlists with the run ``core_reset_offer``, coverage, mutants (30
+of 30, 17 of 20), thirteen faults, the goals with 7 nets routed again and
+the record. The own checks passed in 15 of 16 steps: the point FIFO bench
+and its refusal of release 1.3, the scan flush, the four-state run, skew
+and read hold, the final floorplan, the abstract and release 1.3's LEF, the
+spare tracks, the reach, and the masks. The rule check refused every bad
+copy and failed rule 3 on the block. The figures are in the README's table
+for release 1.4 and in the run record (Layout runs, r88 to r91).
+
+Not run or not covered for release 1.4: metal density, the RTL-to-netlist
+compare points that rest on random cycles, equivalence with ``scan_en``
+high, and four-state simulation of an enabled frame (design review, H2). A
+close in flight at a reset was worked through only in the design review's
+own simulations. Open: rule 3 (above), the SDC's 12.5 ns crossing bound
+against the 7.5 ns that the mend needs, which the stage measures on the
+layout (design review, H1), and the weaknesses of releases 1.0 to 1.3.
 
 Tools
 -----

@@ -120,6 +120,14 @@ r85 n5      safe bit on r81's release 1.2 (trials)   eco    ..      ..     ..   
 r86 n5      make safe_signoff (release 1.3, working) eco    ..      ..     ..      ..     ..   ..         0     ..              ..
 r87 n5      make signoff, all four releases, from a  eco    ..      ..     ..      ..     ..   ..         0     ..              ..
             clean checkout
+r88 n5      rebuild of releases 1.0 to 1.3 on a new  eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+            machine, rule 3 over the SRAMs
+r89 n5      point FIFO across a core reset (release  eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+            1.4, working)
+r90 n5      make core_reset_signoff with --release   eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+            from a clean checkout
+r91 n5      sign-off of releases 1.0 to 1.3 again,   eco    ..      ..     ..      ..     ..   ..         0     ..              ..
+            --release (working)
 === ======= ======================================== ====== ======= ====== ======= ====== ==== ========== ===== =============== =======
 
 Gaps, strips and margins are the requested widths in um. The floorplan
@@ -189,6 +197,7 @@ The runs that decided something have a record of their own in this folder:
 * Tests for the survivors of the review draws (r79)
 * Spare cell groups on release 1.1 (r80 to r84)
 * Safe bit in metal on release 1.2 (r85 to r87)
+* Rule 3 over the SRAMs, and the point FIFO across a core reset (r88 to r91)
 
 r74 is the frame tag ECO of release 1.1 on r73's routed database, in the
 working tree at commit de3062c with the ECO stage as committed after it.
@@ -216,3 +225,11 @@ rebuilt at commit 0159289 (byte for byte r81's DEF), with the same final DEF
 as r85. r87 is ``make signoff`` with ``--release`` from a clean checkout,
 which builds and signs off releases 1.0 to 1.3, and is release 1.3's run of
 record. Their record is r85_safe_bit.rst.
+r88 rebuilt releases 1.0 to 1.3 from an empty build folder on a new machine
+(byte for byte the recorded DEFs) and read rule 3 over every block shape.
+r89 is release 1.4's stage and ``make core_reset_signoff`` in the working
+tree, and r90 ``make core_reset_signoff`` with ``--release`` from a clean
+checkout, which builds releases 1.0 to 1.4 and signs off release 1.4. r91
+ran the sign-off command again with ``--release`` on releases 1.0 to 1.3 in
+the working tree, on r88's layouts. Their record is
+r88_rule_three_and_core_reset.rst.
