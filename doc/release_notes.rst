@@ -41,6 +41,13 @@ Release  Commit  Run                            Sign-off
                                                 release. Not signed off.
 ======== ======= ============================== ==============================================
 
+In run r91 the sign-off command judged releases 1.0 to 1.3 again with
+``--release`` in the working tree at commit 2a58669, on their recorded
+layouts: SIGNOFF PASS with 31, 33, 33 and 33 checks. Their configurations
+had changed only in the toggle crossing's reason, which now states the
+fault that release 1.4 mends. The rule check as it now reads fails rule 3
+on each of them (run r88).
+
 Release 1.0
 -----------
 

@@ -178,3 +178,29 @@ passed in 15 of 16 steps, as in r89::
 
 The rule check refused every bad copy before it failed rule 3 on the block
 with 444 tracks.
+
+Earlier releases again (r91)
+----------------------------
+
+With release 1.4 signed off, ``signoff run --release -j 4`` judged the
+configurations of releases 1.0 to 1.3 again in the working tree at commit
+2a58669, on r88's layouts. Their configurations had changed only in the
+toggle crossing's reason. Two runs of release 1.1 and 1.2 first failed their
+DRC and LVS items because the working tree had no GDS of those releases
+(``make safe_layout`` builds only their DEFs)::
+
+  ERROR drc          0 of 1 items passed, 61 s
+          error run: files.gds: there is no file build/spare/final/silkmoth_hpm.gds
+
+and release 1.3's first run was stopped by the kernel for memory with three
+sign-off runs going at once. After the GDS files were streamed, with at
+most two runs at a time, every release passed::
+
+  SIGNOFF PASS silkmoth_hpm: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS silkmoth_hpm-frame_tag: 33 passed; not applicable: levels
+  SIGNOFF PASS silkmoth_hpm-spare: 33 passed; not applicable: levels
+  SIGNOFF PASS silkmoth_hpm-safe: 33 passed; not applicable: levels
+
+Their own checks other than the rule check were not run again in this
+session. Their last run is r87's, and their code is unchanged but for the
+order of the rule steps.
